@@ -1,0 +1,127 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the requirements and the plan, and again later
+by a second reading of the plan against the requirements. Each row gives the failing case that was shown, its
+severity, the fix that is now in the specification, and the test or run that covers it. Bench runs are named by
+their ``+test`` value.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - A synchronous reset of toggle-flop dividers stops clk_d2 and clk_d4 from the third clk_dp edge of reset, so
+       their domains never sample the reset and stay unknown. Separate synchronizers would also release the
+       domains in no fixed order.
+     - high
+     - Dividers are ICGs enabled by a phase counter. One synchronizer on clk_dp feeds a reset sequencer that
+       clears the counter once, lets it run, holds all three resets for at least 16 clk_d4 cycles and releases
+       them on one clk_d4 edge.
+     - ``reset_dp``, ``reset_both``, four-state reset simulation
+   * - DR-2
+     - The gated meter and engine clocks are off while their enables are reset, so the units keep old state and
+       the first update has a random sign.
+     - high
+     - Each unit gate is also enabled while its domain is in reset.
+     - ``engine`` (start after reset with meter and engine stopped), four-state reset simulation
+   * - DR-3
+     - After one side alone is reset the ring's registers and the datapath's settings disagree, and a single
+       field write resets the others.
+     - high
+     - Settings cross as one set and are applied in a write slot. A datapath reset makes the ring send the whole
+       set again, and a ring reset reloads the register file from the datapath's set before writes are accepted.
+     - ``reset_dp``, ``reset_cfg``, ``cfg_reset_odd``
+   * - DR-4
+     - At power-up the live tables hold garbage that the estimate subtracts, so rx_out saturates.
+     - medium
+     - The canceller enable resets to off and forces the estimate to zero. A copy command writes master into
+       live without dither.
+     - ``bypass``
+   * - DR-5
+     - The plan's TX to output budget had 0 to 2 cycles of margin once counted at the ports.
+     - medium
+     - Both budgets are counted at the ports. The table read runs in parallel with the product and mixer stages.
+       The allocation in the specification reaches rx_out at cycle 20 of 32.
+     - ``latency`` (FIGURE tx_latency)
+   * - DR-6
+     - A plain 2-bit counter makes clk_d4 rise on clk_d2's falling edge, so a clk_d4 to clk_d2 path has half the
+       time that the SDC assumes.
+     - high
+     - Both divided clocks are ICG outputs and rise on the same clk_dp edge. The SDC states ``-edges``.
+     - RTL assertion in the clock generator (every run), crossing report
+   * - DR-7
+     - Counted from capture edge to launch edge, six ranks give seven cycles at the ports.
+     - high
+     - Six register ranks, both port registers included, so a word driven in cycle *n* leaves in cycle *n* + 6.
+     - ``latency`` (FIGURE rx_latency), every run's scoreboard
+   * - DR-8
+     - A delay stage on clk_dp matched to a flip-flop divider leaves too little of the 350 ps for the tree.
+     - high
+     - No padding on clk_dp. The divided trees are one ICG later.
+     - insertion and skew script in ``make signoff``
+   * - DR-9
+     - A 28 um middle band cannot hold the four MACs between their live tables.
+     - medium
+     - Live-table pairs are spread along the rows with gaps sized from the MAC area, and the master tables and
+       dither stores move east.
+     - first placement run, floorplan check in CI
+   * - DR-10
+     - Utilization counted before scan replacement reads about 58% at placement.
+     - low
+     - Starting utilization is counted at the start of global placement on scan-replaced cells, taps and macros.
+     - floorplan check in CI
+   * - \-
+     - rx_out against its 450 ps output delay at SS when timed from the pin. Not a fault, since port budgets count
+       from the mean clock arrival at the port registers.
+     - none
+     - None needed.
+     - sign-off timing of the rx_out ports
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R2-1
+     - When uplink traffic ends and framer_idle rises, the decimators still hold traffic, which is counted as idle
+       residual power and can decide the update.
+     - high
+     - An idle tag travels with each residual word through both decimators. An output counts only if all 64
+       words of its span were idle and arrived after the meter was armed.
+     - ``meter_idle``
+   * - R2-2
+     - The write slot was undefined. A counter started at reset can land on a sample after a reset in mid-traffic,
+       and a slot defined by eight TX words never comes while TX is silent.
+     - medium
+     - A write slot is any clk_d2 cycle in which no TX word enters the estimate path. The radio must leave one in
+       every nine.
+     - ``slot``
+   * - R2-3
+     - A ring reset alone flips the settings request toggle, so the datapath applies the ring's defaults and
+       cancellation stops in traffic.
+     - high
+     - A four-phase handshake replaces the toggle. The ring's reset level is synchronized to the datapath, which
+       discards a set copied while it is seen and ignores the request until it clears.
+     - ``cfg_reset_odd``, ``reset_cfg``
+   * - R2-4
+     - Clearing a running phase counter with both gates enabled at phase 0 makes a divided cycle one clk_dp period
+       long, which can corrupt an SRAM write.
+     - high
+     - clk_d2 is enabled at phases 1 and 3 and clk_d4 at phase 3, so a clear to 0 only lengthens a cycle.
+     - RTL assertion in the clock generator, ``reset_dp``
