@@ -12,7 +12,7 @@ Parameters
 ========== ======= ==============================================================
 Name       Default Meaning
 ========== ======= ==============================================================
-TAPS       4       Taps per basis term, 3 to 5. Sets the number of multipliers and macros.
+TAPS       3       Taps per basis term, 3 to 5. Sets the number of multipliers and macros.
 NODE_ID    1       Ring node address, 4 bits.
 ========== ======= ==============================================================
 

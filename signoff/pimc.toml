@@ -35,3 +35,44 @@ reason = "scan flip-flops are swapped in and the eight chains are stitched by lo
 [power]
 mode = "func"
 workload = "test=workload"
+
+# Crossings between clk_cfg and the datapath clocks
+[[crossing]]
+scheme = "reset"
+from = ["rst_dp_n"]
+to = ["u_clock_gen.u_sync_rst_dp.stage1"]
+modes = ["func"]
+reason = "datapath reset pin, asynchronous at the pin, into its synchronizer on clk_dp"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_cfg_n"]
+to = ["u_ring.u_sync_rst_cfg.stage1"]
+modes = ["func"]
+reason = "ring reset pin, asynchronous at the pin, into its synchronizer on clk_cfg"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_dp_n", "rst_cfg_n"]
+modes = ["shift"]
+reason = "both reset pins stay asynchronous in shift mode, where their synchronizers run on clk_dp"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_ring.rst_cfg"]
+reason = "ring reset level into the datapath, so that a set copied during a ring reset is discarded"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_clock_gen.dp_in_reset", "u_ring.set_ack", "u_ring.set_req", "u_ring.snap_ack", "u_ring.snap_req", "u_ring.tbl_ack", "u_ring.tbl_req_cfg"]
+reason = "four-phase request and acknowledge of the settings, snapshot and table-access handshakes, and the datapath reset level"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.held_set", "u_ring.held_write", "u_ring.held_tbl_data", "u_ring.held_tbl_addr"]
+reason = "settings set and table request, held by the ring while its request is high"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.held_snapshot_status", "u_ring.held_snapshot_settings", "u_ring.outcome_refused_d4", "u_engine.tbl_rdata"]
+reason = "snapshot and table result, held by the datapath while its acknowledge is high"
