@@ -3,7 +3,7 @@
 
 import math
 
-TAPS = 4
+TAPS = 3
 LEAD = 14
 RX_LATENCY = 6
 
@@ -263,7 +263,7 @@ def self_test():
     assert correct((-32768, 100), (1, -32768)) == (-32768, 32767)
 
     # dither sign bit i*8 + 2k + c, update direction
-    assert dither_sign(1 << (3 * 8 + 2 * 1 + 1), 3, 1, 1) == -1
+    assert dither_sign(1 << (3 * 2 * TAPS + 2 * 1 + 1), 3, 1, 1) == -1
     m = coef_word(32760, -5)
     assert plus_word(m, 0, 0, 0, 64) == coef_word(32767, 59)
     assert minus_word(m, 0b11, 0, 0, 64) == coef_word(32767, 59)

@@ -1,7 +1,7 @@
 // Mistletoe-PIMC block top
 
 module pimc #(
-    parameter int         TAPS    = 4,
+    parameter int         TAPS    = 3,
     parameter logic [3:0] NODE_ID = 4'd1
 ) (
     input  logic        tx_valid,

@@ -23,6 +23,28 @@ module pimc_adder_tree
     output logic signed [15:0] est_q
 );
 
+    // add the upper 21 bits of a pair and clip to 16 bits
+    // The six top bits are added for both carries from below and picked
+    // afterwards, so the clip decision does not wait for a 21-bit carry.
+    function automatic logic signed [15:0] add_clip(input logic [20:0] sum, input logic [20:0] carry, input logic carry_in);
+        logic [15:0]  low;
+        logic [5:0]   high_without;
+        logic [5:0]   high_with;
+        logic         top;
+        logic         over_without;
+        logic         over_with;
+        low = 16'(add(W'(sum[14:0]), W'(carry[14:0]), carry_in));
+        high_without = 6'(add(W'(sum[20:15]), W'(carry[20:15]), 1'b0));
+        high_with = 6'(add(W'(sum[20:15]), W'(carry[20:15]), 1'b1));
+        over_without = (high_without != 6'b000000) && (high_without != 6'b111111);
+        over_with = (high_with != 6'b000000) && (high_with != 6'b111111);
+        top = low[15] ? high_with[5] : high_without[5];
+        if (low[15] ? over_with : over_without) begin
+            return top ? -16'sd32768 : 16'sd32767;
+        end
+        return {low[15] ? high_with[0] : high_without[0], low[14:0]};
+    endfunction
+
     // gather the unit pairs
     logic [W-1:0] level1_real_sum;
     logic [W-1:0] level1_real_carry;
@@ -95,13 +117,16 @@ module pimc_adder_tree
         end
     end
 
-    // carry the word tags
+    // carry the word tags, the last stage beside level 2
     logic       tag1_valid;
     logic [1:0] tag1_branch;
     logic       tag1_staged;
     logic       tag2_valid;
     logic [1:0] tag2_branch;
     logic       tag2_staged;
+    logic       tag3_valid;
+    logic [1:0] tag3_branch;
+    logic       tag3_staged;
 
     always_ff @(posedge clk_dp) begin
         if (rst_dp) begin
@@ -114,6 +139,14 @@ module pimc_adder_tree
     end
 
     always_ff @(posedge clk_dp) begin
+        if (rst_dp) begin
+            tag3_valid <= 1'b0;
+        end else if (!d2_edge) begin
+            tag3_valid <= tag2_valid;
+        end
+    end
+
+    always_ff @(posedge clk_dp) begin
         if (d2_edge) begin
             tag1_branch <= in_branch;
             tag1_staged <= in_staged;
@@ -122,32 +155,43 @@ module pimc_adder_tree
         end
     end
 
-    // estimate register, zero unless a word is present and the canceller is on
-    logic               use_sum;
-    logic signed [20:0] real_total;
-    logic signed [20:0] imag_total;
+    always_ff @(posedge clk_dp) begin
+        if (!d2_edge) begin
+            tag3_branch <= tag2_branch;
+            tag3_staged <= tag2_staged;
+        end
+    end
 
-    assign use_sum = tag2_valid & cancel;
-    assign real_total = 21'(add(W'(level2_real_sum), W'(level2_real_carry), level2_real_round));
-    assign imag_total = 21'(add(W'(level2_imag_sum), W'(level2_imag_carry), level2_imag_round));
+    // estimate register, zero unless a word is present and the canceller is on
+    // Level 2, its tags and this copy of the enable hold from one mid-cycle
+    // edge to the next, so the register loads on every edge and still
+    // changes only at clk_d2 edges.
+    logic cancel_held;
+    logic use_sum;
+
+    always_ff @(posedge clk_dp) begin
+        if (rst_dp) begin
+            cancel_held <= 1'b0;
+        end else if (!d2_edge) begin
+            cancel_held <= cancel;
+        end
+    end
+
+    assign use_sum = tag3_valid & cancel_held;
 
     always_ff @(posedge clk_dp) begin
         if (rst_dp) begin
             est_valid <= 1'b0;
-            est_i <= '0;
-            est_q <= '0;
-        end else if (d2_edge) begin
+        end else begin
             est_valid <= use_sum;
-            est_i <= use_sum ? clip(W'(real_total)) : '0;
-            est_q <= use_sum ? clip(W'(imag_total)) : '0;
         end
     end
 
     always_ff @(posedge clk_dp) begin
-        if (d2_edge) begin
-            est_branch <= tag2_branch;
-            est_staged <= tag2_staged;
-        end
+        est_branch <= tag3_branch;
+        est_staged <= tag3_staged;
+        est_i <= use_sum ? add_clip(level2_real_sum, level2_real_carry, level2_real_round) : '0;
+        est_q <= use_sum ? add_clip(level2_imag_sum, level2_imag_carry, level2_imag_round) : '0;
     end
 
 endmodule

@@ -105,6 +105,7 @@ module pimc_rx_path
     // the staging register belongs to the mid-cycle edge, the other to the
     // clk_d2 edge, so the tag and the edge together pick exactly one word.
     logic               match;
+    logic               estimate_cancel;
     logic               valid4;
     logic [1:0]         branch4;
     logic signed [16:0] i4;
@@ -112,13 +113,24 @@ module pimc_rx_path
 
     assign match = est_valid & (est_branch == branch3) & (est_staged == ~d2_edge);
 
+    // keep the enable that the estimate register saw
+    // The applied cancel changes at a clk_d2 edge while the estimate loaded at
+    // that edge still carries the old value, so the flag must use this copy.
+    always_ff @(posedge clk_dp) begin
+        if (rst_dp) begin
+            estimate_cancel <= 1'b0;
+        end else if (d2_edge) begin
+            estimate_cancel <= cancel;
+        end
+    end
+
     always_ff @(posedge clk_dp) begin
         if (rst_dp) begin
             valid4 <= 1'b0;
             align_error <= 1'b0;
         end else begin
             valid4 <= valid3;
-            align_error <= valid3 & cancel & ~match;
+            align_error <= valid3 & estimate_cancel & ~match;
         end
     end
 

@@ -452,8 +452,8 @@ package pimc_scoreboard_pkg;
           if (!hyp_alive[h]) continue;
           for (k = 0; k < TAPS; k++) ver_of[k] = ub[k];
           if (estimate(rec, h, ver_of, est)) begin
-            fail($sformatf("RX word of cycle %0d branch %0d bins %0d,%0d,%0d,%0d: rx %0d,%0d expected %0d,%0d (est %0d,%0d) got %0d,%0d%s; versions %0d-%0d of %0d, canceller %0d-%0d",
-                           m, rx.branch, rec.tap_bin[0], rec.tap_bin[1], rec.tap_bin[2], rec.tap_bin[3], rx.value.i, rx.value.q,
+            fail($sformatf("RX word of cycle %0d branch %0d bins %0d to %0d: rx %0d,%0d expected %0d,%0d (est %0d,%0d) got %0d,%0d%s; versions %0d-%0d of %0d, canceller %0d-%0d",
+                           m, rx.branch, rec.tap_bin[0], rec.tap_bin[TAPS - 1], rx.value.i, rx.value.q,
                            correct(rx.value, est).i, correct(rx.value, est).q, est.i, est.q, got.i, got.q, tail,
                            lb[0], ub[0], ver_top, cancel_c, cancel_high));
             return;

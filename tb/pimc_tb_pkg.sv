@@ -4,7 +4,7 @@
 
 package pimc_tb_pkg;
 
-  localparam int TAPS = 4;
+  localparam int TAPS = 3;
   localparam int NODE_ID = 1;
   localparam int LEAD = 14;
   localparam int RX_LATENCY = 6;

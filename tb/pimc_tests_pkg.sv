@@ -588,7 +588,7 @@ package pimc_tests_pkg;
           3: begin
             note("rst_dp_n during a table write");
             word = random_coef(30000);
-            ring.tbl_start(1, 0, 5, spare, {32'h0, word});
+            ring.tbl_start(1, 0, 1 * TAPS + 1, spare, {32'h0, word});
             wait_dp(rand_range(0, 20));
             dp_reset_event(8);
             ring.tbl_wait(done);
@@ -665,8 +665,8 @@ package pimc_tests_pkg;
         end
         3: begin
           word = random_coef(30000);
-          ring.master_read(1, 3, 8'hE1, old_word, done);
-          ring.tbl_start(1, 0, 7, 8'hE1, {32'h0, word});
+          ring.master_read(1, TAPS - 1, 8'hE1, old_word, done);
+          ring.tbl_start(1, 0, 1 * TAPS + TAPS - 1, 8'hE1, {32'h0, word});
           ring.wait_cycles(offset);
           ring.pulse_reset(4);
           new_word = word;
@@ -707,7 +707,7 @@ package pimc_tests_pkg;
       end
       ring.readback_all();
       if (kind == 3) begin
-        ring.master_read(1, 3, 8'hE1, word, done);
+        ring.master_read(1, TAPS - 1, 8'hE1, word, done);
         if (!done) fail("master read after rst_cfg_n refused");
         else if (word !== old_word && word !== new_word)
           fail($sformatf("master after rst_cfg_n in an access reads %08h, expected %08h or %08h", word, old_word,
@@ -944,7 +944,7 @@ package pimc_tests_pkg;
       // engine start while a ring access is pending: the access completes first
       note("engine start with a table write pending");
       word = random_coef(20000);
-      ring.tbl_start(1, 0, 6, 8'hF3, {32'h0, word});
+      ring.tbl_start(1, 0, 1 * TAPS + 2, 8'hF3, {32'h0, word});
       set_ctrl(1, 1);
       ring.tbl_wait(done);
       if (!done) fail("table write pending at engine start was refused");
@@ -1191,7 +1191,7 @@ package pimc_tests_pkg;
       for (int t = 0; t < 2; t++) ring.dither_write(t, loaded[0], {$urandom, $urandom});
       set_ctrl(0, 1);
       wait_ns(500);
-      ring.tbl_start(1, 0, 3, loaded[0], {32'h0, 32'hDEADBEEF});
+      ring.tbl_start(1, 0, TAPS - 1, loaded[0], {32'h0, 32'hDEADBEEF});
       ring.tbl_wait(done);
       if (done) fail("master write done while the engine runs");
       ring.tbl_start(1, 1, 0, loaded[0], 64'h0123456789ABCDEF);
@@ -1199,7 +1199,7 @@ package pimc_tests_pkg;
       if (done) fail("dither write done while the engine runs");
       set_ctrl(0, 0);
       wait_engine_stopped();
-      ring.master_expect(0, 3, loaded[0], sb.master[sb.key(0, 3, loaded[0])]);
+      ring.master_expect(0, TAPS - 1, loaded[0], sb.master[sb.key(0, TAPS - 1, loaded[0])]);
       ring.dither_expect(0, loaded[0], sb.dither[loaded[0]]);
       tx_stop();
     endtask
