@@ -173,6 +173,8 @@ Settings transfer and rst_dp_n                The datapath returns to defaults. 
 Settings transfer and rst_cfg_n               A set copied while the ring reset is seen is discarded. The register
                                               file is then reloaded from the datapath's set, so the datapath wins.
 Copy command and engine running               The copy runs when the engine stops.
+tbl_addr or tbl_data written while a table    The register changes. The access in flight uses the values that the
+access is pending                             registers held when tbl_cmd was written.
 ============================================= ==================================================================
 
 SPSA engine
@@ -276,7 +278,8 @@ status    Meaning
 1         engine busy
 2         cadence error (sticky)
 3         align error (sticky)
-4         meter overrun (sticky)
+4         meter overrun (sticky): a first-decimator word of a branch was overwritten before
+          the back end took it. Traffic that keeps the cadence rule never sets it.
 5         datapath in reset
 6         register file reload pending after a ring reset
 ========= =======================================================================

@@ -155,8 +155,8 @@ Resets
 
 rst_dp_n has one synchronizer, on clk_dp. The reset sequencer on clk_dp clears the phase counter once when the
 synchronized reset is first seen and then lets it run, so clk_d2 and clk_d4 keep running. It drives the clk_dp,
-clk_d2 and clk_d4 resets as ordinary timed paths from registers in each domain, holds them for at least 16 clk_d4
-cycles and until the synchronized pin is high, and releases all three at one clk_d4 rising edge. rst_cfg_n has
+clk_d2 and clk_d4 resets as ordinary timed paths from registers in each domain, holds them until the synchronized
+pin has been high for 16 clk_d4 cycles, and releases all three at one clk_d4 rising edge. rst_cfg_n has
 its own synchronizer on the clk_cfg tree. The minimum lengths and what each reset does alone are given in
 :doc:`interface`.
 

@@ -32,6 +32,7 @@ module pimc_clock_gen (
     logic       toggle_d2;
     logic       toggle_d4;
     logic       seen_d2;
+    logic [1:0] phase_last;
     logic       seen_d4;
 
     // Synchronize the reset pin
@@ -54,7 +55,7 @@ module pimc_clock_gen (
         end
     end
 
-    // Hold the resets until the pin is high and 16 clk_d4 cycles have passed
+    // Hold the resets until the pin has been high for 16 clk_d4 cycles
     always_ff @(posedge clk_dp) begin
         if (!pin_high) begin
             hold <= 1'b1;
@@ -63,13 +64,12 @@ module pimc_clock_gen (
         end
     end
 
+    // Count clk_d4 cycles from the pin's rise, so that any start state gives the full hold
     always_ff @(posedge clk_dp) begin
-        if (hold || pin_high) begin
-            if (hold && phase == 2'd3 && !count_done) begin
-                count <= count + 5'd1;
-            end
-        end else begin
+        if (!pin_high) begin
             count <= 5'd0;
+        end else if (hold && phase == 2'd3 && !count_done) begin
+            count <= count + 5'd1;
         end
     end
 
@@ -173,6 +173,15 @@ module pimc_clock_gen (
         if (!rst_dp) begin
             assert (toggle_d4 == seen_d4 || toggle_d2 != seen_d2) else $error("clk_d4 rose without clk_d2");
         end
+    end
+
+    // Check that a clear of the phase never gives a short divided cycle
+    always_ff @(posedge clk_dp) begin
+        phase_last <= phase;
+    end
+
+    always @(posedge clk_dp) begin
+        assert ($isunknown({phase, phase_last}) || !(phase[0] && phase_last[0])) else $error("clk_d2 cycle shorter than two clk_dp cycles");
     end
 
     always @(posedge clk_d2) begin

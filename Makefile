@@ -1,0 +1,110 @@
+# pimc build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+FLOW_HOME  ?= /opt/orfs/flow
+NUM_CORES  ?= 8
+BUILD      := $(CURDIR)/build
+FLOW_WORK  := $(BUILD)/flow
+KEYS       := $(FLOW_WORK)/keys
+RESULTS    := $(FLOW_WORK)/results/asap7/pimc/base
+LOGS       := $(FLOW_WORK)/logs/asap7/pimc/base
+VIEWS      := $(BUILD)/views
+RTL_LIST   ?= $(CURDIR)/rtl/files.f
+
+# The platform sets DONT_USE_CELLS itself, so the list is passed on the command line.
+# DFFHQx4 has no scan twin, so it is kept out of synthesis.
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+  WORK_HOME=$(FLOW_WORK) NUM_CORES=$(NUM_CORES) RTL_LIST=$(RTL_LIST) DONT_USE_CELLS='$(DONT_USE_CELLS)'
+
+RTL_FILES = $(foreach file,$(shell grep -v '^\s*\(#\|//\|$$\)' $(RTL_LIST) 2>/dev/null),$(if $(filter /%,$(file)),$(file),$(CURDIR)/$(file)))
+
+# Inputs of each stage
+SYNTH_INPUTS        = $(RTL_LIST) $(RTL_FILES) constraints/func.sdc flow/config.mk flow/setup.tcl
+FLOORPLAN_INPUTS    = flow/floorplan.tcl flow/pins.tcl flow/scan.tcl flow/pdn.tcl
+GLOBAL_PLACE_INPUTS = flow/scan.tcl
+PLACE_INPUTS        =
+CTS_INPUTS          = flow/clock.tcl
+ROUTE_INPUTS        =
+FINAL_INPUTS        =
+
+# Run an ORFS stage unless its key is unchanged and its database is there
+# A key hashes the stage's input files with the key of the stage before it, so the dates of a fresh checkout do not matter.
+# $(1) stage, $(2) stage before, $(3) input files, $(4) ORFS targets, $(5) database
+define run_stage
+	@mkdir -p $(KEYS)
+	@key=$$( { cat $(KEYS)/$(2).key 2>/dev/null; sha256sum $(3) /dev/null; } | sha256sum | cut -c1-16 ); \
+	if [ -f $(5) ] && [ "$$key" = "$$(cat $(KEYS)/$(1).key 2>/dev/null)" ]; then \
+	  echo "$(1): unchanged, key $$key"; \
+	else \
+	  echo "$(1): running, key $$key"; \
+	  rm -f $(KEYS)/$(1).key; \
+	  start=$$(date +%s); \
+	  $(ORFS) $(4) > $(FLOW_WORK)/$(1).log 2>&1 || { tail -40 $(FLOW_WORK)/$(1).log; echo "$(1): failed, log $(FLOW_WORK)/$(1).log"; exit 1; }; \
+	  echo $$key > $(KEYS)/$(1).key; \
+	  echo "$(1): done in $$(( $$(date +%s) - start )) s"; \
+	fi
+endef
+
+.PHONY: synth floorplan global_place place cts route final views ci-flow signoff
+
+synth:
+	@mkdir -p $(LOGS)
+	@test -s $(RTL_LIST) || { echo "synth: no RTL list at $(RTL_LIST)"; exit 1; }
+	$(call run_stage,synth,none,$(SYNTH_INPUTS),do-yosys-canonicalize do-yosys do-1_synth,$(RESULTS)/1_synth.odb)
+
+floorplan: synth
+	$(call run_stage,floorplan,synth,$(FLOORPLAN_INPUTS),do-floorplan,$(RESULTS)/2_floorplan.odb)
+
+global_place: floorplan
+	$(call run_stage,global_place,floorplan,$(GLOBAL_PLACE_INPUTS),do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp,$(RESULTS)/3_3_place_gp.odb)
+
+place: global_place
+	$(call run_stage,place,global_place,$(PLACE_INPUTS),do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc,$(RESULTS)/3_place.odb)
+
+cts: place
+	$(call run_stage,cts,place,$(CTS_INPUTS),do-cts,$(RESULTS)/4_cts.odb)
+
+route: cts
+	$(call run_stage,route,cts,$(ROUTE_INPUTS),do-route,$(RESULTS)/5_route.odb)
+
+final: route
+	$(call run_stage,final,route,$(FINAL_INPUTS),do-finish do-gds,$(RESULTS)/6_final.gds)
+
+# Hand-off views, one session for each corner and mode
+views: final
+	@mkdir -p $(VIEWS)
+	cp $(RESULTS)/6_final.gds $(VIEWS)/pimc.gds
+	cp $(RESULTS)/6_final.v $(VIEWS)/pimc.v
+	cp $(RESULTS)/6_final.spef $(VIEWS)/pimc.spef
+	cp constraints/func.sdc $(VIEWS)/pimc_func.sdc
+	cp constraints/shift.sdc $(VIEWS)/pimc_shift.sdc
+	for corner in slow fast; do \
+	  for mode in func shift; do \
+	    PIMC_VIEWS=$(VIEWS) PIMC_CORNER=$$corner PIMC_MODE=$$mode PIMC_RESULTS=$(RESULTS) \
+	      $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl > $(FLOW_WORK)/views_$${mode}_$$corner.log 2>&1 \
+	      || { tail -20 $(FLOW_WORK)/views_$${mode}_$$corner.log; exit 1; }; \
+	  done; \
+	done
+	ls -l $(VIEWS)
+
+# Flow through global placement, then the placed design's checks
+ci-flow: global_place
+	for mode in func shift; do \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_placed.tcl PIMC_DATABASE=$(RESULTS)/3_3_place_gp.odb \
+	    PIMC_MODE=$$mode 2>&1 | tee $(FLOW_WORK)/check_placed_$$mode.log || exit 1; \
+	  ! grep -E "STA-[0-9]+\].* '[^']*' not found" $(FLOW_WORK)/check_placed_$$mode.log || exit 1; \
+	done
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl PIMC_DATABASE=$(RESULTS)/3_3_place_gp.odb \
+	  PIMC_FLOORPLAN_DATABASE=$(RESULTS)/2_floorplan.odb \
+	  2>&1 | tee $(FLOW_WORK)/check_floorplan.log
+
+# Whole flow, then sign-off and the project's own scripts
+signoff: views
+	@status=0; signoff run signoff/pimc.toml || status=1; $(MAKE) --no-print-directory -k checks || status=1; exit $$status
+
+include checks.mk

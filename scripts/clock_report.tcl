@@ -1,0 +1,66 @@
+# Clock tree and crossing report for one corner
+
+# Read the routed design
+set corner $::env(CORNER)
+set out_dir $::env(OUT_DIR)
+read_db $::env(ODB)
+foreach lib $::env(LIBS) {
+    read_liberty $lib
+}
+read_sdc $::env(SDC)
+read_spef $::env(SPEF)
+set_propagated_clock [all_clocks]
+file mkdir $out_dir
+
+# Collect register and macro clock pins by clock
+set related {clk_dp clk_d2 clk_d4}
+set sink_file [open $out_dir/sinks_$corner.tsv w]
+puts $sink_file "clock\tpin\tarrival_ps\tslew_ps"
+foreach clock_name [concat $related clk_cfg] {
+    set clock [get_clocks -quiet $clock_name]
+    if {$clock eq ""} {
+        puts "ERROR: clock $clock_name not found"
+        exit 1
+    }
+    set pins [all_registers -clock $clock -clock_pins]
+    set count 0
+    foreach pin $pins {
+        set arrival [get_property $pin arrival_max_rise]
+        set slew [get_property $pin slew_max]
+        if {$arrival eq "" || $arrival eq "INF" || $arrival eq "-INF"} {
+            puts "ERROR: no clock arrival at [get_full_name $pin]"
+            exit 1
+        }
+        puts $sink_file "$clock_name\t[get_full_name $pin]\t$arrival\t$slew"
+        incr count
+    }
+    puts "clock $clock_name: $count sinks"
+}
+close $sink_file
+
+# Write the worst path of every endpoint between the related clocks
+set cross_file [open $out_dir/crossings_$corner.tsv w]
+puts $cross_file "check\tlaunch_clock\tcapture_clock\tstartpoint\tendpoint\tlaunch_arrival_ps\tcapture_arrival_ps\tslack_ps"
+foreach check {max min} {
+    foreach launch $related {
+        foreach capture $related {
+            if {$launch eq $capture} {
+                continue
+            }
+            set ends [find_timing_paths -path_delay $check -from [get_clocks $launch] -to [get_clocks $capture] \
+                -group_path_count 1000000 -endpoint_path_count 1 -unique_paths_to_endpoint]
+            foreach path_end $ends {
+                set path [$path_end path]
+                set start [get_full_name [get_property $path_end startpoint]]
+                set end [get_full_name [get_property $path_end endpoint]]
+                set launch_arrival [sta::format_time [$path_end source_clk_latency] 3]
+                set capture_arrival [sta::format_time [$path_end target_clk_delay] 3]
+                set slack [get_property $path_end slack]
+                puts $cross_file "[expr {$check eq "max" ? "setup" : "hold"}]\t$launch\t$capture\t$start\t$end\t$launch_arrival\t$capture_arrival\t$slack"
+            }
+            puts "crossings $check $launch -> $capture: [llength $ends] endpoints"
+        }
+    }
+}
+close $cross_file
+puts "clock report for $corner written to $out_dir"

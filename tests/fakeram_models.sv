@@ -1,0 +1,41 @@
+// Behavioural fakeram models
+
+module fakeram7_256x32 (
+    output logic [31:0] rd_out,
+    input  logic [7:0]  addr_in,
+    input  logic        we_in,
+    input  logic [31:0] wd_in,
+    input  logic        clk,
+    input  logic        ce_in
+);
+
+    logic [31:0] mem [0:255];
+
+    always @(posedge clk) begin
+        if (ce_in) begin
+            if (we_in) mem[addr_in] <= wd_in;
+            rd_out <= mem[addr_in];
+        end
+    end
+
+endmodule
+
+module fakeram_256x64 (
+    output logic [63:0] rd_out,
+    input  logic [7:0]  addr_in,
+    input  logic        we_in,
+    input  logic [63:0] wd_in,
+    input  logic        clk,
+    input  logic        ce_in
+);
+
+    logic [63:0] mem [0:255];
+
+    always @(posedge clk) begin
+        if (ce_in) begin
+            if (we_in) mem[addr_in] <= wd_in;
+            rd_out <= mem[addr_in];
+        end
+    end
+
+endmodule
