@@ -258,9 +258,15 @@ module pimc_meter_fe (
             fe_overrun <= 1'b0;
             if (mixed_valid && count[mixed_branch] == 3'd7) begin
                 hold_toggle[mixed_branch] <= ~hold_toggle[mixed_branch];
-                hold_i[mixed_branch*16 +: 16] <= rounded_i;
-                hold_q[mixed_branch*16 +: 16] <= rounded_q;
                 hold_tag[mixed_branch] <= word_tag;
+                // Write the words through constant slices. Yosys turns a variable slice here into a part-select
+                // with a negative base, which Verilator reads as base 0 in the mutant runs.
+                for (int b = 0; b < 4; b++) begin
+                    if (mixed_branch == 2'(b)) begin
+                        hold_i[b*16 +: 16] <= rounded_i;
+                        hold_q[b*16 +: 16] <= rounded_q;
+                    end
+                end
                 fe_overrun <= hold_toggle[mixed_branch] ^ taken_toggle[mixed_branch];
             end
         end
