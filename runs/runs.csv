@@ -1,0 +1,8 @@
+run,rtl,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,record
+synth-t4,TAPS 4 first RTL,synthesis (ideal clocks),-217,-6588,,,,18761,taps.rst
+synth-t3,TAPS 3 first RTL,synthesis,,,,,,16119,taps.rst
+synth-t5,TAPS 5 first RTL,synthesis,,,,,,22784,taps.rst
+place-t4,TAPS 4 first RTL,global placement,-2912,,,,,,constraints.rst
+place-t3,TAPS 3 RTL before the adder-tree rework,detailed placement,-163.6,-6356.8,,,,16491,placement.rst
+cts-t3-stock,TAPS 3 RTL before the adder-tree rework,clock tree (stock),,,-478,,,,clock_tree.rst
+place-frozen,frozen RTL,detailed placement,-58.6,-852.9,,,,16491,placement.rst
