@@ -160,6 +160,28 @@ pin has been high for 16 clk_d4 cycles, and releases all three at one clk_d4 ris
 its own synchronizer on the clk_cfg tree. The minimum lengths and what each reset does alone are given in
 :doc:`interface`.
 
+Timing exceptions
+-----------------
+
+No false path or multicycle path lies between clk_dp, clk_d2 and clk_d4. The exceptions of the SDC cover only
+asynchronous inputs, the clk_cfg crossings and the scan ports, and each has its reason beside it in the SDC.
+
+============================================ ========================================================================
+Exception                                    Reason
+============================================ ========================================================================
+rst_dp_n and rst_cfg_n into their            Asynchronous at the pin. A one-period bound, no hold check.
+synchronizers
+clk_cfg to clk_d2 and clk_d4, and back       Synchronized requests and acknowledges, and data held still until the
+                                             handshake has crossed. A bound of one destination period, no hold
+                                             check.
+scan_in and scan_out in func                 scan_en is held at 0, so the chains carry no data.
+D inputs of the clk_cfg crossings in shift   Every tree carries clk_dp in shift mode, so these are paths inside one
+                                             clock. With scan_en held at 1 the SDFH flip-flop takes SI, and its
+                                             next state (SE ? SI : D, by the cell's Liberty function) does not
+                                             depend on D, so a hold miss on D cannot change any state. A one-period
+                                             bound is kept.
+============================================ ========================================================================
+
 Test
 ----
 

@@ -3,47 +3,194 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Take the SRAM clock pins off their nets before the tree is built
-# The tree builder would put the SRAMs on a macro tree of their own, clocked well before the registers that they talk to.
-if {![info exists ::pimc_sram_clocks]} {
-  set ::pimc_sram_clocks {}
+# Take the SRAM clocks, the clock gates and the clk_cfg mux off clk_dp before the tree is built
+# The tree builder would give the SRAMs a macro tree of their own, clocked well before their registers, and would
+# balance the gates as leaves of clk_dp with a chain of delay buffers ahead of them, unaware of the trees below them.
+if {![info exists ::pimc_held_clock_pins]} {
+  set ::pimc_held_clock_pins {}
   foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set iterm [$inst findITerm clk]
-    dict set ::pimc_sram_clocks [$inst getName] [[$iterm getNet] getName]
+    lappend ::pimc_held_clock_pins [list sram [$inst getName] clk [[$iterm getNet] getName]]
     $iterm disconnect
   }
-  puts "Clock: [dict size $::pimc_sram_clocks] SRAM clock pins held back from the tree"
+  foreach gate {u_gate_d2 u_gate_d4 u_gate_meter_fe u_gate_meter_be u_gate_engine} {
+    set iterm [[$block findInst u_clock_gen.$gate.u_icg] findITerm CLK]
+    lappend ::pimc_held_clock_pins [list gate [[$iterm getInst] getName] CLK [[$iterm getNet] getName]]
+    $iterm disconnect
+  }
+  set iterm [[$block findInst u_clock_gen.u_mux_cfg.u_ao] findITerm A1]
+  lappend ::pimc_held_clock_pins [list gate [[$iterm getInst] getName] A1 [[$iterm getNet] getName]]
+  $iterm disconnect
+  puts "Clock: [llength $::pimc_held_clock_pins] clock pins held back from the tree"
   return
 }
 
-# Collect the leaf nets below a clock root, with the location of each driver
-proc leaf_nets {net} {
-  set leaves {}
-  set has_register 0
+# Hang the gates and the mux on clk_dp behind its root buffer, at the die centre
+foreach held $::pimc_held_clock_pins {
+  lassign $held kind name pin net_name
+  if {$kind ne "gate"} continue
+  set root [$block findNet $net_name]
+  set trunk $root
+  foreach iterm [$root getITerms] {
+    if {![$iterm isInputSignal]} continue
+    foreach output [[$iterm getInst] getITerms] {
+      if {[$output isOutputSignal]} { set trunk [$output getNet] }
+    }
+  }
+  [[$block findInst $name] findITerm $pin] connect $trunk
+}
+puts "Clock: clock gates and mux on [$trunk getName]"
+
+# Name the root of the tree that clocks a pin: the clk_dp pin, a clock gate or the clk_cfg mux
+proc tree_root {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} { return "" }
+  if {[llength [$net getBTerms]]} { return [[lindex [$net getBTerms] 0] getName] }
+  foreach driver [$net getITerms] {
+    if {![$driver isOutputSignal]} continue
+    set inst [$driver getInst]
+    if {[regexp {^(ICG|AO22)} [[$inst getMaster] getName]]} { return [$inst getName] }
+    foreach input [$inst getITerms] {
+      if {[$input isInputSignal] && [$input getNet] ne "NULL"} { return [tree_root $input] }
+    }
+  }
+  return ""
+}
+
+# Measure the mean late arrival at the registers of each tree, in ps
+proc tree_latencies {} {
+  sta::worst_slack_cmd max
+  set arrivals {}
+  foreach pin [all_registers -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] isBlock]} continue
+    set root [tree_root $iterm]
+    set worst ""
+    set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+    while {[$paths has_next]} {
+      set arrival [[$paths next] arrival]
+      if {$worst eq "" || $arrival > $worst} { set worst $arrival }
+    }
+    $paths finish
+    if {$root ne "" && $worst ne ""} { dict lappend arrivals $root [expr {$worst * 1e12}] }
+  }
+  set means {}
+  dict for {root values} $arrivals {
+    set sorted [lsort -real $values]
+    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    dict set means $root $mean
+    puts [format "Clock: %-36s %5d registers, %6.1f to %6.1f ps, mean %6.1f ps" \
+      $root [llength $values] [lindex $sorted 0] [lindex $sorted end] $mean]
+  }
+  return $means
+}
+
+# Put one buffer between a net and some of its loads, and return the buffer's output net
+proc insert_delay {net loads name} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::env(PIMC_DELAY_CELL)]
+  set buffer [odb::dbInst_create $block $master $name]
+  set output [odb::dbNet_create $block ${name}_net]
+  $output setSigType CLOCK
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  set driver [lindex [$net getITerms] 0]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver $iterm }
+  }
+  lassign [$driver getAvgXY] found x y
+  if {!$found} { lassign [[[lindex [$net getBTerms] 0] getBBox] ll] x y }
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $output
+}
+
+# Find where a delay goes in below a tree root: the clk_dp trunk behind its root buffer, less the gates and
+# the mux, or a gate's output
+proc delay_point {root} {
+  set block [ord::get_db_block]
+  if {[set bterm [$block findBTerm $root]] ne "NULL"} {
+    foreach iterm [[$bterm getNet] getITerms] {
+      if {![$iterm isInputSignal]} continue
+      foreach output [[$iterm getInst] getITerms] {
+        if {[$output isOutputSignal]} { set net [$output getNet] }
+      }
+    }
+  } else {
+    set net [[[$block findInst $root] findITerm GCLK] getNet]
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![regexp {^(ICG|AO22)} [[[$iterm getInst] getMaster] getName]]} { lappend loads $iterm }
+  }
+  return [list $net $loads]
+}
+
+# Balance the clk_dp, clk_d2 and clk_d4 trees to the latest of them
+# Delay buffers go in at the roots of the early trees one round at a time, all trees measured again after each
+# round, since a buffer on the clk_dp trunk also unloads the gates. The target stays that of the first
+# measurement, so that the trees do not chase each other upwards.
+estimate_parasitics -placement
+set means [tree_latencies]
+set target 0
+dict for {root mean} $means {
+  if {![string match *u_mux_cfg* $root]} { set target [expr {max($target, $mean)}] }
+}
+set chains {}
+set index 0
+for {set round 0} {$round < $::env(PIMC_CLOCK_ROUNDS)} {incr round} {
+  set early {}
+  dict for {root mean} $means {
+    if {![string match *u_mux_cfg* $root] && $target - $mean > $::env(PIMC_CLOCK_BALANCE)} { lappend early $root }
+  }
+  puts [format "Clock: round %d, target %.1f ps, early trees: %s" $round $target $early]
+  if {![llength $early]} break
+  foreach root $early {
+    if {![dict exists $chains $root]} { dict set chains $root [delay_point $root] }
+    lassign [dict get $chains $root] net loads
+    dict set chains $root [list [insert_delay $net $loads clock_delay_$index] $loads]
+    incr index
+  }
+  estimate_parasitics -placement
+  set means [tree_latencies]
+}
+puts "Clock: $index delay buffers at the tree roots"
+
+# Give each SRAM clock pin a leaf buffer of its own, on the branch above the nearest leaves of its tree
+# Hung on a leaf net directly, a pin 60 to 90 um away slowed every register on that leaf by up to 90 ps.
+proc branch_nets {net} {
+  set branches {}
+  set feeds_leaf 0
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} continue
     set inst [$iterm getInst]
-    set master [$inst getMaster]
-    if {[$master isSequential] || [$master isBlock]} {
-      set has_register 1
-    } elseif {[string match clkbuf* [$inst getName]] || [string match *BUF* [$master getName]]} {
-      foreach output [$inst getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend leaves {*}[leaf_nets [$output getNet]] }
+    if {![string match *BUF* [[$inst getMaster] getName]]} continue
+    foreach output [$inst getITerms] {
+      if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+      set below [$output getNet]
+      foreach load [$below getITerms] {
+        if {[$load isInputSignal] && [[[$load getInst] getMaster] isSequential]} { set feeds_leaf 1 }
       }
+      lappend branches {*}[branch_nets $below]
     }
   }
-  if {$has_register} { lappend leaves $net }
-  return $leaves
+  if {$feeds_leaf} { lappend branches $net }
+  return [lsort -unique $branches]
 }
-
-# Hang each SRAM clock pin on the nearest leaf of its own register tree
-dict for {name root_name} $::pimc_sram_clocks {
-  set inst [$block findInst $name]
-  set iterm [$inst findITerm clk]
+set sram_master [[ord::get_db] findMaster $::env(PIMC_SRAM_CLOCK_CELL)]
+set index 0
+foreach held $::pimc_held_clock_pins {
+  lassign $held kind name pin net_name
+  if {$kind ne "sram"} continue
+  set iterm [[$block findInst $name] findITerm $pin]
   lassign [$iterm getAvgXY] found pin_x pin_y
   set best ""
-  foreach net [leaf_nets [$block findNet $root_name]] {
+  foreach net [branch_nets [$block findNet $net_name]] {
     foreach driver [$net getITerms] {
       if {![$driver isOutputSignal]} continue
       lassign [$driver getAvgXY] found x y
@@ -54,9 +201,21 @@ dict for {name root_name} $::pimc_sram_clocks {
       }
     }
   }
-  $iterm connect $best
-  puts [format "Clock: %s on %s, %.1f um from its driver" $name [$best getName] [expr {double($best_distance) / $dbu}]]
+  set buffer [odb::dbInst_create $block $sram_master sram_clock_$index]
+  set output [odb::dbNet_create $block sram_clock_${index}_net]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect $best
+  [$buffer findITerm Y] connect $output
+  $iterm connect $output
+  set macro [[$block findInst $name] getBBox]
+  set west [expr {$pin_x - [$macro xMin] < [$macro xMax] - $pin_x}]
+  $buffer setLocation [expr {$west ? $pin_x - 2 * $dbu : $pin_x + $dbu}] $pin_y
+  $buffer setPlacementStatus PLACED
+  incr index
+  puts [format "Clock: %s on %s through sram_clock_%d, %.1f um from the branch driver" \
+    $name [$best getName] [expr {$index - 1}] [expr {double($best_distance) / $dbu}]]
 }
+detailed_placement
 estimate_parasitics -placement
 
 # Time the built tree with the port budgets against it

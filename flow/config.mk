@@ -66,7 +66,13 @@ export HOLD_SLACK_MARGIN  = 10
 export PRE_CTS_TCL  = $(FLOW_DIR)/clock.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/clock.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 30 -sink_clustering_max_diameter 60 \
+  -buf_list {BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL}
+export PIMC_CLOCK_GATE_CELL = ICGx4_ASAP7_75t_L
+export PIMC_DELAY_CELL = BUFx4_ASAP7_75t_SL
+export PIMC_SRAM_CLOCK_CELL = BUFx8_ASAP7_75t_SL
+export PIMC_CLOCK_BALANCE = 10
+export PIMC_CLOCK_ROUNDS  = 12
 
 # Routing
 export MIN_ROUTING_LAYER = M2

@@ -89,6 +89,14 @@ if {$taps_placed} {
     lappend clock_cells [$block findInst u_clock_gen.$gate.u_icg]
   }
   lappend clock_cells [$block findInst u_clock_gen.u_mux_cfg.u_inv] [$block findInst u_clock_gen.u_mux_cfg.u_ao]
+
+  # Upsize the clock gates, since the resizer leaves ICG cells alone
+  # Each gate drives the root of a tree that spans half the die.
+  set gate_master [[ord::get_db] findMaster $::env(PIMC_CLOCK_GATE_CELL)]
+  foreach inst [lrange $clock_cells 0 4] {
+    $inst swapMaster $gate_master
+  }
+
   set width 0
   foreach inst $clock_cells {
     set width [expr {$width + [[$inst getMaster] getWidth]}]
@@ -124,8 +132,8 @@ if {$taps_placed} {
   }
   lassign $best x y orient
   foreach inst $clock_cells {
-    $inst setLocation $x $y
     $inst setOrient $orient
+    $inst setLocation $x $y
     $inst setPlacementStatus FIRM
     incr x [[$inst getMaster] getWidth]
   }

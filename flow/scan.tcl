@@ -230,7 +230,7 @@ proc drive_loads {net loads master prefix tile} {
       incr sum_y $y
     }
     set buffer [odb::dbInst_create $block $master "${prefix}_$index"]
-    set output [odb::dbNet_create $block "${prefix}_$index"]
+    set output [odb::dbNet_create $block "${prefix}_${index}_net"]
     [$buffer findITerm Y] connect $output
     foreach iterm $members {
       $iterm disconnect

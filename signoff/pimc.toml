@@ -5,7 +5,7 @@ design = "design.json"
 patience = 4
 
 [files]
-synth = "build/flow/results/asap7/pimc/base/1_synth.v"
+synth = "build/flow/results/asap7/pimc/base/1_2_yosys.v"
 odb = "build/flow/results/asap7/pimc/base/6_final.odb"
 gds = "build/flow/results/asap7/pimc/base/6_final.gds"
 
@@ -24,6 +24,22 @@ name = "fakeram7_256x32"
 
 [[macro]]
 name = "fakeram_256x64"
+
+# Clock, reset and test ports in the functional mode
+[[timing.port]]
+name = ["clk_dp", "clk_cfg", "rst_dp_n", "rst_cfg_n", "test_mode", "scan_en", "scan_in*", "scan_out*"]
+modes = ["func"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10.0
+
+# Every port in scan shift, 100 MHz on the clk_dp pin
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10.0
 
 # Scan chains are stitched after synthesis
 [[inserted]]
