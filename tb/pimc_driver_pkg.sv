@@ -122,6 +122,11 @@ package pimc_driver_pkg;
     bit idle_noise = 0;
     bit idle_empty = 0;
 
+    // idle RX alone, branches in turn, one constant word per branch
+    bit rx_levels = 0;
+    cplx_t level[4];
+    int level_branch = 0;
+
     // stream idle windows: TX zero and RX constant and idle
     int idle_period = 0;
     int idle_len = 0;
@@ -265,6 +270,13 @@ package pimc_driver_pkg;
         if (r.kind == 2'(RX_TARGET) && sb.rx_target.exists(c))
           r.value = make_cplx(sat16(longint'(sb.rx_target[c].i) + r.value.i),
                               sat16(longint'(sb.rx_target[c].q) + r.value.q));
+        rx_now = 1;
+      end else if (rx_levels && int'(c & 1) == phase && c - last_rx >= 2) begin
+        r.branch = 2'(level_branch);
+        r.value = level[level_branch];
+        r.idle = 1;
+        r.kind = 0;
+        level_branch = (level_branch + 1) % 4;
         rx_now = 1;
       end else if (gap_fill && int'(c & 1) == phase && c - last_rx >= 2 && !rx_sched.exists(c + 1)) begin
         r.branch = 2'($urandom_range(3));

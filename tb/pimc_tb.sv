@@ -171,10 +171,15 @@ module pimc_tb;
       "slot": bench.run_slot();
       "cfg_reset_odd": bench.run_cfg_reset_odd();
       "model": begin
+        // Mark the first words, so that a vector file that is missing or empty fails the run
+        case_setup[0] = '1;
+        case_stim[0] = '1;
+        case_expect[0] = '1;
         $readmemh("tests/cases/model_setup.hex", case_setup);
         $readmemh("tests/cases/model_stim.hex", case_stim);
         $readmemh("tests/cases/model_expect.hex", case_expect);
-        bench.run_model(case_setup, case_stim, case_expect);
+        if (&case_setup[0] || &case_stim[0] || &case_expect[0]) bench.fail("model vectors missing from tests/cases");
+        else bench.run_model(case_setup, case_stim, case_expect);
       end
       default: bench.fail($sformatf("unknown test %s", test_name));
     endcase

@@ -539,9 +539,34 @@ package pimc_tests_pkg;
 
     // reset_dp: rst_dp_n alone in traffic, in a settings transfer, in a table access, in a copy, and held long
 
+    // A dither write left pending in rst_dp_n while the table registers are rewritten. The access in flight must
+    // keep the address and data of its tbl_cmd write, and every field of the new values differs from those.
+    localparam logic [7:0] HELD_ADDR = 8'hF8;
+
+    task pending_rewrite_start(output logic [63:0] word);
+      logic [15:0] v;
+      word = {$urandom, $urandom};
+      ring.tbl_start(1, 1, 1, HELD_ADDR, word);
+      ring.read(REG_TBL_STATUS, v);
+      if (!v[0]) fail($sformatf("tbl_status %04h: table write not pending in rst_dp_n", v));
+      ring.write(REG_TBL_ADDR, {3'b0, 1'b0, 4'(1 * TAPS + 1), ~HELD_ADDR});
+      for (int j = 0; j < 4; j++) ring.write(8'(REG_TBL_DATA0 + j), ~word[16 * j +: 16]);
+    endtask
+
+    task pending_rewrite_check(logic [63:0] word);
+      bit done;
+      ring.tbl_wait(done);
+      if (!done) fail("table write pending across rst_dp_n refused");
+      ring.expect_reg(REG_TBL_ADDR);
+      for (int j = 0; j < 4; j++) ring.expect_reg(8'(REG_TBL_DATA0 + j));
+      ring.dither_expect(1, HELD_ADDR, word);
+      ring.master_expect(1, 1, ~HELD_ADDR, sb.master[sb.key(1, 1, ~HELD_ADDR)]);
+    endtask
+
     task run_reset_dp();
       logic [15:0] v;
       logic [31:0] word;
+      logic [63:0] held_word;
       logic [7:0] spare;
       logic [7:0] setting[$];
       int kinds[$];
@@ -604,15 +629,17 @@ package pimc_tests_pkg;
             copy_live();
           end
           5: begin
-            note("rst_dp_n held for 2 us, status read in reset");
+            note("rst_dp_n held for 2 us, status read in reset, table registers rewritten under a pending write");
             fork
               dp_reset_event(2200);
               begin
-                wait_ns(1000);
+                wait_ns(300);
+                pending_rewrite_start(held_word);
                 read_status(v);
                 if (!v[ST_DP_RESET]) fail($sformatf("status %04h does not show the datapath in reset", v));
               end
             join
+            pending_rewrite_check(held_word);
           end
           default: ;
         endcase
@@ -968,6 +995,7 @@ package pimc_tests_pkg;
         if (status != RING_BUSY) fail($sformatf("tbl_cmd during a pending access answered %0d", status));
         ring.tbl_wait(done);
       end
+      if (meter_case) meter_levels(fcw);
     endtask
 
     // Reset cases: a reset with the engine running in its first rewrite, then a partial dwell, a stop and a reset
@@ -1048,6 +1076,74 @@ package pimc_tests_pkg;
       longint best;
       if (!sb.meter_match(p, dwell, 0, now_cycle(), best))
         fail($sformatf("%s %0d is no sum of %0d idle spans at rx_out (first candidate %0d)", which, p, dwell, best));
+    endtask
+
+    // Idle RX alone with its own level on each branch, the canceller off, the meter oscillator stopped and the
+    // engine running. The branches' spans end in turn and each branch's spans have one power, so a dwell of four
+    // counted outputs holds every branch once wherever the meter is armed, and P+ and P- are both the sum of the
+    // four branch powers.
+    task meter_levels(logic [23:0] fcw);
+      logic [15:0] v, iter_before;
+      longint p, expected, level_cycle;
+      longint branch_power[4];
+      int amp[4];
+      realtime start;
+      note("meter on idle RX with its own level on each branch");
+      amp = '{24000, 400, 7000, 15000};
+      for (int b = 0; b < 4; b++) begin
+        drv.level[b] = make_cplx(rand_range(amp[b] / 2, amp[b]) * ($urandom_range(1) ? 1 : -1),
+                                 rand_range(-amp[b], amp[b]));
+        branch_power[b] = -1;
+      end
+
+      // stop the meter oscillator, which would sum a constant level to nothing
+      set_fcw(fcw, fcw, 0);
+      ring.write(REG_DWELL, 16'd4);
+      ring.read(REG_ITER, iter_before);
+      level_cycle = now_cycle();
+      drv.rx_levels = 1;
+      set_ctrl(0, 1);
+      wait_cancel();
+
+      // wait for one iteration; its update keeps the masters, since P+ equals P-
+      start = $realtime;
+      forever begin
+        wait_ns(500);
+        ring.read(REG_ITER, v);
+        if (v != iter_before) break;
+        if ($realtime - start > 40000) begin
+          fail("no iteration completed on the branch levels");
+          break;
+        end
+      end
+      set_ctrl(0, 0);
+      sb.live_push_copy();
+      wait_engine_stopped();
+      sb.live_settle();
+
+      // take one power per branch from the spans seen at rx_out
+      foreach (sb.spans[j]) begin
+        if (!sb.spans[j].idle || sb.spans[j].start <= level_cycle) continue;
+        if (branch_power[sb.spans[j].branch] >= 0 && branch_power[sb.spans[j].branch] != sb.spans[j].power)
+          sb.bench_fail($sformatf("branch %0d spans of one level have powers %0d and %0d", sb.spans[j].branch,
+                                  branch_power[sb.spans[j].branch], sb.spans[j].power));
+        branch_power[sb.spans[j].branch] = sb.spans[j].power;
+      end
+      expected = 0;
+      for (int b = 0; b < 4; b++) begin
+        if (branch_power[b] < 0) sb.bench_fail($sformatf("no idle span of branch %0d", b));
+        expected += branch_power[b];
+        note($sformatf("branch %0d level %0d,%0d, span power %0d", b, drv.level[b].i, drv.level[b].q,
+                       branch_power[b]));
+      end
+      ring.read_wide(REG_PPLUS0, p);
+      if (p != expected) fail($sformatf("branch levels: P+ %0d, expected %0d", p, expected));
+      meter_check(p, 4, "P+");
+      ring.read_wide(REG_PMINUS0, p);
+      if (p != expected) fail($sformatf("branch levels: P- %0d, expected %0d", p, expected));
+      meter_check(p, 4, "P-");
+      drv.rx_levels = 0;
+      wait_dp(LEAD + 30);
     endtask
 
     // collisions: register map errors, forwarding, cadence, align, saturation, held writes, refused access
