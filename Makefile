@@ -56,6 +56,7 @@ synth:
 	@mkdir -p $(LOGS)
 	@test -s $(RTL_LIST) || { echo "synth: no RTL list at $(RTL_LIST)"; exit 1; }
 	$(call run_stage,synth,none,$(SYNTH_INPUTS),do-yosys-canonicalize do-yosys do-1_synth,$(RESULTS)/1_synth.odb)
+	@cmp -s $(RESULTS)/1_2_yosys.v $(RESULTS)/1_synth.v || cp $(RESULTS)/1_2_yosys.v $(RESULTS)/1_synth.v
 
 floorplan: synth
 	$(call run_stage,floorplan,synth,$(FLOORPLAN_INPUTS),do-floorplan,$(RESULTS)/2_floorplan.odb)

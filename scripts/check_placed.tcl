@@ -65,8 +65,9 @@ foreach inst [$block getInsts] {
   }
 }
 report_item "supply pins connected" [expr {$floating == 0}] "$floating unconnected"
+# Cells are not yet on their rows after global placement, so the grid is checked with the fixed instances only.
 foreach net {VDD VSS} {
-  set passed [expr {![catch {check_power_grid -net $net} message]}]
+  set passed [expr {![catch {check_power_grid -net $net -floorplanning} message]}]
   report_item "power grid $net" $passed [expr {$passed ? "connected" : $message}]
 }
 

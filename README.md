@@ -14,7 +14,7 @@ and `scripts/layout_picture.py`. Macros are dark grey, logic is light grey and f
 
 ## Targets and results
 
-Figures come from the RTL of commit 46ce006 and the runs named in `runs/runs.csv`. Targets that need the routed
+Figures come from the RTL of commit 46ce006, the bench of commit e80774d and the runs named in `runs/runs.csv`. Targets that need the routed
 database are not measured yet.
 
 | target | limit | measured | run |
@@ -23,8 +23,9 @@ database are not measured yet.
 | RX in to RX out | 6 clk_dp cycles | 6 | bench `latency` |
 | TX reference to corrected output | 32 clk_dp cycles | 20 | bench `latency` |
 | bench runs | 12 of 12 pass | 12 of 12 | `signoff run --only bench` |
+| early sign-off on a placed database | lock, placement, constrained, sdc, exceptions | all pass | `signoff run --early` |
 | coverage | 90% lines and branches | pass | `signoff run --only coverage` |
-| mutants | 26 of 30, 14 of 20 | 45 of 50 caught | `signoff run --only mutants` |
+| mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | `signoff run --only mutants` |
 | crossings | every crossing listed | pass on the synthesized netlist | `signoff run --only crossings` |
 | four-state reset | no unknown control output | 4 of 4 pass | `scripts/reset_x.sh` |
 | scan flush | 8 chains | 8 chains pass (placed netlist) | `scripts/scan_flush.py` |
@@ -45,6 +46,19 @@ the four-state reset simulation, the constraints for both modes and the flow thr
 designed floorplan. What is open: setup on clk_dp (the adder tree misses by 58.6 ps at placement), the clock trees
 (balancing of the divided and gated trees against clk_dp), routing, GDS, the hand-off views and a whole sign-off
 run. `signoff/pending` lists each open item with its figure.
+
+Known gaps in verification, each found by reading the bench against the specification or by a mutant run:
+
+- Two mutants survive. One holds the meter-overrun bit of the status snapshot at 0; no traffic, legal or not, can
+  set that flag, because the RX path drops a second word in a clk_d2 cycle and the back end visits each branch
+  as often as the front end can fill it. The other clears the phase counter to 1 instead of 0, which only shortens
+  one divided cycle at a reset; zero-delay simulation shows nothing at the ports, and the RTL assertion for short
+  clk_d2 cycles catches it in the bench runs, which the mutant simulation leaves out.
+- The bench does not check that iter wraps at 65,536, that each cmd.copy write gives exactly one copy, the
+  transfer-in-flight status bit, or any TAPS other than 3.
+- A settings transfer is hit by rst_dp_n at six offsets over about 50 cycles, not in every cycle of the transfer.
+- The four-state reset simulation uses the project's own small models of the clock gate, inverter, AO22 and the
+  two fakerams, not the kit's Verilog, which Icarus cannot read.
 
 The cell count stays well above the planned 50,000 at every allowed tap count (88,951, 98,455 and 109,926 at
 TAPS = 3, 4 and 5, see `runs/taps.rst`), so TAPS = 3 is used and the block has 14 SRAMs rather than the 18 of
