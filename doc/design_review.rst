@@ -124,4 +124,5 @@ Second review
        long, which can corrupt an SRAM write.
      - high
      - clk_d2 is enabled at phases 1 and 3 and clk_d4 at phase 3, so a clear to 0 only lengthens a cycle.
-     - RTL assertion in the clock generator, ``reset_dp``
+     - RTL assertions in the clock generator (no clk_d2 cycle shorter than two clk_dp cycles, every clk_d4 edge
+       a clk_d2 edge) in every bench run, ``reset_dp``
