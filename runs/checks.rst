@@ -23,6 +23,6 @@ clk_d4 edge assertion      clk_d4 gate enabled on phase[1] alone            ``cl
 bench ``model`` run        tests/cases/model_stim.hex removed               ``model vectors missing from tests/cases``
 ========================== ================================================ ==============================================
 
-On the real design the scan flush passed on the placed netlist of the frozen RTL (eight chains of 588 to 856
+On the real design the scan flush passed on the placed netlist of run place-t3 (eight chains of 588 to 856
 flip-flops), the four-state reset simulation gave ``4 passed, 0 failed``, the latency check read 6 and 20 cycles,
 and the SLVT share of the placed frozen RTL was 15.02%. The clock check has not yet run on a routed database.
