@@ -30,8 +30,10 @@ database are not measured yet.
 | four-state reset | no unknown control output | 4 of 4 pass | `scripts/reset_x.sh` |
 | scan flush | 8 chains | 8 chains pass (placed netlist) | `scripts/scan_flush.py` |
 | cell count | about 50,000 planned | 88,531 at TAPS = 3 | `make synth` |
-| starting utilization | 54% | 54% | place-frozen |
-| aspect ratio | 2.2 | 2.2 (282.7 × 128.5 um) | place-frozen |
+| starting utilization | 54% | 53.8% | `make ci` on commit 2f42eec |
+| aspect ratio | 2.2 | 2.2 (core 262.5 × 119.3 um) | `make ci` on commit 2f42eec |
+| scan chains | 8, each within one tree | 8 chains, 6,137 of 6,137 scan flops | `make ci` on commit 2f42eec |
+| CI (`make ci`) | all steps pass | 4 passed, 0 failed in 22 min at 4 threads | commit 2f42eec |
 | setup at SS, clk_dp | 0 ps | -58.6 ps at placement, ideal clocks | place-frozen |
 | insertion delay, skew, crossing skew | 350 / 420 / 80 / 80 ps | not measured on a routed database | |
 | SLVT share | 28% | not measured on a routed database | |
