@@ -6,3 +6,4 @@ place-t4,TAPS 4 first RTL,global placement,-2912,,,,,,constraints.rst
 place-t3,TAPS 3 RTL before the adder-tree rework,detailed placement,-163.6,-6356.8,,,,16491,placement.rst
 cts-t3-stock,TAPS 3 RTL before the adder-tree rework,clock tree (stock),,,-478,,,,clock_tree.rst
 place-frozen,frozen RTL,detailed placement,-58.6,-852.9,,,,16491,placement.rst
+place-ci,frozen RTL with the flow of commit a368773,detailed placement,-68.7,-428,,,,,placement.rst

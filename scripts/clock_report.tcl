@@ -8,7 +8,15 @@ foreach lib $::env(LIBS) {
     read_liberty $lib
 }
 read_sdc $::env(SDC)
-read_spef $::env(SPEF)
+
+# Take parasitics from the extraction, or estimate them before routing
+if {$::env(SPEF) ne ""} {
+    read_spef $::env(SPEF)
+} else {
+    source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+    estimate_parasitics -placement
+    puts "clock report: parasitics estimated from placement, no SPEF given"
+}
 set_propagated_clock [all_clocks]
 file mkdir $out_dir
 
