@@ -30,7 +30,11 @@ Run            WNS (ps)  TNS (ps)  Worst endpoint
 ============== ========= ========= ==================================================
 place-t3       -163.6    -6,356.8  MAC complex-sum rank
 place-frozen   -58.6     -852.9    adder tree second level, rounding carry
+place-ci       -68.7     -428      adder tree second level; RX subtraction bits 15:14 at -34 to -21
 ============== ========= ========= ==================================================
+
+Run place-ci is the same RTL on the flow's later floorplan, with a core of 262.5 × 119.3 um, 82,801 cells after
+global placement and 15.0% SLVT. Its misses are on 36 endpoints.
 
 The remaining miss is 6.5% of the clk_dp period, on the carry chain of the adder tree's second level. It is left
 to the timing repair after the clock tree, since these placement figures are taken before any setup repair. The
