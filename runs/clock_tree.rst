@@ -20,3 +20,40 @@ tree is built from the pin and each gated tree from its gate, and hangs them bac
 buffer afterwards. The gates are ICGx4 in place of ICGx1. Measured at SS on that trial, the mean register latency
 per tree was 259 ps on clk_dp, 310 ps behind the clk_d2 gate, 268 ps behind the clk_d4 gate, and 282, 283 and
 266 ps behind the meter front end, engine and meter back end gates.
+
+Balanced trees on the frozen RTL
+--------------------------------
+
+Balancing with a target taken afresh in every round ratcheted upwards, each tree overtaking the others in turn,
+until all were about 70 ps later (clk_dp 361 to 435 ps with 30 delay buffers). The target is now fixed from the
+first measurement, which took 10 delay buffers to bring the tree means to 294 to 316 ps against 305 ps. Hanging the
+SRAM clock pins on the nearest leaf net made that leaf 91 ps late, so each SRAM now has its own BUFx8 at its clock
+pin, fed from the branch above the leaves.
+
+On the frozen RTL (run cts-frozen, flow of commit a368773) the repair after the tree fixed 37 setup endpoints and
+inserted 5,635 hold buffers, most on scan links and SRAM inputs (``[INFO RSZ-0032] Inserted 5635 hold buffers.``).
+With placement parasitics and propagated clocks, the flow's own timing session read:
+
+========= ============== ============ ============
+Clock     SS setup (ps)  SS hold (ps) FF hold (ps)
+========= ============== ============ ============
+clk_dp    +0.6           +10.5        +10.1
+clk_d2    +133           +29          +10.0
+clk_d4    +152           +31          +9.8
+clk_cfg   +4,897         +33          +10.2
+========= ============== ============ ============
+
+Register clock arrivals at SS with the late derate were 303 to 343 ps on clk_dp, 286 to 322 ps behind the clk_d2
+gate and 305 to 336 ps behind the clk_d4 gate, so all datapath registers lie within 57 ps of each other. The
+clk_cfg tree reads 433 to 442 ps and the master table clock pins 365 ps. The design then had 88,807 cells and
+14.4% SLVT.
+
+Global routing of that database (run grt-frozen) ended with no overflow (``Total 4232516 767628 18.14% 0 / 0 /
+0``), 589,639 um of wire, 0 antenna violations, and a worst setup slack of -0.35 ps at SS. Detailed routing was
+started from it.
+
+The project's clock report (scripts/clock_report.tcl with estimated parasitics) was run on the same database.
+It found the trees within 40 ps at SS and the worst crossing skew at 39.1 ps, but its arrivals (151 to 191 ps on
+clk_dp at SS) are about half of the flow session's, and the cause of that difference is not yet known. Its
+figures are therefore not used for the insertion-delay target until they agree with sign-off's on a routed
+database.

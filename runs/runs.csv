@@ -7,3 +7,5 @@ place-t3,TAPS 3 RTL before the adder-tree rework,detailed placement,-163.6,-6356
 cts-t3-stock,TAPS 3 RTL before the adder-tree rework,clock tree (stock),,,-478,,,,clock_tree.rst
 place-frozen,frozen RTL,detailed placement,-58.6,-852.9,,,,16491,placement.rst
 place-ci,frozen RTL with the flow of commit a368773,detailed placement,-68.7,-428,,,,,placement.rst
+cts-frozen,frozen RTL with the flow of commit a368773,clock tree and repair,0.6,0,9.8,,,,clock_tree.rst
+grt-frozen,frozen RTL with the flow of commit a368773,global route,-0.35,-0.35,,0,,,clock_tree.rst

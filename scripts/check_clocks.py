@@ -59,17 +59,29 @@ def main():
 
     # Worst path of every crossing endpoint at both corners
     merged = {}
+    ports = set()
     for corner in CORNERS:
         path = report_dir / f"crossings_{corner}.tsv"
         for row in read_table(path):
             key = (row["launch_clock"], row["capture_clock"], row["endpoint"])
             entry = merged.setdefault(key, {})
+            if "-" in (row["launch_arrival_ps"], row["capture_arrival_ps"]):
+                ports.add(row["endpoint"])
+                continue
             launch = number(row["launch_arrival_ps"], path)
             capture = number(row["capture_arrival_ps"], path)
             slack = number(row["slack_ps"], path)
             entry[(corner, row["check"])] = (row["startpoint"], launch, capture, slack)
+    for key in [key for key in merged if key[2] in ports]:
+        del merged[key]
+
+    # Scan inputs carry no data in func mode, and clock-gate enables are timed by the gates' own checks
+    scan_paths = [key for key in merged if key[2].endswith("/SI")]
+    gate_enables = {key: merged[key] for key in merged if key[2].endswith("/ENA")}
+    for key in scan_paths + list(gate_enables):
+        del merged[key]
     lines.append("")
-    lines.append(f"Crossings: {len(merged)} endpoints")
+    lines.append(f"Crossings: {len(merged)} register endpoints, {len(ports)} endpoints at ports or gates left out")
     header = f"{'launch':7} {'capture':7} {'endpoint':60}"
     for corner in CORNERS:
         for check in ("setup", "hold"):
@@ -95,6 +107,15 @@ def main():
                 if slack < 0:
                     misses.append(f"{corner} {check} {key[0]}->{key[1]} {key[2]}: slack {slack:.1f} ps")
         lines.append(text)
+    lines.append("")
+    lines.append(f"Clock-gate enables from the divided clocks: {len(gate_enables)}, held to slack, not to the skew target")
+    for key in sorted(gate_enables):
+        for (corner, check), value in sorted(gate_enables[key].items()):
+            _, launch, capture, slack = value
+            lines.append(f"{key[0]:7} {key[1]:7} {key[2]:60} {corner} {check:5} launch {launch:7.1f} capture {capture:7.1f} slack {slack:8.1f}")
+            if slack < 0:
+                misses.append(f"{corner} {check} {key[0]}->{key[1]} {key[2]}: slack {slack:.1f} ps")
+    lines.append(f"Scan inputs left out: {len(scan_paths)}")
     lines.append("")
     lines.append(f"worst crossing skew {worst_skew:.1f} ps")
     lines.append(f"misses {len(misses)}")

@@ -46,6 +46,27 @@ foreach clock_name [concat $related clk_cfg] {
 }
 close $sink_file
 
+# Find the clock pin of a path's register or macro, or none for a port or a gate
+proc clock_pin_of {pin} {
+    set cells [get_cells -quiet -of_objects $pin]
+    if {$cells eq ""} {
+        return ""
+    }
+    foreach candidate [get_pins -of_objects $cells] {
+        if {[get_property $candidate lib_pin_name] in {CLK clk}} {
+            return $candidate
+        }
+    }
+    return ""
+}
+
+proc clock_arrival {clock_pin check} {
+    if {$clock_pin eq ""} {
+        return "-"
+    }
+    return [get_property $clock_pin [expr {$check eq "max" ? "arrival_max_rise" : "arrival_min_rise"}]]
+}
+
 # Write the worst path of every endpoint between the related clocks
 set cross_file [open $out_dir/crossings_$corner.tsv w]
 puts $cross_file "check\tlaunch_clock\tcapture_clock\tstartpoint\tendpoint\tlaunch_arrival_ps\tcapture_arrival_ps\tslack_ps"
@@ -57,13 +78,18 @@ foreach check {max min} {
             }
             set ends [find_timing_paths -path_delay $check -from [get_clocks $launch] -to [get_clocks $capture] \
                 -group_path_count 1000000 -endpoint_path_count 1 -unique_paths_to_endpoint]
+            # Take names and slacks first, since reading arrivals invalidates the path ends
+            set rows {}
             foreach path_end $ends {
-                set path [$path_end path]
-                set start [get_full_name [get_property $path_end startpoint]]
-                set end [get_full_name [get_property $path_end endpoint]]
-                set launch_arrival [sta::format_time [$path_end source_clk_latency] 3]
-                set capture_arrival [sta::format_time [$path_end target_clk_delay] 3]
-                set slack [get_property $path_end slack]
+                set start_pin [get_property $path_end startpoint]
+                set end_pin [get_property $path_end endpoint]
+                lappend rows [list [get_full_name $start_pin] [get_full_name $end_pin] [get_property $path_end slack] \
+                    [clock_pin_of $start_pin] [clock_pin_of $end_pin]]
+            }
+            foreach row $rows {
+                lassign $row start end slack start_clock_pin end_clock_pin
+                set launch_arrival [clock_arrival $start_clock_pin $check]
+                set capture_arrival [clock_arrival $end_clock_pin $check]
                 puts $cross_file "[expr {$check eq "max" ? "setup" : "hold"}]\t$launch\t$capture\t$start\t$end\t$launch_arrival\t$capture_arrival\t$slack"
             }
             puts "crossings $check $launch -> $capture: [llength $ends] endpoints"

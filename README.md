@@ -7,10 +7,11 @@ meter and an SPSA engine tune the coefficients in the idle windows of the uplink
 flat ASAP7 block with 14 SRAM macros, clocked at 1,105.92 MHz (clk_dp) with on-block divide-by-2 and divide-by-4
 clocks and a 100 MHz register ring.
 
-![pimc after detailed placement: macro rows north and south, flip-flops coloured by unit](doc/images/pimc_placed.png)
+![pimc after global routing: macro rows north and south, flip-flops coloured by unit](doc/images/pimc_placed.png)
 
-The picture is the frozen RTL after detailed placement (run place-frozen), drawn by `scripts/layout_picture.tcl`
-and `scripts/layout_picture.py`. Macros are dark grey, logic is light grey and flip-flops are coloured by unit.
+The picture is the frozen RTL after the clock tree and global routing (run grt-frozen), drawn by
+`scripts/layout_picture.tcl` and `scripts/layout_picture.py`. Macros are dark grey, logic, clock and repair cells
+are light grey, and flip-flops are coloured by unit.
 
 ## Targets and results
 
@@ -34,9 +35,11 @@ database are not measured yet.
 | aspect ratio | 2.2 | 2.2 (core 262.5 × 119.3 um) | `make ci` on commit 2f42eec |
 | scan chains | 8, each within one tree | 8 chains, 6,137 of 6,137 scan flops | `make ci` on commit 2f42eec |
 | CI (`make ci`) | all steps pass | 4 passed, 0 failed in 22 min at 4 threads | commit 2f42eec |
-| setup at SS, clk_dp | 0 ps | -58.6 ps at placement, ideal clocks | place-frozen |
-| insertion delay, skew, crossing skew | 350 / 420 / 80 / 80 ps | not measured on a routed database | |
-| SLVT share | 28% | not measured on a routed database | |
+| setup at SS, clk_dp | 0 ps | +0.6 ps after the clock tree, -0.35 ps at global route (estimated parasitics) | cts-frozen, grt-frozen |
+| global route overflow | 0 | 0 | grt-frozen |
+| insertion delay, skew | 350 ps clk_dp, 420 ps divided, 80 ps | 343 ps clk_dp, 336 ps clk_d4, all datapath registers within 57 ps at SS (placement parasitics, estimate) | cts-frozen |
+| crossing skew | 80 ps | not measured on a routed database | |
+| SLVT share | 28% | 14.4% after the clock tree | cts-frozen |
 | static IR drop | 2% | not measured | |
 | sign-off in both modes at SS and FF | SIGNOFF PASS | not run | |
 
@@ -45,9 +48,9 @@ database are not measured yet.
 The design is not signed off. What is closed: the specification, the reference model, the RTL at TAPS = 3, the
 self-checking bench (all twelve runs pass), coverage, mutants, the crossing structure on the synthesized netlist,
 the four-state reset simulation, the constraints for both modes and the flow through detailed placement on a
-designed floorplan. What is open: setup on clk_dp (the adder tree misses by 58.6 ps at placement), the clock trees
-(balancing of the divided and gated trees against clk_dp), routing, GDS, the hand-off views and a whole sign-off
-run. `signoff/pending` lists each open item with its figure.
+designed floorplan, through a balanced clock tree with hold repaired, and through global routing with no overflow.
+What is open: detailed routing, GDS, the hand-off views and a whole sign-off run, and with them every figure that
+needs extracted parasitics. `signoff/pending` lists each open item with its figure.
 
 Known gaps in verification, each found by reading the bench against the specification or by a mutant run:
 
