@@ -69,12 +69,6 @@ reason = "ring reset pin, asynchronous at the pin, into its synchronizer on clk_
 
 [[crossing]]
 scheme = "reset"
-from = ["rst_dp_n", "rst_cfg_n"]
-modes = ["shift"]
-reason = "both reset pins stay asynchronous in shift mode, where their synchronizers run on clk_dp"
-
-[[crossing]]
-scheme = "reset"
 from = ["u_ring.rst_cfg"]
 reason = "ring reset level into the datapath, so that a set copied during a ring reset is discarded"
 
@@ -92,3 +86,10 @@ reason = "settings set and table request, held by the ring while its request is 
 scheme = "qualified"
 from = ["u_ring.held_snapshot_status", "u_ring.held_snapshot_settings", "u_ring.outcome_refused_d4", "u_engine.tbl_rdata"]
 reason = "snapshot and table result, held by the datapath while its acknowledge is high"
+
+[[crossing]]
+scheme = "static"
+from = ["u_ring.status_cfg"]
+to = ["scan_out"]
+modes = ["func"]
+reason = "the last flip-flop of the clk_cfg scan chain drives scan_out, which carries data only in shift mode; scan_en is held at 0 in func"

@@ -27,7 +27,7 @@ database are not measured yet.
 | early sign-off on a placed database | lock, placement, constrained, sdc, exceptions | all pass | `signoff run --early` |
 | coverage | 90% lines and branches | pass | `signoff run --only coverage` |
 | mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | `signoff run --only mutants` |
-| crossings | every crossing listed | pass on the synthesized netlist | `signoff run --only crossings` |
+| crossings | every crossing listed | pass on the globally routed netlist | `signoff run --only crossings` on grt-frozen |
 | four-state reset | no unknown control output | 4 of 4 pass | `scripts/reset_x.sh` |
 | scan flush | 8 chains | 8 chains pass (placed netlist) | `scripts/scan_flush.py` |
 | cell count | about 50,000 planned | 88,531 at TAPS = 3 | `make synth` |
