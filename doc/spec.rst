@@ -67,9 +67,10 @@ are valid in the same clk_d2 cycle.
 
 Each FIR multiply-accumulate unit *k* takes tap *k* of term 0 at the clk_dp edge inside that cycle and tap *k* of
 term 1 at the next clk_d2 edge, with the live-table read data and the tap vector both launched on clk_d2 into its
-clk_dp input registers. The unit forms the four 16 × 8 partial products of each real product in one rank and the
-complex sums in the next. An adder tree sums both terms over all taps in two ranks, and the estimate register holds
-the rounded result for one clk_d2 cycle, at a fixed phase.
+clk_dp input registers. The unit forms the 16 × 8 partial products in one rank and compresses them to a
+carry-save pair for each complex part in the next. The adder tree sums term 0 over all taps in the rank in which
+the MAC units finish term 1, adds term 1 in the next, and the estimate register takes the only full carry add of
+the path with the rounding, and holds the result for one clk_d2 cycle, at a fixed phase.
 
 The RX path crosses the die from west to east in six ranks. The subtraction is in the fourth, where the RX word meets
 the estimate register. Because the estimate is held for both clk_dp phases, an RX word in either phase finds the
@@ -94,7 +95,7 @@ Tap vector, table read          clk_d2   n+11
 MAC input (term 0, term 1)      clk_dp   n+12, n+13
 MAC partial products            clk_dp   n+13, n+14
 MAC complex sums                clk_dp   n+14, n+15
-Adder tree                      clk_dp   n+16
+Adder tree (term 0, both terms) clk_dp   n+15, n+16
 Estimate register               clk_dp   n+17
 RX port register (rank 1)       clk_dp   n+15                 RX word driven at n+14
 RX transport (ranks 2, 3)       clk_dp   n+16, n+17
