@@ -57,3 +57,7 @@ It found the trees within 40 ps at SS and the worst crossing skew at 39.1 ps, bu
 clk_dp at SS) are about half of the flow session's, and the cause of that difference is not yet known. Its
 figures are therefore not used for the insertion-delay target until they agree with sign-off's on a routed
 database.
+
+Detailed routing of that database (run drt-frozen) reported ``Completing 100% with 18104 violations`` after its
+first pass and ``Completing 100% with 3563 violations`` after the second. It was stopped during its third pass, so
+no routed database, GDS or sign-off figure comes from it.
