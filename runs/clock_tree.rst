@@ -58,6 +58,10 @@ clk_dp at SS) are about half of the flow session's, and the cause of that differ
 figures are therefore not used for the insertion-delay target until they agree with sign-off's on a routed
 database.
 
-Detailed routing of that database (run drt-frozen) reported ``Completing 100% with 18104 violations`` after its
-first pass and ``Completing 100% with 3563 violations`` after the second. It was stopped during its third pass, so
-no routed database, GDS or sign-off figure comes from it.
+Detailed routing of that database (run route-frozen) reported ``Completing 100% with 18104 violations`` after its
+first pass and ``Completing 100% with 3563 violations`` after the second, and reached 0 markers of the router's own
+check after four passes (3,373 s). At SS clk_dp then missed setup by 8.9 ps (TNS -26 ps on 8 endpoints, all in
+the low sums of u_fir.g_mac[1]), clk_d2 had +170 ps and clk_d4 +113 ps. FF hold read -7.5 ps on clk_d4 and
+-0.6 ps on clk_d2, but with both corners loaded in one session, which misstates hold on divided clocks. 4,272
+scan_en pins were over the maximum slew. The GDS and views were written from it, and no signoff run has been made
+on it yet.

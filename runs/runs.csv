@@ -9,4 +9,4 @@ place-frozen,frozen RTL,detailed placement,-58.6,-852.9,,,,16491,placement.rst
 place-ci,frozen RTL with the flow of commit a368773,detailed placement,-68.7,-428,,,,,placement.rst
 cts-frozen,frozen RTL with the flow of commit a368773,clock tree and repair,0.6,0,9.8,,,,clock_tree.rst
 grt-frozen,frozen RTL with the flow of commit a368773,global route,-0.35,-0.35,,0,,,clock_tree.rst
-drt-frozen,frozen RTL with the flow of commit a368773,detailed route (stopped in its third pass),,,,0,3563,,clock_tree.rst
+route-frozen,frozen RTL with the flow of commit a368773,detailed route and GDS,-8.9,-26,-7.5,0,0,,clock_tree.rst

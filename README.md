@@ -37,6 +37,8 @@ database are not measured yet.
 | CI (`make ci`) | all steps pass | 4 passed, 0 failed in 22 min at 4 threads | commit 2f42eec |
 | setup at SS, clk_dp | 0 ps | +0.6 ps after the clock tree, -0.35 ps at global route (estimated parasitics) | cts-frozen, grt-frozen |
 | global route overflow | 0 | 0 | grt-frozen |
+| setup at SS after routing | 0 ps | -8.9 ps, 8 endpoints (flow's own timing, not sign-off) | route-frozen |
+| router's own DRC check | 0 | 0 markers | route-frozen |
 | insertion delay, skew | 350 ps clk_dp, 420 ps divided, 80 ps | 343 ps clk_dp, 336 ps clk_d4, all datapath registers within 57 ps at SS (placement parasitics, estimate) | cts-frozen |
 | crossing skew | 80 ps | not measured on a routed database | |
 | SLVT share | 28% | 14.4% after the clock tree | cts-frozen |
@@ -49,8 +51,9 @@ The design is not signed off. What is closed: the specification, the reference m
 self-checking bench (all twelve runs pass), coverage, mutants, the crossing structure on the synthesized netlist,
 the four-state reset simulation, the constraints for both modes and the flow through detailed placement on a
 designed floorplan, through a balanced clock tree with hold repaired, and through global routing with no overflow.
-What is open: detailed routing, GDS, the hand-off views and a whole sign-off run, and with them every figure that
-needs extracted parasitics. `signoff/pending` lists each open item with its figure.
+The flow then routed to 0 markers of the router's own check and wrote a GDS (run route-frozen), with setup 8.9 ps
+short at SS and 4,272 scan_en pins over the maximum slew. What is open: those misses, a whole sign-off run, and
+every figure that needs it. `signoff/pending` lists each open item with its figure.
 
 Known gaps in verification, each found by reading the bench against the specification or by a mutant run:
 
