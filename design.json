@@ -97,7 +97,7 @@
   },
   "goal": {
     "figure": "bench_rx_msps",
-    "claimed": 491.67
+    "claimed": 491.63
   },
   "lineage": {
     "kind": "own",
