@@ -10,6 +10,8 @@ BUILD      := $(CURDIR)/build
 FLOW_WORK  := $(BUILD)/flow
 KEYS       := $(FLOW_WORK)/keys
 RESULTS    := $(FLOW_WORK)/results/asap7/pimc/base
+# The ECO variant holds the final database, repaired in place from the routed one
+FINAL_RESULTS := $(FLOW_WORK)/results/asap7/pimc/eco
 LOGS       := $(FLOW_WORK)/logs/asap7/pimc/base
 VIEWS      := $(BUILD)/views
 RTL_LIST   ?= $(CURDIR)/rtl/files.f
@@ -31,13 +33,16 @@ PLACE_INPUTS        =
 CTS_INPUTS          = flow/clock.tcl
 ROUTE_INPUTS        =
 FINAL_INPUTS        =
+ECO_INPUTS          = flow/eco.tcl
 
 # Run an ORFS stage unless its key is unchanged and its database is there
-# A key hashes the stage's input files with the key of the stage before it, so the dates of a fresh checkout do not matter.
+# A key hashes the contents of the stage's input files with the key of the stage before it, so neither the dates nor
+# the place of a fresh checkout matter.
 # $(1) stage, $(2) stage before, $(3) input files, $(4) ORFS targets, $(5) database
 define run_stage
 	@mkdir -p $(KEYS)
-	@key=$$( { cat $(KEYS)/$(2).key 2>/dev/null; sha256sum $(3) /dev/null; } | sha256sum | cut -c1-16 ); \
+	@key=$$( { cat $(KEYS)/$(2).key 2>/dev/null; for file in $(3); do sha256sum < $$file || echo missing $$file; done; } \
+	  | sha256sum | cut -c1-16 ); \
 	if [ -f $(5) ] && [ "$$key" = "$$(cat $(KEYS)/$(1).key 2>/dev/null)" ]; then \
 	  echo "$(1): unchanged, key $$key"; \
 	else \
@@ -50,7 +55,7 @@ define run_stage
 	fi
 endef
 
-.PHONY: synth floorplan global_place place cts route final views ci-flow signoff
+.PHONY: synth floorplan global_place place cts route final eco views ci-flow signoff
 
 synth:
 	@mkdir -p $(LOGS)
@@ -76,17 +81,23 @@ route: cts
 final: route
 	$(call run_stage,final,route,$(FINAL_INPUTS),do-finish do-gds,$(RESULTS)/6_final.gds)
 
+# Repair the last misses on the routed database, then the flow's final report and GDS on the result
+ECO_MARGINS = PIMC_ECO_INPUT=$(RESULTS) PIMC_ECO_SETUP_MARGIN=5 PIMC_ECO_HOLD_MARGIN=10
+eco: final
+	$(call run_stage,eco,final,$(ECO_INPUTS),FLOW_VARIANT=eco $(ECO_MARGINS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl \
+	  do-6_report do-gds,$(FINAL_RESULTS)/6_final.gds)
+
 # Hand-off views, one session for each corner and mode
-views: final
+views: eco
 	@mkdir -p $(VIEWS)
-	cp $(RESULTS)/6_final.gds $(VIEWS)/pimc.gds
-	cp $(RESULTS)/6_final.v $(VIEWS)/pimc.v
-	cp $(RESULTS)/6_final.spef $(VIEWS)/pimc.spef
+	cp $(FINAL_RESULTS)/6_final.gds $(VIEWS)/pimc.gds
+	cp $(FINAL_RESULTS)/6_final.v $(VIEWS)/pimc.v
+	cp $(FINAL_RESULTS)/6_final.spef $(VIEWS)/pimc.spef
 	cp constraints/func.sdc $(VIEWS)/pimc_func.sdc
 	cp constraints/shift.sdc $(VIEWS)/pimc_shift.sdc
 	for corner in slow fast; do \
 	  for mode in func shift; do \
-	    PIMC_VIEWS=$(VIEWS) PIMC_CORNER=$$corner PIMC_MODE=$$mode PIMC_RESULTS=$(RESULTS) \
+	    PIMC_VIEWS=$(VIEWS) PIMC_CORNER=$$corner PIMC_MODE=$$mode PIMC_RESULTS=$(FINAL_RESULTS) \
 	      $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl > $(FLOW_WORK)/views_$${mode}_$$corner.log 2>&1 \
 	      || { tail -20 $(FLOW_WORK)/views_$${mode}_$$corner.log; exit 1; }; \
 	  done; \

@@ -37,17 +37,17 @@ check-clocks:
 	@mkdir -p $(REPORTS)
 	for corner in SS FF; do \
 	  if [ $$corner = SS ]; then libs="$(call corner_libs,SS)"; else libs="$(call corner_libs,FF)"; fi; \
-	  CORNER=$$corner OUT_DIR=$(REPORTS)/clocks ODB=$(RESULTS)/6_final.odb SPEF=$(RESULTS)/6_final.spef \
+	  CORNER=$$corner OUT_DIR=$(REPORTS)/clocks ODB=$(FINAL_RESULTS)/6_final.odb SPEF=$(FINAL_RESULTS)/6_final.spef \
 	    SDC=constraints/func.sdc LIBS="$$libs" openroad -no_init -threads 4 -exit scripts/clock_report.tcl \
 	    > $(REPORTS)/clock_report_$$corner.log 2>&1 || { tail -20 $(REPORTS)/clock_report_$$corner.log; exit 1; }; \
 	done
 	$(PYTHON) scripts/check_clocks.py $(REPORTS)/clocks $(REPORTS)/crossings.rpt
 
 check-slvt:
-	ODB=$(RESULTS)/6_final.odb openroad -no_init -exit scripts/check_slvt.tcl
+	ODB=$(FINAL_RESULTS)/6_final.odb openroad -no_init -exit scripts/check_slvt.tcl
 
 check-scan:
-	$(PYTHON) scripts/scan_flush.py $(RESULTS)/6_final.odb
+	$(PYTHON) scripts/scan_flush.py $(FINAL_RESULTS)/6_final.odb
 
 check-latency:
 	$(PYTHON) scripts/check_latency.py $(BUILD)/signoff/pimc/report.json

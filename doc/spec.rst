@@ -197,6 +197,20 @@ The outline is 2.2 times as wide as it is tall, with the long side west to east,
 utilization. That is counted at the start of global placement, as the area of the scan-replaced standard cells,
 taps and macros over the core area.
 
+The outline that follows from it, and that the block's LEF carries, is:
+
+=============== ============================ ====================
+Outline         Size (um)                    Area (um\ :sup:`2`)
+=============== ============================ ====================
+Core            262.548 x 119.340            31,332
+Die             266.868 x 123.660            33,001
+Core margin     2.16 on each side            \-
+=============== ============================ ====================
+
+The core is 2.2 times as wide as it is tall (262.548 / 119.340 = 2.20), and the die adds a margin of 2.16 um on
+each side. These are the figures of the routed database (run route-frozen), where sign-off reads the same die and
+core areas.
+
 Term 0 has its live tables, master tables and dither store in the north macro row, and term 1 in the south row.
 Both rows are flush with the core edge. The fakeram pins all lie on the macro's west edge on M4, so macros are
 placed in pairs, one mirrored, facing a shared channel. MAC *k* sits between live tables (0, *k*) above and (1, *k*)

@@ -59,14 +59,16 @@ export PDN_TCL            = $(FLOW_DIR)/pdn.tcl
 # Placement
 export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan.tcl
-export SETUP_SLACK_MARGIN = 0
+# Detailed routing lost 9 ps of setup against global routing (runs/clock_tree.rst), so repair aims 10 ps past zero
+export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN  = 10
 
 # Clock tree
 export PRE_CTS_TCL  = $(FLOW_DIR)/clock.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/clock.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 30 -sink_clustering_max_diameter 60 \
+# Clusters of 60 um left 33 clock pins at 82 ps of slew at TT, against 60 ps (run route-frozen)
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 30 -sink_clustering_max_diameter 45 \
   -buf_list {BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL}
 export PIMC_CLOCK_GATE_CELL = ICGx4_ASAP7_75t_L
 export PIMC_DELAY_CELL = BUFx4_ASAP7_75t_SL

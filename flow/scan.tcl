@@ -173,7 +173,17 @@ set buffer_master [$db findMaster BUFx2_ASAP7_75t_$::env(PRIMARY_VT_TAG)]
 set index 0
 foreach chain $stitched {
   lassign $chain tree order
-  set previous [[$block findBTerm "scan_in\[$index\]"] getNet]
+  # Drive the chain from a buffer at its scan_in pin, so that the port meets no flop directly
+  set in_term [$block findBTerm "scan_in\[$index\]"]
+  set in_buffer [odb::dbInst_create $block $buffer_master "scan_in_buffer_$index"]
+  set previous [odb::dbNet_create $block "scan_in_buffer_${index}_net"]
+  [$in_buffer findITerm A] connect [$in_term getNet]
+  [$in_buffer findITerm Y] connect $previous
+  set pin_box [[lindex [$in_term getBPins] 0] getBBox]
+  set core [$block getCoreArea]
+  $in_buffer setLocation [expr {max([$core xMin], min([$core xMax] - [[$in_buffer getMaster] getWidth], [$pin_box xMin]))}] \
+    [expr {max([$core yMin], min([$core yMax] - [[$in_buffer getMaster] getHeight], [$pin_box yMin]))}]
+  $in_buffer setPlacementStatus PLACED
   foreach inst $order {
     [$inst findITerm SI] connect $previous
     set previous [[$inst findITerm QN] getNet]
@@ -209,38 +219,43 @@ foreach chain $stitched {
   incr index
 }
 
-# Buffer scan_en in two levels, by 20 um tile and by region
-# repair_design leaves a net under case analysis alone, so the flow builds this one itself.
-proc drive_loads {net loads master prefix tile} {
+# Buffer scan_en in four levels, by tile, region and branch, and one at the root
+# Each buffer drives at most a fixed number of loads in its tile, since one 20 um tile held 307 SE pins.
+proc drive_loads {net loads master prefix tile limit} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
-  set groups {}
+  set tiles {}
   foreach iterm $loads {
     lassign [$iterm getAvgXY] found x y
-    dict lappend groups "[expr {int($x / ($tile * $dbu))}] [expr {int($y / ($tile * $dbu))}]" $iterm
+    dict lappend tiles "[expr {int($x / ($tile * $dbu))}] [expr {int($y / ($tile * $dbu))}]" [list $x $y $iterm]
   }
   set inputs {}
   set index 0
-  dict for {key members} $groups {
-    set sum_x 0
-    set sum_y 0
-    foreach iterm $members {
-      lassign [$iterm getAvgXY] found x y
-      incr sum_x $x
-      incr sum_y $y
+  dict for {key entries} $tiles {
+    set entries [lsort -integer -index 0 $entries]
+    for {set first 0} {$first < [llength $entries]} {incr first $limit} {
+      set members [lrange $entries $first [expr {$first + $limit - 1}]]
+      set sum_x 0
+      set sum_y 0
+      foreach entry $members {
+        lassign $entry x y
+        incr sum_x $x
+        incr sum_y $y
+      }
+      set buffer [odb::dbInst_create $block $master "${prefix}_$index"]
+      set output [odb::dbNet_create $block "${prefix}_${index}_net"]
+      [$buffer findITerm Y] connect $output
+      foreach entry $members {
+        set iterm [lindex $entry 2]
+        $iterm disconnect
+        $iterm connect $output
+      }
+      [$buffer findITerm A] connect $net
+      $buffer setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+      $buffer setPlacementStatus PLACED
+      lappend inputs [$buffer findITerm A]
+      incr index
     }
-    set buffer [odb::dbInst_create $block $master "${prefix}_$index"]
-    set output [odb::dbNet_create $block "${prefix}_${index}_net"]
-    [$buffer findITerm Y] connect $output
-    foreach iterm $members {
-      $iterm disconnect
-      $iterm connect $output
-    }
-    [$buffer findITerm A] connect $net
-    $buffer setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
-    $buffer setPlacementStatus PLACED
-    lappend inputs [$buffer findITerm A]
-    incr index
   }
   return $inputs
 }
@@ -248,9 +263,21 @@ set scan_enable_loads {}
 foreach iterm [$scan_en getITerms] {
   if {[$iterm isInputSignal]} { lappend scan_enable_loads $iterm }
 }
-set tile_inputs [drive_loads $scan_en $scan_enable_loads [$db findMaster BUFx4_ASAP7_75t_$::env(PRIMARY_VT_TAG)] scan_enable_tile 20]
-set region_inputs [drive_loads $scan_en $tile_inputs [$db findMaster BUFx12_ASAP7_75t_$::env(PRIMARY_VT_TAG)] scan_enable_region 80]
-puts "Scan: scan_en drives [llength $region_inputs] region buffers, [llength $tile_inputs] tile buffers and [llength $scan_enable_loads] pins"
+set vt $::env(PRIMARY_VT_TAG)
+set tile_inputs [drive_loads $scan_en $scan_enable_loads [$db findMaster BUFx4_ASAP7_75t_$vt] scan_enable_tile 15 24]
+set region_inputs [drive_loads $scan_en $tile_inputs [$db findMaster BUFx8_ASAP7_75t_$vt] scan_enable_region 60 16]
+set branch_inputs [drive_loads $scan_en $region_inputs [$db findMaster BUFx16f_ASAP7_75t_$vt] scan_enable_branch 130 8]
+set root_inputs [drive_loads $scan_en $branch_inputs [$db findMaster BUFx16f_ASAP7_75t_$vt] scan_enable_root 1000 64]
+puts "Scan: scan_en drives [llength $root_inputs] root, [llength $branch_inputs] branch, [llength $region_inputs] region\
+  and [llength $tile_inputs] tile buffers, and [llength $scan_enable_loads] pins"
+
+# Repair the scan_en tree with its case analysis lifted
+# The tree alone left SE slews of 1.3 ns at SS, and repair_design passes over a net held by case analysis.
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+estimate_parasitics -placement
 
 # Remove tie cells left without loads
 foreach inst [$block getInsts] {
