@@ -117,6 +117,6 @@ ci-flow: global_place
 
 # Whole flow, then sign-off and the project's own scripts
 signoff: views
-	@status=0; signoff run signoff/pimc.toml || status=1; $(MAKE) --no-print-directory -k checks || status=1; exit $$status
+	@status=0; signoff run signoff/pimc.toml --record || status=1; $(MAKE) --no-print-directory -k checks || status=1; exit $$status
 
 include checks.mk

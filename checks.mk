@@ -9,7 +9,7 @@ REPORTS   = $(BUILD)/reports
 corner_libs = $(filter-out %SRAM% %FAKE%,$(wildcard $(LIB_DIR)/asap7sc7p5t_*VT_$(1)_nldm_*.lib*)) \
   $(LIB_DIR)/fakeram7_256x32.lib $(LIB_DIR)/fakeram_256x64.lib
 
-.PHONY: ci check-bench check-early check-reset check-clocks check-slvt check-scan check-latency checks
+.PHONY: ci check-bench check-early check-reset check-clocks check-slvt check-scan check-latency checks picture
 
 # The test command: function checks, the flow through global placement and its checks
 ci:
@@ -53,3 +53,8 @@ check-latency:
 	$(PYTHON) scripts/check_latency.py $(BUILD)/signoff/pimc/report.json
 
 checks: check-reset check-clocks check-slvt check-scan check-latency
+
+# Picture of the routed GDS for the README (doc/images/pimc_routed.png is committed from it)
+PYTHON_KLAYOUT ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
+picture:
+	$(PYTHON_KLAYOUT) scripts/routed_picture.py $(FINAL_RESULTS)/6_final.gds doc/images/pimc_routed.png

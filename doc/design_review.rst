@@ -1,8 +1,8 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had only the requirements and the plan, and again later
-by a second reading of the plan against the requirements. Each row gives the failing case that was shown, its
+The plan was read against the requirements before design work, with only the requirements and the plan at hand,
+and again later in a second reading. Each row gives the failing case that was shown, its
 severity, the fix that is now in the specification, and the test or run that covers it. Bench runs are named by
 their ``+test`` value.
 

@@ -229,12 +229,13 @@ repair_timing_helper
 # Repair hold from the scan inputs as the shift mode times them
 # The flow reads the func constraints, in which scan_en at 0 leaves the scan-in pins unchecked; in shift the scan_in
 # ports count from the mean clk_dp arrival with no delay, and the first flops of the chains missed hold there by up to
-# 46 ps after routing (run route-frozen). Each flop's other hold checks were repaired above.
+# 46 ps after routing (run route-frozen). The scan links' own hold checks, which func times too, were repaired
+# above to the same margin; a wider one here reached 6,221 SI pins.
 set_case_analysis 1 [get_ports scan_en]
 unset_path_exceptions -hold -from [get_ports scan_in*]
 set_input_delay {*}[at_mean_arrival clk_dp] -min 0 [get_ports scan_in*]
 estimate_parasitics -placement
-repair_timing -hold -hold_margin [expr {$::env(HOLD_SLACK_MARGIN) + 15}]
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 report_checks -path_delay min -from [get_ports scan_in*] -format end -group_path_count 8
 read_sdc $::env(PIMC_FUNC_SDC)
 detailed_placement

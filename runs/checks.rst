@@ -25,4 +25,9 @@ bench ``model`` run        tests/cases/model_stim.hex removed               ``mo
 
 On the real design the scan flush passed on the placed netlist of run place-t3 (eight chains of 588 to 856
 flip-flops), the four-state reset simulation gave ``4 passed, 0 failed``, the latency check read 6 and 20 cycles,
-and the SLVT share of the placed frozen RTL was 15.02%. The clock check has not yet run on a routed database.
+and the SLVT share of the placed frozen RTL was 15.02%. On the routed database of run route-frozen, with the flow's
+extracted parasitics, the clock check passed (clk_dp 249.4 to 323.0 ps at SS, skew 73.6 ps; 1,581 crossing
+endpoints), the SLVT share was 14.48% and the scan flush passed on all eight chains (runs/signoff.rst).
+
+``scripts/routed_picture.py`` is no check, but it stops with an error when the GDS lacks a top cell or one of the
+layers it draws; it was run on the GDS of run route-frozen only.

@@ -10,3 +10,4 @@ place-ci,frozen RTL with the flow of commit a368773,detailed placement,-68.7,-42
 cts-frozen,frozen RTL with the flow of commit a368773,clock tree and repair,0.6,0,9.8,,,,clock_tree.rst
 grt-frozen,frozen RTL with the flow of commit a368773,global route,-0.35,-0.35,,0,,,clock_tree.rst
 route-frozen,frozen RTL with the flow of commit a368773,detailed route and GDS,-8.9,-26,-7.5,0,0,,clock_tree.rst
+signoff-route-frozen,frozen RTL with the flow of commit a368773,whole sign-off run,-8.9,-26,-47.4,0,0,11201,signoff.rst

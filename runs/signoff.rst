@@ -8,7 +8,8 @@ First whole run, on the routed frozen RTL
 in 23 minutes (run signoff-route-frozen). Its verdict was SIGNOFF FAIL only because rows of signoff/pending named
 checks that passed (``nothing fails under the pending row ...: remove the row``); those rows went at commit
 0c52108. The checks that passed: lock, design, size, structure, crossings, placement, macros, grid, routing,
-antenna (the kit has no antenna rules), power (75.6 mW), IR, DRC (on 71 of 351 windows, as the tool draws them),
+antenna (the kit has no antenna rules), power (75.6 mW), IR, DRC (on 71 of 351 windows, as the tool draws them; 35,797 markers in 17 rules that stock blocks
+break too are not judged by it),
 LVS (metal and vias traced to the cells' pins; the kit has no device deck), equivalence and RTL (with scan_en and
 test_mode at 0; 5 of 19,155 compare points rest on random simulation), gatesim, corners, parasitics, bench,
 coverage, mutants, goals, SDC, exceptions and constrained.
