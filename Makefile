@@ -93,8 +93,6 @@ views: eco
 	cp $(FINAL_RESULTS)/6_final.gds $(VIEWS)/pimc.gds
 	cp $(FINAL_RESULTS)/6_final.v $(VIEWS)/pimc.v
 	cp $(FINAL_RESULTS)/6_final.spef $(VIEWS)/pimc.spef
-	cp constraints/func.sdc $(VIEWS)/pimc_func.sdc
-	cp constraints/shift.sdc $(VIEWS)/pimc_shift.sdc
 	for corner in slow fast; do \
 	  for mode in func shift; do \
 	    PIMC_VIEWS=$(VIEWS) PIMC_CORNER=$$corner PIMC_MODE=$$mode PIMC_RESULTS=$(FINAL_RESULTS) \

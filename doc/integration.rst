@@ -7,7 +7,8 @@ test it, and which views you get. The behaviour at the ports is in :doc:`interfa
 Views
 -----
 
-``make views`` writes the hand-off set into ``build/views/`` from the routed database.
+``make views`` writes the hand-off set into ``build/views/`` from the final database, the routed one after the ECO
+stage.
 
 =================================== ================================================================
 File                                Content
@@ -17,7 +18,8 @@ pimc.lef                            abstract with pins and obstructions, M1 to M
 pimc_func_slow.lib and three more   timing views for ``func`` and ``shift`` at SS and FF
 pimc.v                              final netlist, scan stitched
 pimc.spef                           parasitics of the final layout
-pimc_func.sdc, pimc_shift.sdc       the block's constraints for each mode
+pimc_func.sdc, pimc_shift.sdc       the block's constraints for each mode, written by the timer with the port
+                                    budgets resolved to numbers and reference pins, and without port drivers
 =================================== ================================================================
 
 Each timing view is written in an OpenROAD session of its own with one corner loaded, since a session with several

@@ -31,4 +31,11 @@ write_timing_model -library_name pimc_${mode}_$corner $views/pimc_${mode}_$corne
 if {$mode eq "func" && $corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/pimc.lef
 }
+
+# Write the mode's constraints as the timer holds them, once
+# The committed SDC computes its port budgets with procedures of the sign-off installation; this copy has the
+# resulting numbers and reference pins, and needs nothing else.
+if {$corner eq "slow"} {
+  write_sdc -no_timestamp $views/pimc_$mode.sdc
+}
 report_checks -path_delay min_max -group_path_count 1 -format end
