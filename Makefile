@@ -55,7 +55,7 @@ define run_stage
 	fi
 endef
 
-.PHONY: synth floorplan global_place place cts route final eco views ci-flow signoff
+.PHONY: synth floorplan global_place place cts route final eco views ci-flow check-floorplan signoff
 
 synth:
 	@mkdir -p $(LOGS)
@@ -82,7 +82,7 @@ final: route
 	$(call run_stage,final,route,$(FINAL_INPUTS),do-finish do-gds,$(RESULTS)/6_final.gds)
 
 # Repair the last misses on the routed database, then the flow's final report and GDS on the result
-ECO_MARGINS = PIMC_ECO_INPUT=$(RESULTS) PIMC_ECO_SETUP_MARGIN=5 PIMC_ECO_HOLD_MARGIN=10
+ECO_MARGINS = PIMC_ECO_INPUT=$(RESULTS) PIMC_ECO_SETUP_MARGIN=5 PIMC_ECO_HOLD_MARGIN=10 PIMC_ECO_CLOCK_SLEW=60
 eco: final
 	$(call run_stage,eco,final,$(ECO_INPUTS),FLOW_VARIANT=eco $(ECO_MARGINS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl \
 	  do-6_report do-gds,$(FINAL_RESULTS)/6_final.gds)
@@ -109,6 +109,10 @@ ci-flow: global_place
 	    PIMC_MODE=$$mode 2>&1 | tee $(FLOW_WORK)/check_placed_$$mode.log || exit 1; \
 	  ! grep -E "STA-[0-9]+\].* '[^']*' not found" $(FLOW_WORK)/check_placed_$$mode.log || exit 1; \
 	done
+	$(MAKE) --no-print-directory check-floorplan
+
+# Starting utilization, outline, macro rows and scan chains on the globally placed database
+check-floorplan:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl PIMC_DATABASE=$(RESULTS)/3_3_place_gp.odb \
 	  PIMC_FLOORPLAN_DATABASE=$(RESULTS)/2_floorplan.odb \
 	  2>&1 | tee $(FLOW_WORK)/check_floorplan.log

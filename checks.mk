@@ -52,7 +52,7 @@ check-scan:
 check-latency:
 	$(PYTHON) scripts/check_latency.py $(BUILD)/signoff/pimc/report.json
 
-checks: check-reset check-clocks check-slvt check-scan check-latency
+checks: check-reset check-floorplan check-clocks check-slvt check-scan check-latency
 
 # Picture of the routed GDS for the README (doc/images/pimc_routed.png is committed from it)
 PYTHON_KLAYOUT ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)

@@ -38,6 +38,68 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
+# Split each clock leaf whose register pins see more than the clock slew limit at the slow corner
+# Sign-off holds clock pins to 60 ps at TT; a BUFx12 leaf of 32 flops spread over 60 um reached 72 ps there and 77 ps
+# at SS (run route-r2). The sinks are halved along the leaf's longer side, each half gets a buffer of the same
+# master at its centre, and both buffers hang on the branch that fed the leaf.
+set leaves {}
+foreach pin [all_registers -clock_pins] {
+  if {[get_property $pin slew_max] > $::env(PIMC_ECO_CLOCK_SLEW)} {
+    dict set leaves [get_full_name [get_nets -of_objects $pin]] 1
+  }
+}
+proc centre {entries} {
+  set sum_x 0
+  set sum_y 0
+  foreach entry $entries {
+    incr sum_x [lindex $entry 0]
+    incr sum_y [lindex $entry 1]
+  }
+  return [list [expr {$sum_x / [llength $entries]}] [expr {$sum_y / [llength $entries]}]]
+}
+foreach name [dict keys $leaves] {
+  set net [$block findNet $name]
+  set driver ""
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } else {
+      lassign [$iterm getAvgXY] found x y
+      lappend sinks [list $x $y $iterm]
+    }
+  }
+  if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]] || [llength $sinks] < 4} {
+    puts "ECO: clock net $name left as it is, since no buffer drives it or it has under four sinks"
+    continue
+  }
+  set xs [lmap entry $sinks {lindex $entry 0}]
+  set ys [lmap entry $sinks {lindex $entry 1}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                  [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set sinks [lsort -integer -index $axis $sinks]
+  set half [expr {[llength $sinks] / 2}]
+  set first [lrange $sinks 0 [expr {$half - 1}]]
+  set second [lrange $sinks $half end]
+  set old_buffer [$driver getInst]
+  set branch [[$old_buffer findITerm A] getNet]
+  set new_buffer [odb::dbInst_create $block [$old_buffer getMaster] ${name}_split]
+  set new_net [odb::dbNet_create $block ${name}_split]
+  $new_net setSigType CLOCK
+  [$new_buffer findITerm A] connect $branch
+  [$new_buffer findITerm Y] connect $new_net
+  foreach entry $second {
+    set iterm [lindex $entry 2]
+    $iterm disconnect
+    $iterm connect $new_net
+  }
+  $old_buffer setLocation {*}[centre $first]
+  $old_buffer setPlacementStatus PLACED
+  $new_buffer setLocation {*}[centre $second]
+  $new_buffer setPlacementStatus PLACED
+  puts "ECO: clock leaf $name split, [llength $first] and [llength $second] sinks"
+}
+
 # Slew and capacitance with scan_en free, since repair_design passes over a net held by case analysis
 unset_case_analysis [get_ports scan_en]
 repair_design
