@@ -11,3 +11,5 @@ cts-frozen,frozen RTL with the flow of commit a368773,clock tree and repair,0.6,
 grt-frozen,frozen RTL with the flow of commit a368773,global route,-0.35,-0.35,,0,,,clock_tree.rst
 route-frozen,frozen RTL with the flow of commit a368773,detailed route and GDS,-8.9,-26,-7.5,0,0,,clock_tree.rst
 signoff-route-frozen,frozen RTL with the flow of commit a368773,whole sign-off run,-8.9,-26,-47.4,0,0,11201,signoff.rst
+route-r2,frozen RTL with the flow of commit 4b47175,detailed route and final report,0,0,,0,0,17018,signoff.rst
+signoff-route-r2,frozen RTL with the flow of commit 4b47175,sign-off timing groups before the ECO,11.75,0,-3.5,0,,,signoff.rst

@@ -72,3 +72,52 @@ On extracted parasitics the project's clock report and sign-off agree: sign-off 
 arrival at SS at 262 ps, inside the report's 249 to 323 ps. The earlier clock report on the clock-tree database,
 with parasitics estimated from placement, read about half the flow session's arrivals; the cause of that was not
 pursued, and those figures are not used.
+
+Second pass: the flow with those fixes (run route-r2)
+-----------------------------------------------------
+
+The flow of commit 4b47175 ran from synthesis to GDS on 8 threads (synthesis 5 min, floorplan 2, global placement
+6, placement 4, clock tree 15, global and detailed routing 51, final report 5). A first start of the clock-tree
+stage repaired the scan inputs' hold to a margin 15 ps wider than the func repair's and so reached every SI pin
+(``Found 6221 endpoints with hold violations``); it was stopped and started again at the same 10 ps. The figures of
+the flow's own sessions, with both corners loaded:
+
+================================= ===================================================================================
+Step                              Result
+================================= ===================================================================================
+scan_en tree (global placement)   1 root, 4 branch, 27 region and 322 tile buffers for 6,137 SE pins; repair found nothing
+clock tree, func repair           setup +10.6 ps after 73 endpoints were repaired; 5,573 hold buffers
+clock tree, scan_in hold          7 endpoints from -76.1 ps, 37 hold buffers, all scan_in paths then +12.8 ps or more
+global route                      0 overflow (``Total 4232553 771306 18.22% 0 / 0 / 0``), setup +10.1 ps, 141 hold buffers
+detailed route                    24,925, 3,593, 2,871, 129, 7 and 0 violations in six passes, 44 min, 28 GB
+final report                      setup WNS 0, worst setup slack +11.75 ps; design area 17,018 um2, 54% of the core
+================================= ===================================================================================
+
+Sign-off's timing groups on that database (``signoff run --only slack,clocks,electrical`` on a copy of the
+configuration pointed at it):
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed
+   FAIL  slack        35 of 36 items passed
+           fail hold/shift/FF: -0.003523 ns (at least 0), scan_in[6] to
+                u_fir.g_mac[0].u_mac.imag_high_sum[11]$_DFF_P_/SI; 1 of 12395 endpoints miss
+   FAIL  clocks       17 of 19 items passed
+           fail slew/func/TT: 71.588 ps (at most 60), u_fir.g_mac[1].u_mac.real_high_sum[9]$_DFF_P_/CLK;
+                25 of 6137 pins over
+   figures: period_ns=0.9042 setup_slack_ns=0.011751 hold_slack_ns=-0.003523
+
+So the scan-enable slew, the scan_in buffers and setup were mended in the flow itself, and one scan_in path and
+seven clock leaves were left. Leaf clknet_leaf_59_clk_dp, the worst, has 32 flops over 70 to 130 um in x: the
+45 um cluster bound did not hold the leaf's span. At SS its pins read up to 77 ps.
+
+The ECO stage
+~~~~~~~~~~~~~
+
+A first ECO run (flow/eco.tcl of commit 1463dd6) found no setup miss and 63 func hold endpoints under its 10 ps
+margin with both corners loaded (worst +6.3 ps), and one scan_in endpoint; it changed 65 cells and routed again
+the 1,926 nets of those cells and their 1,045 neighbours. Its detailed routing had passed the first pass (3,517
+violations) when it was stopped to add the clock-leaf split. The stage now halves every leaf whose pins read more
+than 60 ps at SS; in the second ECO run that split seven leaves (clknet_leaf_59_clk_dp, clknet_leaf_34_clk_dp,
+clknet_leaf_0_clk_d4, clknet_leaf_2_clk_engine, clknet_leaf_25_clk_d2, clknet_leaf_36_clk_d2 and
+clknet_leaf_37_clk_d2) into halves of 12 to 16 sinks.
