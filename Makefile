@@ -82,9 +82,9 @@ final: route
 	$(call run_stage,final,route,$(FINAL_INPUTS),do-finish do-gds,$(RESULTS)/6_final.gds)
 
 # Repair the last misses on the routed database, then the flow's final report and GDS on the result
-ECO_MARGINS = PIMC_ECO_INPUT=$(RESULTS) PIMC_ECO_SETUP_MARGIN=5 PIMC_ECO_HOLD_MARGIN=10 PIMC_ECO_CLOCK_SLEW=60
+ECO_ENV = PIMC_ECO_INPUT=$(RESULTS)
 eco: final
-	$(call run_stage,eco,final,$(ECO_INPUTS),FLOW_VARIANT=eco $(ECO_MARGINS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl \
+	$(call run_stage,eco,final,$(ECO_INPUTS),FLOW_VARIANT=eco $(ECO_ENV) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl \
 	  do-6_report do-gds,$(FINAL_RESULTS)/6_final.gds)
 
 # Hand-off views, one session for each corner and mode

@@ -3,6 +3,13 @@
 # their nets are routed again, and the result goes to the eco variant as 6_1_fill, from which the flow's own final
 # report and GDS steps run.
 
+# Margins in ps at the slow corner, and the clock-pin slew above which a clock leaf is split
+# Sign-off reads every corner in a session of its own, while this session holds both; the margins cover the
+# difference, which reached 4 ps of setup and 2 ps of hold after the first ECO with 5 and 10 ps (run eco-r2a).
+set setup_margin 10
+set hold_margin 15
+set clock_slew_limit 60
+
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 set input $::env(PIMC_ECO_INPUT)
@@ -44,7 +51,7 @@ global_route -start_incremental
 # master at its centre, and both buffers hang on the branch that fed the leaf.
 set leaves {}
 foreach pin [all_registers -clock_pins] {
-  if {[get_property $pin slew_max] > $::env(PIMC_ECO_CLOCK_SLEW)} {
+  if {[get_property $pin slew_max] > $clock_slew_limit} {
     dict set leaves [get_full_name [get_nets -of_objects $pin]] 1
   }
 }
@@ -83,7 +90,7 @@ foreach name [dict keys $leaves] {
   set second [lrange $sinks $half end]
   set old_buffer [$driver getInst]
   set branch [[$old_buffer findITerm A] getNet]
-  set new_buffer [odb::dbInst_create $block [$old_buffer getMaster] ${name}_split]
+  set new_buffer [odb::dbInst_create $block [$old_buffer getMaster] ${name}_split_buffer]
   set new_net [odb::dbNet_create $block ${name}_split]
   $new_net setSigType CLOCK
   [$new_buffer findITerm A] connect $branch
@@ -106,14 +113,14 @@ repair_design
 set_case_analysis 0 [get_ports scan_en]
 
 # Setup and hold in the func mode
-repair_timing -setup -setup_margin $::env(PIMC_ECO_SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(PIMC_ECO_HOLD_MARGIN)
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
 
 # Hold from the scan inputs as the shift mode times them (flow/clock.tcl does the same before routing)
 set_case_analysis 1 [get_ports scan_en]
 unset_path_exceptions -hold -from [get_ports scan_in*]
 set_input_delay {*}[at_mean_arrival clk_dp] -min 0 [get_ports scan_in*]
-repair_timing -hold -hold_margin $::env(PIMC_ECO_HOLD_MARGIN)
+repair_timing -hold -hold_margin $hold_margin
 read_sdc $::env(PIMC_FUNC_SDC)
 
 # Legalize only the cells that changed: the others are locked in place meanwhile
