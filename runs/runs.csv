@@ -13,3 +13,4 @@ route-frozen,frozen RTL with the flow of commit a368773,detailed route and GDS,-
 signoff-route-frozen,frozen RTL with the flow of commit a368773,whole sign-off run,-8.9,-26,-47.4,0,0,11201,signoff.rst
 route-r2,frozen RTL with the flow of commit 4b47175,detailed route and final report,0,0,,0,0,17018,signoff.rst
 signoff-route-r2,frozen RTL with the flow of commit 4b47175,sign-off timing groups before the ECO,11.75,0,-3.5,0,,,signoff.rst
+eco-r2a,frozen RTL with the flow of commit fda9958,ECO and whole sign-off run,-4.1,-6.4,-1.8,0,0,,signoff.rst

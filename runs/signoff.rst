@@ -121,3 +121,30 @@ violations) when it was stopped to add the clock-leaf split. The stage now halve
 than 60 ps at SS; in the second ECO run that split seven leaves (clknet_leaf_59_clk_dp, clknet_leaf_34_clk_dp,
 clknet_leaf_0_clk_d4, clknet_leaf_2_clk_engine, clknet_leaf_25_clk_d2, clknet_leaf_36_clk_d2 and
 clknet_leaf_37_clk_d2) into halves of 12 to 16 sinks.
+
+The ECO of commit fda9958 (run eco-r2a) routed its 4,114 nets to 0 violations in five passes (8,719, 631, 323,
+1 and 0) in 44 minutes. ``make signoff`` from a clean checkout of commit d081694, with the build folder's earlier
+stages reused by their content keys, then ran sign-off in full. Clocks (every clock pin now within 60 ps at TT),
+electrical, placement, size, grid, macros, corners, LVS, DRC, routing, bench, coverage, mutants, SDC, exceptions
+and constrained passed. The run was not clean:
+
+.. code-block:: text
+
+   ERROR gatesim      error final/build: yosys exited with 1: .../layout/final.v:358086: ERROR: Cannot add cell
+                      `\clknet_leaf_0_clk_d4_split' because a signal with the same name was already created
+   FAIL  parasitics   fail SS: 7 of 89936 loaded nets have no or partial parasitics (unrouted or open?):
+                      clknet_leaf_37_clk_d2_split, clknet_leaf_25_clk_d2_split, ...
+   OPEN  slack        fail setup/func/SS: -0.004131 ns (at least 0), u_fir.g_mac[1].u_mac.x_q[9]$_DFF_P_/QN to
+                      u_fir.g_mac[1].u_mac.imag_high_sum[6]$_DFF_P_/D; 2 of 12925 endpoints miss
+                      fail hold/func/FF: -0.001807 ns (at least 0), u_ring.tbl_wdata[15]$_SDFFE_PP0P_/QN to
+                      u_engine_mem.g_term[0].g_half[0].u_dither.u_sram/wd_in[15]; 1 of 12907 endpoints miss
+
+The same name error stopped equiv, rtl, structure, crossings, power and IR, and the project's scan flush
+(``Unsupported in C: Instance has the same name as variable``): the ECO had given each split leaf's new buffer
+the name of its new net. The project's clock report passed (clk_dp 253.5 to 319.4 ps at SS, skew 65.9 ps; at FF
+153.9 to 204.2 ps), the SLVT share was 14.51%, the floorplan check read 53.82% starting utilization and the
+latency check 6 and 20 cycles.
+
+The buffers are now named ``..._split_buffer``. The 4 ps of setup and 2 ps of hold that the ECO session, with
+both corners loaded and no parasitics yet on the split nets, did not see are met by wider margins in the script:
+10 ps of setup and 15 ps of hold (run eco-r2b).
