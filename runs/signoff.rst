@@ -148,3 +148,49 @@ latency check 6 and 20 cycles.
 The buffers are now named ``..._split_buffer``. The 4 ps of setup and 2 ps of hold that the ECO session, with
 both corners loaded and no parasitics yet on the split nets, did not see are met by wider margins in the script:
 10 ps of setup and 15 ps of hold (run eco-r2b).
+
+The last run: ECO with the fixes (run eco-r2b)
+-----------------------------------------------
+
+The ECO of commit af421f0 split the same seven leaves, found no setup miss under its 10 ps margin, inserted 1,182
+hold buffers to its 15 ps margin with both corners loaded, and 6 more for the scan inputs; it changed 1,202 cells
+and routed again the 20,326 nets of those cells and their 14,161 neighbours, to 0 violations in five passes
+(18,649, 1,308, 742, 14, 0). The stage took 41 minutes. The flow's final report then read setup WNS 0 and worst
+slack +0.10 ps.
+
+``make signoff`` from a clean checkout of commit e8cdff5, with the build folder's earlier stages reused by their
+content keys, ran to its verdict, ``SIGNOFF FAIL pimc (not signed off): 24 passed; failed: clocks, electrical,
+record; open: slack``. Clocks, electrical and record failed only because signoff/pending still named them
+(``nothing fails under the pending row ...: remove the row``), and those rows were removed. The one miss:
+
+.. code-block:: text
+
+   OPEN  slack        34 of 36 items passed
+         fail hold/func/FF: -0.000173 ns (at least 0), u_ring.tbl_wdata[15]$_SDFFE_PP0P_/QN to
+              u_engine_mem.g_term[0].g_half[0].u_dither.u_sram/wd_in[15]; 1 of 12907 endpoints miss
+         fail hold/shift/FF: the same path
+   figures: ... cell_area_um2=11312 wire_length_um=4.5145e+05 power_mw=75.777 period_ns=0.9042
+            setup_slack_ns=9.6e-05 hold_slack_ns=-0.000173
+
+Its figures are in runs/signoff.csv (``--record``). The project's checks in the same ``make signoff`` all passed:
+
+========================= ===========================================================================================
+Check                     Result
+========================= ===========================================================================================
+four-state reset          4 of 4 pass
+floorplan                 starting utilization 53.82% against 54% within 1.5 points; ``check_floorplan: all passed``
+clock trees, SS           clk_dp 253.8 to 322.1 ps (skew 68.4), clk_d2 253.8 to 299.4 (45.6), clk_d4 258.0 to 322.1
+                          (64.2), clk_cfg 345.3 to 355.9 (10.6)
+clock trees, FF           clk_dp 154.7 to 206.8 ps (52.1), clk_d2 154.7 to 191.4 (36.7), clk_d4 154.7 to 206.8
+                          (52.1), clk_cfg 178.4 to 188.8 (10.5)
+crossings                 1,581 register endpoints, worst crossing skew 46.7 ps, no negative slack
+SLVT share                12,968 of 90,381 standard-cell instances, 14.35%
+scan flush                8 chains of 588 to 926 flops pass on the final netlist
+latencies                 RX 6 cycles (limit 6), TX 20 (limit 32)
+========================= ===========================================================================================
+
+The hold miss is 0.17 ps on one SRAM data input; the flop and the SRAM are both on the clk_d4 tree. The ECO
+session holds both corners, and there a divided clock takes the slow corner's latency up to its divider at the
+fast corner too; that session's hold repair ended with every endpoint at 15.0 ps or more in its own view
+(``final ... 15.001``), so its view and sign-off's differ by over 15 ps on this path. A hold pass in a session of
+the fast corner alone is the next fix; it was not run here.

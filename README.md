@@ -7,55 +7,77 @@ meter and an SPSA engine tune the coefficients in the idle windows of the uplink
 flat ASAP7 block with 14 SRAM macros, clocked at 1,105.92 MHz (clk_dp) with on-block divide-by-2 and divide-by-4
 clocks and a 100 MHz register ring.
 
-![pimc after global routing: macro rows north and south, flip-flops coloured by unit](doc/images/pimc_placed.png)
+![pimc routed: macro rows north and south, M2 to M7 signal wiring, M8 and M9 supply straps](doc/images/pimc_routed.png)
 
-The picture is the frozen RTL after the clock tree and global routing (run grt-frozen), drawn by
-`scripts/layout_picture.tcl` and `scripts/layout_picture.py`. Macros are dark grey, logic, clock and repair cells
-are light grey, and flip-flops are coloured by unit.
-
-## Targets and results
-
-Figures come from the RTL of commit 46ce006, the bench of commit e80774d and the runs named in `runs/runs.csv`. Targets that need the routed
-database are not measured yet.
-
-| target | limit | measured | run |
-|---|---|---|---|
-| sustained throughput | 491.52 MS/s | 491.63 MS/s | bench `workload` |
-| RX in to RX out | 6 clk_dp cycles | 6 | bench `latency` |
-| TX reference to corrected output | 32 clk_dp cycles | 20 | bench `latency` |
-| bench runs | 12 of 12 pass | 12 of 12 | `signoff run --only bench` |
-| early sign-off on a placed database | lock, placement, constrained, sdc, exceptions | all pass | `signoff run --early` |
-| coverage | 90% lines and branches | pass | `signoff run --only coverage` |
-| mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | `signoff run --only mutants` |
-| crossings | every crossing listed | pass on the globally routed netlist | `signoff run --only crossings` on grt-frozen |
-| four-state reset | no unknown control output | 4 of 4 pass | `scripts/reset_x.sh` |
-| scan flush | 8 chains | 8 chains pass (placed netlist) | `scripts/scan_flush.py` |
-| cell count | about 50,000 planned | 88,531 at TAPS = 3 | `make synth` |
-| starting utilization | 54% | 53.8% | `make ci` on commit 2f42eec |
-| aspect ratio | 2.2 | 2.2 (core 262.5 × 119.3 um) | `make ci` on commit 2f42eec |
-| scan chains | 8, each within one tree | 8 chains, 6,137 of 6,137 scan flops | `make ci` on commit 2f42eec |
-| CI (`make ci`) | all steps pass | 4 passed, 0 failed in 22 min at 4 threads | commit 2f42eec |
-| setup at SS, clk_dp | 0 ps | +0.6 ps after the clock tree, -0.35 ps at global route (estimated parasitics) | cts-frozen, grt-frozen |
-| global route overflow | 0 | 0 | grt-frozen |
-| setup at SS after routing | 0 ps | -8.9 ps, 8 endpoints (flow's own timing, not sign-off) | route-frozen |
-| router's own DRC check | 0 | 0 markers | route-frozen |
-| insertion delay, skew | 350 ps clk_dp, 420 ps divided, 80 ps | 343 ps clk_dp, 336 ps clk_d4, all datapath registers within 57 ps at SS (placement parasitics, estimate) | cts-frozen |
-| crossing skew | 80 ps | not measured on a routed database | |
-| SLVT share | 28% | 14.4% after the clock tree | cts-frozen |
-| static IR drop | 2% | not measured | |
-| sign-off in both modes at SS and FF | SIGNOFF PASS | not run | |
+The picture is the final GDS of run eco-r2b, drawn by `make picture` (`scripts/routed_picture.py`): cell
+boundaries grey, M2 blue, M3 green, M4 red, M5 violet, M6 orange, M7 cyan, M8 olive and M9 pink. The SRAMs are
+the dark blocks of the two rows. `doc/images/pimc_placed.png` shows the earlier placement coloured by unit.
 
 ## Status
 
-The design is not signed off. What is closed: the specification, the reference model, the RTL at TAPS = 3, the
-self-checking bench (all twelve runs pass), coverage, mutants, the crossing structure on the synthesized netlist,
-the four-state reset simulation, the constraints for both modes and the flow through detailed placement on a
-designed floorplan, through a balanced clock tree with hold repaired, and through global routing with no overflow.
-The flow then routed to 0 markers of the router's own check and wrote a GDS (run route-frozen), with setup 8.9 ps
-short at SS and 4,272 scan_en pins over the maximum slew. What is open: those misses, a whole sign-off run, and
-every figure that needs it. `signoff/pending` lists each open item with its figure.
+The design is not signed off: one hold path misses by 0.17 ps at FF, and it stands in `signoff/pending`. The
+last `make signoff` ran from a clean checkout of commit e8cdff5 to its verdict (run eco-r2b); with the pending rows
+brought up to date after it (commit of this README), every check of `signoff run signoff/pimc.toml` passes but that
+one, and the project's own checks all pass.
 
-Known gaps in verification, each found by reading the bench against the specification or by a mutant run:
+Closed: the specification with the core and die outline, the bit-exact model, the RTL at TAPS = 3, the
+self-checking bench (12 of 12 runs), coverage, mutants, the constraints for `func` and `shift`, and the flow from
+RTL to GDS on the planned floorplan: eight scan chains stitched by location, balanced clock trees, routing on M2
+to M7 with M8 and M9 straps, fill, GDS, and an ECO stage on the routed database (`flow/eco.tcl`). Sign-off passes
+size, structure, crossings, placement, macros, grid, routing, power, IR, DRC, LVS, equivalence, RTL, gatesim,
+corners, parasitics, clocks, electrical, SDC, exceptions, constrained, bench, coverage, mutants, goals and
+record.
+
+Open (`signoff/pending`):
+
+- `pimc:slack`: hold at FF misses by 0.17 ps on u_ring.tbl_wdata[15] to an engine-memory SRAM's wd_in[15], in
+  both modes; setup passes by 0.1 ps. The ECO repairs hold with both corners loaded, which misstates a divided
+  clock's latency at FF; a hold pass with the fast corner alone is the next step.
+- `master_table_power`: the locked limits analyse every fakeram7_256x32 at 3 mW, while the specification gives
+  1 mW for each master table, so power and IR are analysed at the higher figure.
+
+Not applicable in sign-off: antenna (the kit has no antenna rules), frozen, rebuilt, levels and faults. The
+clock-pin slew of the SDC is not limited beyond the kit's own tables, so the project has no own clock-slew check;
+sign-off judges clock-pin slew against 60 ps at TT.
+
+The RTL is frozen at commit 46ce006. A later RTL change needs a reason from a report, a review or a failing test.
+
+## Targets and results
+
+Figures come from run eco-r2b: the flow of commit af421f0 and `make signoff` from a clean checkout of commit
+e8cdff5, recorded in `runs/signoff.csv` and `runs/signoff.rst`. The RTL is that of commit 46ce006 and the bench
+that of commit e80774d.
+
+| target | limit | measured | from |
+|---|---|---|---|
+| sustained throughput | 491.52 MS/s | 491.63 MS/s | bench `workload` |
+| RX in to RX out | 6 clk_dp cycles | 6 | bench `latency`, `make check-latency` |
+| TX reference to corrected output | 32 clk_dp cycles | 20 | bench `latency`, `make check-latency` |
+| bench runs | 12 of 12 pass | 12 of 12 | sign-off `bench` |
+| coverage | 90% lines and branches | pass | sign-off `coverage` |
+| mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | sign-off `mutants` |
+| setup, every mode and corner | 0 ps | +0.1 ps (clk_dp at SS) | sign-off `slack` |
+| hold, every mode and corner | 0 ps | **-0.17 ps** at FF, 1 endpoint (open) | sign-off `slack` |
+| clock-pin slew at TT | 60 ps | pass | sign-off `clocks` |
+| registers on port paths | 5% of the period or 30 ps of the mean | pass | sign-off `clocks` |
+| insertion delay, clk_dp | 350 ps | 322.1 ps at SS, 206.8 ps at FF | `make check-clocks` |
+| insertion delay, clk_d2 and clk_d4 | 420 ps | 299.4 and 322.1 ps at SS | `make check-clocks` |
+| skew within each domain | 80 ps | 68.4 ps worst (clk_dp at SS) | `make check-clocks` |
+| skew at crossings | 80 ps | 46.7 ps worst over 1,581 endpoints | `make check-clocks` |
+| SLVT share | 28% | 14.35% | `make check-slvt` |
+| starting utilization | 54% | 53.82% | `make check-floorplan` |
+| outline | 2.2:1 | core 262.548 x 119.340 um, die 266.868 x 123.660 um | `doc/spec.rst` |
+| scan chains | 8, each within one tree | 8 chains, 6,137 of 6,137 flops, flush passes | `make check-scan` |
+| four-state reset | no unknown control output | 4 of 4 pass | `make check-reset` |
+| static IR drop | 2% | pass | sign-off `ir` |
+| power (func, workload) | - | 75.8 mW | sign-off `power` |
+| DRC, LVS, routing | clean | pass | sign-off `drc`, `lvs`, `routing` |
+| cell count | about 50,000 planned | 88,517 after synthesis at TAPS = 3 | sign-off `size` |
+| standard-cell area | - | 11,312 um2 | sign-off figures |
+| CI (`make ci`) | all steps pass | 4 passed, 0 failed | commit d081694 |
+| sign-off | SIGNOFF PASS | not signed off: one hold miss | run eco-r2b |
+
+## Known gaps
 
 - Two mutants survive. One holds the meter-overrun bit of the status snapshot at 0; no traffic, legal or not, can
   set that flag, because the RX path drops a second word in a clk_d2 cycle and the back end visits each branch
@@ -67,23 +89,37 @@ Known gaps in verification, each found by reading the bench against the specific
 - A settings transfer is hit by rst_dp_n at six offsets over about 50 cycles, not in every cycle of the transfer.
 - The four-state reset simulation uses the project's own small models of the clock gate, inverter, AO22 and the
   two fakerams, not the kit's Verilog, which Icarus cannot read.
-
-The cell count stays well above the planned 50,000 at every allowed tap count (88,951, 98,455 and 109,926 at
-TAPS = 3, 4 and 5, see `runs/taps.rst`), so TAPS = 3 is used and the block has 14 SRAMs rather than the 18 of
-TAPS = 4. No function was added or removed to move the count.
+- Equivalence and the RTL comparison in sign-off hold scan_en and test_mode at 0 and leave the scan outputs out;
+  the scan chains are covered by the project's scan flush only. Five of 19,155 compare points rest on 20,000
+  random cycles rather than a proof.
+- Sign-off's DRC runs on a drawn sample of the die's windows (71 of 351 in the first whole run), and the kit has
+  no LVS device deck or antenna rules.
+- The SRAMs have typical timing views only; paths through them carry 10% derates and are estimates.
+- The sign-off SDC sources the port-budget procedures of the sign-off installation; the hand-off views carry the
+  resolved constraints instead (`doc/integration.rst`).
+- The cell count stays well above the planned 50,000 at every allowed tap count (88,951, 98,455 and 109,926 at
+  TAPS = 3, 4 and 5, see `runs/taps.rst`), so TAPS = 3 is used and the block has 14 SRAMs rather than the 18 of
+  TAPS = 4. No function was added or removed to move the count.
+- The locked limits analyse every fakeram7_256x32 at 3 mW, while the specification gives 1 mW for each master
+  table; the power and IR figures are therefore pessimistic for the master tables (`signoff/pending`,
+  `master_table_power`).
 
 ## Using the repository
 
 You need the installed `signoff` command (the project's sign-off tool), OpenROAD-flow-scripts at `$FLOW_HOME`
-with its ASAP7 platform, OpenROAD, Yosys with `read_slang`, Verilator 5, Icarus Verilog, KLayout and Python 3.
-Make `build/` a link to a folder with room for about 40 GB before you start.
+with its ASAP7 platform, OpenROAD, Yosys with `read_slang`, Verilator 5, Icarus Verilog, KLayout with its Python
+module, and Python 3. Make `build/` a link to a folder with room for about 60 GB before you start; detailed routing
+and the ECO stage each need about 28 GB of memory.
 
 | command | what it does |
 |---|---|
 | `make ci` | the test command: lock, design and bench checks, the flow through global placement with its checks, the early sign-off run and the floorplan check |
 | `make place`, `make cts`, `make route`, `make final` | the flow up to that stage, each stage redone only when the content of its inputs changed |
+| `make eco` | repairs the last slew, setup and hold misses on the routed database (`flow/eco.tcl`) and writes the final database, report and GDS |
 | `make views` | hand-off views into `build/views/`: GDS, LEF, Liberty for each corner and mode, netlist, SPEF, SDC |
-| `make signoff` | the whole flow, `signoff run signoff/pimc.toml` and the project's own checks |
+| `make signoff` | the whole flow, `signoff run signoff/pimc.toml --record` and the project's own checks |
+| `make checks` | the project's own checks on the final database: four-state reset, floorplan and utilization, clock trees and crossings, SLVT share, scan flush, latencies |
+| `make picture` | the routed picture above |
 
 | folder | content |
 |---|---|
@@ -91,8 +127,8 @@ Make `build/` a link to a folder with room for about 40 GB before you start.
 | `tb/`, `tests/` | self-checking testbench, model vectors, the four-state reset bench and check self-tests |
 | `model/` | bit-exact reference model and vector generator |
 | `constraints/` | SDC for the `func` and `shift` modes |
-| `flow/` | flow settings and Tcl for floorplan, pins, power grid, scan, clock tree and ECO |
-| `scripts/` | the project's own checks (clock trees and crossings, SLVT share, scan flush, latency, floorplan) |
+| `flow/` | flow settings and Tcl for floorplan, pins, power grid, scan, clock tree, ECO and views |
+| `scripts/` | the project's own checks (clock trees and crossings, SLVT share, scan flush, latency, floorplan) and pictures |
 | `signoff/` | sign-off configuration, locked limits and the list of open items |
 | `doc/` | specification, interface, integration notes and design review |
-| `runs/` | table of runs and a record of each run that decided something |
+| `runs/` | table of runs, a record of each run that decided something, and `signoff.csv`, the recorded sign-off figures |
