@@ -11,14 +11,15 @@ clocks and a 100 MHz register ring.
 
 The picture is the final GDS of run eco-r2b, drawn by `make picture` (`scripts/routed_picture.py`): cell
 boundaries grey, M2 blue, M3 green, M4 red, M5 violet, M6 orange, M7 cyan, M8 olive and M9 pink. The SRAMs are
-the dark blocks of the two rows. `doc/images/pimc_placed.png` shows the earlier placement coloured by unit.
+the blocks of the north and south rows, which only the supply straps cross. `doc/images/pimc_placed.png` shows the earlier placement coloured by unit.
 
 ## Status
 
 The design is not signed off: one hold path misses by 0.17 ps at FF, and it stands in `signoff/pending`. The
-last `make signoff` ran from a clean checkout of commit e8cdff5 to its verdict (run eco-r2b); with the pending rows
-brought up to date after it (commit of this README), every check of `signoff run signoff/pimc.toml` passes but that
-one, and the project's own checks all pass.
+last `make signoff` ran from a clean checkout of commit e8cdff5 to its verdict (run eco-r2b), and the project's own
+checks in it all passed. With the pending list brought up to date, a whole `signoff run signoff/pimc.toml` on the
+same database at commit da46e15 gives `SIGNOFF OPEN pimc (not signed off): 28 passed; open: slack; not
+applicable: frozen, antenna, rebuilt, levels, faults`.
 
 Closed: the specification with the core and die outline, the bit-exact model, the RTL at TAPS = 3, the
 self-checking bench (12 of 12 runs), coverage, mutants, the constraints for `func` and `shift`, and the flow from
