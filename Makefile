@@ -10,8 +10,9 @@ BUILD      := $(CURDIR)/build
 FLOW_WORK  := $(BUILD)/flow
 KEYS       := $(FLOW_WORK)/keys
 RESULTS    := $(FLOW_WORK)/results/asap7/pimc/base
-# The ECO variant holds the final database, repaired in place from the routed one
-FINAL_RESULTS := $(FLOW_WORK)/results/asap7/pimc/eco
+# The ECO variants hold the final database, repaired in place from the routed one
+ECO_RESULTS   := $(FLOW_WORK)/results/asap7/pimc/eco
+FINAL_RESULTS := $(FLOW_WORK)/results/asap7/pimc/eco_hold
 LOGS       := $(FLOW_WORK)/logs/asap7/pimc/base
 VIEWS      := $(BUILD)/views
 RTL_LIST   ?= $(CURDIR)/rtl/files.f
@@ -55,7 +56,7 @@ define run_stage
 	fi
 endef
 
-.PHONY: synth floorplan global_place place cts route final eco views ci-flow check-floorplan signoff
+.PHONY: synth floorplan global_place place cts route final eco eco_hold views ci-flow check-floorplan signoff
 
 synth:
 	@mkdir -p $(LOGS)
@@ -85,10 +86,16 @@ final: route
 ECO_ENV = PIMC_ECO_INPUT=$(RESULTS)
 eco: final
 	$(call run_stage,eco,final,$(ECO_INPUTS),FLOW_VARIANT=eco $(ECO_ENV) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl \
-	  do-6_report do-gds,$(FINAL_RESULTS)/6_final.gds)
+	  do-6_report do-gds,$(ECO_RESULTS)/6_final.gds)
+
+# Repair hold once more with the fast corner alone, on the ECO's result
+ECO_HOLD_INPUTS = flow/eco.tcl flow/eco_hold.tcl
+eco_hold: eco
+	$(call run_stage,eco_hold,eco,$(ECO_HOLD_INPUTS),FLOW_VARIANT=eco_hold CORNERS=fast PIMC_ECO_INPUT=$(ECO_RESULTS) \
+	  run RUN_SCRIPT=$(CURDIR)/flow/eco_hold.tcl do-6_report do-gds,$(FINAL_RESULTS)/6_final.gds)
 
 # Hand-off views, one session for each corner and mode
-views: eco
+views: eco_hold
 	@mkdir -p $(VIEWS)
 	cp $(FINAL_RESULTS)/6_final.gds $(VIEWS)/pimc.gds
 	cp $(FINAL_RESULTS)/6_final.v $(VIEWS)/pimc.v

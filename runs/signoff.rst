@@ -194,3 +194,28 @@ session holds both corners, and there a divided clock takes the slow corner's la
 fast corner too; that session's hold repair ended with every endpoint at 15.0 ps or more in its own view
 (``final ... 15.001``), so its view and sign-off's differ by over 15 ps on this path. A hold pass in a session of
 the fast corner alone is the next fix; it was not run here.
+
+Hold with the fast corner alone (run eco-hold)
+-----------------------------------------------
+
+The stage ``eco_hold`` runs flow/eco.tcl once more on the ECO's result, in a session that loads the fast corner
+alone (``CORNERS = fast``, flow/eco_hold.tcl), with a hold margin of 5 ps. It was started by hand with the command
+that ``make eco_hold`` gives, and its stage key was written afterwards from the same inputs. It found no setup miss
+and no clock leaf over the slew limit, 2 hold endpoints under its margin and inserted 3 hold buffers, changed 3
+cells and routed again the 94 nets of those cells and their 58 neighbours, to 0 violations in eight passes (252,
+48, 42, 2, 1, 1, ..., 0), in 13 minutes with the final report and GDS.
+
+A whole ``signoff run signoff/pimc.toml --record`` on it passed every check; its verdict,
+``SIGNOFF FAIL pimc (not signed off): 27 passed; failed: slack``, came only from the pending row of slack, which
+no longer failed (``nothing fails under the pending row pimc:slack: remove the row``):
+
+.. code-block:: text
+
+   figures: ... cell_area_um2=11312 wire_length_um=4.5146e+05 power_mw=75.777 period_ns=0.9042
+            setup_slack_ns=9.6e-05 hold_slack_ns=0.006144
+
+With that row removed, the confirming run is recorded below. The project's checks on this database all passed:
+clock trees at SS clk_dp 253.3 to 322.0 ps (skew 68.7), clk_d2 253.3 to 299.3 (46.0), clk_d4 257.9 to 322.0
+(64.1); at FF clk_dp 154.5 to 206.8 (52.3), clk_d2 154.5 to 191.4 (36.9), clk_d4 154.7 to 206.8 (52.1); worst
+crossing skew 47.0 ps over 1,581 endpoints; SLVT 12,968 of 90,384 instances, 14.35%; starting utilization 53.82%;
+scan flush on all eight chains; four-state reset 4 of 4; latencies 6 and 20 cycles.
