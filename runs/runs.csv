@@ -15,4 +15,4 @@ route-r2,frozen RTL with the flow of commit 4b47175,detailed route and final rep
 signoff-route-r2,frozen RTL with the flow of commit 4b47175,sign-off timing groups before the ECO,11.75,0,-3.5,0,,,signoff.rst
 eco-r2a,frozen RTL with the flow of commit fda9958,ECO and whole sign-off run,-4.1,-6.4,-1.8,0,0,,signoff.rst
 eco-r2b,frozen RTL with the flow of commit af421f0,ECO and whole sign-off run,0.1,0,-0.17,0,0,11312,signoff.rst
-eco-hold,frozen RTL with the flow of commit af421f0 and flow/eco_hold.tcl,hold pass at the fast corner and whole sign-off run,0.1,0,6.1,0,0,11312,signoff.rst
+eco-hold,frozen RTL with the flow of commit bc2688d,hold pass at the fast corner and whole sign-off run (SIGNOFF PASS),0.1,0,6.1,0,0,11312,signoff.rst

@@ -219,3 +219,7 @@ clock trees at SS clk_dp 253.3 to 322.0 ps (skew 68.7), clk_d2 253.3 to 299.3 (4
 (64.1); at FF clk_dp 154.5 to 206.8 (52.3), clk_d2 154.5 to 191.4 (36.9), clk_d4 154.7 to 206.8 (52.1); worst
 crossing skew 47.0 ps over 1,581 endpoints; SLVT 12,968 of 90,384 instances, 14.35%; starting utilization 53.82%;
 scan flush on all eight chains; four-state reset 4 of 4; latencies 6 and 20 cycles.
+
+The confirming run, ``signoff run signoff/pimc.toml --record`` at commit bc2688d on the same database, ended
+``SIGNOFF PASS pimc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`` in 20 minutes,
+with the figures above (hold +6.1 ps, setup +0.1 ps, power 75.8 mW), which it wrote to runs/signoff.csv.

@@ -9,45 +9,43 @@ clocks and a 100 MHz register ring.
 
 ![pimc routed: macro rows north and south, M2 to M7 signal wiring, M8 and M9 supply straps](doc/images/pimc_routed.png)
 
-The picture is the final GDS of run eco-r2b, drawn by `make picture` (`scripts/routed_picture.py`): cell
+The picture is the final GDS of run eco-hold, drawn by `make picture` (`scripts/routed_picture.py`): cell
 boundaries grey, M2 blue, M3 green, M4 red, M5 violet, M6 orange, M7 cyan, M8 olive and M9 pink. The SRAMs are
 the blocks of the north and south rows, which only the supply straps cross. `doc/images/pimc_placed.png` shows the earlier placement coloured by unit.
 
 ## Status
 
-The design is not signed off: one hold path misses by 0.17 ps at FF, and it stands in `signoff/pending`. The
-last `make signoff` ran from a clean checkout of commit e8cdff5 to its verdict (run eco-r2b), and the project's own
-checks in it all passed. With the pending list brought up to date, a whole `signoff run signoff/pimc.toml` on the
-same database at commit da46e15 gives `SIGNOFF OPEN pimc (not signed off): 28 passed; open: slack; not
-applicable: frozen, antenna, rebuilt, levels, faults`.
+The block is signed off. A whole `signoff run signoff/pimc.toml --record` on the final database at commit bc2688d
+(run eco-hold) ends `SIGNOFF PASS pimc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults,
+record`, in modes `func` and `shift` at SS, TT and FF, and the project's own checks pass on the same database. The
+final stage of that database, `flow/eco_hold.tcl`, was started by hand with the command that `make eco_hold`
+gives, and `make signoff` from a clean checkout has not yet been run through it (it was, through the stage before,
+at commit e8cdff5).
 
 Closed: the specification with the core and die outline, the bit-exact model, the RTL at TAPS = 3, the
 self-checking bench (12 of 12 runs), coverage, mutants, the constraints for `func` and `shift`, and the flow from
 RTL to GDS on the planned floorplan: eight scan chains stitched by location, balanced clock trees, routing on M2
-to M7 with M8 and M9 straps, fill, GDS, and an ECO stage on the routed database (`flow/eco.tcl`). Sign-off passes
-size, structure, crossings, placement, macros, grid, routing, power, IR, DRC, LVS, equivalence, RTL, gatesim,
-corners, parasitics, clocks, electrical, SDC, exceptions, constrained, bench, coverage, mutants, goals and
-record.
+to M7 with M8 and M9 straps, fill, GDS, and two ECO stages on the routed database (`flow/eco.tcl`, then
+`flow/eco_hold.tcl` with the fast corner alone). The project's own checks all pass on the final database.
 
 Open (`signoff/pending`):
 
-- `pimc:slack`: hold at FF misses by 0.17 ps on u_ring.tbl_wdata[15] to an engine-memory SRAM's wd_in[15], in
-  both modes; setup passes by 0.1 ps. The ECO repairs hold with both corners loaded, which misstates a divided
-  clock's latency at FF; a hold pass with the fast corner alone is the next step.
 - `master_table_power`: the locked limits analyse every fakeram7_256x32 at 3 mW, while the specification gives
-  1 mW for each master table, so power and IR are analysed at the higher figure.
+  1 mW for each master table, so power and IR are analysed at the higher figure. Sign-off passes on it; the row
+  stands because the lock misstates the specification.
 
-Not applicable in sign-off: antenna (the kit has no antenna rules), frozen, rebuilt, levels and faults. The
-clock-pin slew of the SDC is not limited beyond the kit's own tables, so the project has no own clock-slew check;
-sign-off judges clock-pin slew against 60 ps at TT.
+Not applicable in sign-off: antenna (the kit has no antenna rules), frozen, rebuilt, levels and faults. The SDC
+sets no clock-pin slew limit of its own, so the project has no own clock-slew check; sign-off judges clock-pin slew
+against 60 ps at TT. Setup passes by only 0.1 ps at SS (clk_dp), so any change to the layout needs its timing
+read again.
 
 The RTL is frozen at commit 46ce006. A later RTL change needs a reason from a report, a review or a failing test.
 
 ## Targets and results
 
-Figures come from run eco-r2b: the flow of commit af421f0 and `make signoff` from a clean checkout of commit
-e8cdff5, recorded in `runs/signoff.csv` and `runs/signoff.rst`. The RTL is that of commit 46ce006 and the bench
-that of commit e80774d.
+Figures come from run eco-hold: the flow of commit af421f0, its ECO stage and the fast-corner hold pass of
+`flow/eco_hold.tcl`, signed off at commit bc2688d and recorded in `runs/signoff.csv` and `runs/signoff.rst`. The
+RTL is that of commit 46ce006 and the bench that of commit e80774d.
 
 | target | limit | measured | from |
 |---|---|---|---|
@@ -58,13 +56,13 @@ that of commit e80774d.
 | coverage | 90% lines and branches | pass | sign-off `coverage` |
 | mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | sign-off `mutants` |
 | setup, every mode and corner | 0 ps | +0.1 ps (clk_dp at SS) | sign-off `slack` |
-| hold, every mode and corner | 0 ps | **-0.17 ps** at FF, 1 endpoint (open) | sign-off `slack` |
+| hold, every mode and corner | 0 ps | +6.1 ps | sign-off `slack` |
 | clock-pin slew at TT | 60 ps | pass | sign-off `clocks` |
 | registers on port paths | 5% of the period or 30 ps of the mean | pass | sign-off `clocks` |
-| insertion delay, clk_dp | 350 ps | 322.1 ps at SS, 206.8 ps at FF | `make check-clocks` |
-| insertion delay, clk_d2 and clk_d4 | 420 ps | 299.4 and 322.1 ps at SS | `make check-clocks` |
-| skew within each domain | 80 ps | 68.4 ps worst (clk_dp at SS) | `make check-clocks` |
-| skew at crossings | 80 ps | 46.7 ps worst over 1,581 endpoints | `make check-clocks` |
+| insertion delay, clk_dp | 350 ps | 322.0 ps at SS, 206.8 ps at FF | `make check-clocks` |
+| insertion delay, clk_d2 and clk_d4 | 420 ps | 299.3 and 322.0 ps at SS | `make check-clocks` |
+| skew within each domain | 80 ps | 68.7 ps worst (clk_dp at SS) | `make check-clocks` |
+| skew at crossings | 80 ps | 47.0 ps worst over 1,581 endpoints | `make check-clocks` |
 | SLVT share | 28% | 14.35% | `make check-slvt` |
 | starting utilization | 54% | 53.82% | `make check-floorplan` |
 | outline | 2.2:1 | core 262.548 x 119.340 um, die 266.868 x 123.660 um | `doc/spec.rst` |
@@ -75,8 +73,8 @@ that of commit e80774d.
 | DRC, LVS, routing | clean | pass | sign-off `drc`, `lvs`, `routing` |
 | cell count | about 50,000 planned | 88,517 after synthesis at TAPS = 3 | sign-off `size` |
 | standard-cell area | - | 11,312 um2 | sign-off figures |
-| CI (`make ci`) | all steps pass | 4 passed, 0 failed | commit d081694 |
-| sign-off | SIGNOFF PASS | not signed off: one hold miss | run eco-r2b |
+| CI (`make ci`) | all steps pass | 4 passed, 0 failed | commit da46e15 |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS (28 passed) | run eco-hold |
 
 ## Known gaps
 
@@ -116,7 +114,7 @@ and the ECO stage each need about 28 GB of memory.
 |---|---|
 | `make ci` | the test command: lock, design and bench checks, the flow through global placement with its checks, the early sign-off run and the floorplan check |
 | `make place`, `make cts`, `make route`, `make final` | the flow up to that stage, each stage redone only when the content of its inputs changed |
-| `make eco` | repairs the last slew, setup and hold misses on the routed database (`flow/eco.tcl`) and writes the final database, report and GDS |
+| `make eco`, `make eco_hold` | repair the last slew, setup and hold misses on the routed database (`flow/eco.tcl`), then hold once more with the fast corner alone (`flow/eco_hold.tcl`), each writing a database, report and GDS |
 | `make views` | hand-off views into `build/views/`: GDS, LEF, Liberty for each corner and mode, netlist, SPEF, SDC |
 | `make signoff` | the whole flow, `signoff run signoff/pimc.toml --record` and the project's own checks |
 | `make checks` | the project's own checks on the final database: four-state reset, floorplan and utilization, clock trees and crossings, SLVT share, scan flush, latencies |
