@@ -1,17 +1,17 @@
-run,rtl,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,record
-synth-t4,TAPS 4 first RTL,synthesis (ideal clocks),-217,-6588,,,,18761,taps.rst
-synth-t3,TAPS 3 first RTL,synthesis,,,,,,16119,taps.rst
-synth-t5,TAPS 5 first RTL,synthesis,,,,,,22784,taps.rst
+run,rtl,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,std_cell_area_um2,record
+synth-t4,TAPS 4 first RTL,synthesis (ideal clocks),-217,-6588,,,,11739,taps.rst
+synth-t3,TAPS 3 first RTL,synthesis,,,,,,10501,taps.rst
+synth-t5,TAPS 5 first RTL,synthesis,,,,,,12953,taps.rst
 place-t4,TAPS 4 first RTL,global placement,-2912,,,,,,constraints.rst
-place-t3,TAPS 3 RTL before the adder-tree rework,detailed placement,-163.6,-6356.8,,,,16491,placement.rst
+place-t3,TAPS 3 RTL before the adder-tree rework,detailed placement,-163.6,-6356.8,,,,10696,placement.rst
 cts-t3-stock,TAPS 3 RTL before the adder-tree rework,clock tree (stock),,,-478,,,,clock_tree.rst
-place-frozen,frozen RTL,detailed placement,-58.6,-852.9,,,,16491,placement.rst
+place-frozen,frozen RTL,detailed placement,-58.6,-852.9,,,,10696,placement.rst
 place-ci,frozen RTL with the flow of commit a368773,detailed placement,-68.7,-428,,,,,placement.rst
 cts-frozen,frozen RTL with the flow of commit a368773,clock tree and repair,0.6,0,9.8,,,,clock_tree.rst
 grt-frozen,frozen RTL with the flow of commit a368773,global route,-0.35,-0.35,,0,,,clock_tree.rst
 route-frozen,frozen RTL with the flow of commit a368773,detailed route and GDS,-8.9,-26,-7.5,0,0,,clock_tree.rst
 signoff-route-frozen,frozen RTL with the flow of commit a368773,whole sign-off run,-8.9,-26,-47.4,0,0,11201,signoff.rst
-route-r2,frozen RTL with the flow of commit 4b47175,detailed route and final report,0,0,,0,0,17018,signoff.rst
+route-r2,frozen RTL with the flow of commit 4b47175,detailed route and final report,0,0,,0,0,11223,signoff.rst
 signoff-route-r2,frozen RTL with the flow of commit 4b47175,sign-off timing groups before the ECO,11.75,0,-3.5,0,,,signoff.rst
 eco-r2a,frozen RTL with the flow of commit fda9958,ECO and whole sign-off run,-4.1,-6.4,-1.8,0,0,,signoff.rst
 eco-r2b,frozen RTL with the flow of commit af421f0,ECO and whole sign-off run,0.1,0,-0.17,0,0,11312,signoff.rst

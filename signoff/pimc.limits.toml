@@ -3,7 +3,8 @@
 kind = "block"
 kit = "asap7"
 
-# Planned size is about 50,000 cells; this ceiling is twice that
+# Planned at about 50,000 cells; this setting is twice that, and trial
+# synthesis at TAPS = 3 gave about 89,000
 cells = 100000
 
 [limits]
@@ -92,3 +93,9 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_rx_msps"
 min = 491.5
+
+# Outline at RTL freeze: core 262.548 x 119.340 um at 54% starting
+# utilization and 2.2:1, long side west to east; die 266.868 x 123.660 um
+[[goal]]
+figure = "die_area_um2"
+max = 33001.0
