@@ -9,7 +9,7 @@ REPORTS   = $(BUILD)/reports
 corner_libs = $(filter-out %SRAM% %FAKE%,$(wildcard $(LIB_DIR)/asap7sc7p5t_*VT_$(1)_nldm_*.lib*)) \
   $(LIB_DIR)/fakeram7_256x32.lib $(LIB_DIR)/fakeram_256x64.lib
 
-.PHONY: ci check-bench check-early check-reset check-clocks check-slvt check-scan check-latency checks picture
+.PHONY: ci check-bench check-early check-reset check-reset-sweep check-clocks check-slvt check-scan check-latency checks picture
 
 # The test command: function checks, the flow through global placement and its checks
 ci:
@@ -32,6 +32,10 @@ check-early: global_place
 check-reset:
 	scripts/reset_x.sh rtl/files.f $(CHECKS)/reset_x
 
+# Resets at their minimum length in every cycle of each clock-crossing transfer
+check-reset-sweep:
+	scripts/reset_sweep.sh rtl/files.f $(CHECKS)/reset_sweep $(SWEEP_SEED)
+
 # Clock trees and crossings at both corners, on the final layout
 check-clocks:
 	@mkdir -p $(REPORTS)
@@ -52,7 +56,7 @@ check-scan:
 check-latency:
 	$(PYTHON) scripts/check_latency.py $(BUILD)/signoff/pimc/report.json
 
-checks: check-reset check-floorplan check-clocks check-slvt check-scan check-latency
+checks: check-reset check-reset-sweep check-floorplan check-clocks check-slvt check-scan check-latency
 
 # Picture of the routed GDS for the README (doc/images/pimc_routed.png is committed from it)
 PYTHON_KLAYOUT ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)

@@ -161,6 +161,46 @@ pin has been high for 16 clk_d4 cycles, and releases all three at one clk_d4 ris
 its own synchronizer on the clk_cfg tree. The minimum lengths and what each reset does alone are given in
 :doc:`interface`.
 
+Resets in a transfer
+~~~~~~~~~~~~~~~~~~~~
+
+Either reset, or both, can meet a transfer between clocks in any of its cycles. The table gives what you see once
+both sides are out of reset, the register file has reloaded and no settings transfer is in flight. It holds for a
+reset of its minimum length or longer, starting in any cycle of the transfer, and "both" means the two pins fall
+together.
+
+=================== ================================ ================================ ===========================
+Transfer            rst_dp_n                         rst_cfg_n                        Both
+=================== ================================ ================================ ===========================
+Settings set        The datapath returns to its      The datapath keeps the old set   Both sides return to their
+                    defaults, then applies the       or applies the new one whole,    defaults. The set in flight
+                    register file's set whole.       and the register file reloads    is lost.
+                                                     that set.
+Status snapshot     The next snapshot carries the    The next snapshot carries the    As for rst_dp_n.
+                    datapath's reset status, with    datapath's status with its
+                    the sticky flags, iter, P+ and   sticky flags, and its applied
+                    P− at 0.                         set.
+Table write         The access is served after the   The table holds the old or the   As for rst_cfg_n.
+                    reset and ends with ``done``.    new word, whole. tbl_status
+                                                     reads 0.
+Table read          The access is served after the   tbl_status reads 0.              As for rst_cfg_n.
+                    reset and ends with ``done``,
+                    with the table's word in
+                    tbl_data.
+Live-table copy or  The pass is abandoned and is     The pass runs to its end, once.  As for rst_dp_n.
+rewrite             not repeated. Each address holds
+                    its old or its new words in all
+                    2·TAPS live tables.
+Meter words         Words waiting for the back end   No effect.                       As for rst_dp_n.
+                    are lost. The first word after
+                    the reset reaches it whole.
+=================== ================================ ================================ ===========================
+
+No side takes a transfer while it is in reset. The datapath acknowledges no set, snapshot or table request while
+rst_d2 or rst_d4 is asserted, and it applies no set and takes no table request while the ring reset level is set.
+After a ring reset, a write to tbl_cmd can answer busy for a few clk_cfg cycles, until the datapath side of an
+interrupted access has closed. The first access that it accepts is served normally.
+
 Timing exceptions
 -----------------
 

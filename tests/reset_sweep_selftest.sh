@@ -1,0 +1,53 @@
+#!/usr/bin/env bash
+# Reset sweep self-test
+
+set -u -o pipefail
+
+root=$(cd "$(dirname "$0")/.." && pwd)
+work=$root/build/checks/reset_sweep_selftest
+# A fixed seed keeps the self-test repeatable. The bad copy below failed 2 to 7 settings cases on each of ten seeds.
+seed=${1:-1}
+mkdir -p "$work"
+cd "$root" || exit 1
+
+# Copy the ring with the settings take ignoring the ring reset level
+sed "/clk_d2 domain: settings/,/assign set_cancel/{/\.q /!s/ring_reset_sync/1'b0/g}" rtl/pimc_ring.sv \
+    > "$work/pimc_ring.sv"
+changed=$(diff rtl/pimc_ring.sv "$work/pimc_ring.sv" | grep -c '^>')
+if [[ $changed -lt 5 ]]; then
+    echo "reset_sweep_selftest: FAIL, only $changed uses of the ring reset level found to remove"
+    exit 1
+fi
+sed "s|^rtl/pimc_ring.sv$|$work/pimc_ring.sv|" rtl/files.f > "$work/files.f"
+if ! grep -q "^$work/pimc_ring.sv$" "$work/files.f"; then
+    echo "reset_sweep_selftest: FAIL, rtl/pimc_ring.sv not found in rtl/files.f"
+    exit 1
+fi
+
+# Expect the copy to fail
+echo "reset_sweep_selftest: RTL whose settings take ignores the ring reset level ($changed lines changed), seed $seed"
+if scripts/reset_sweep.sh "$work/files.f" "$work/bad" "$seed"; then
+    echo "reset_sweep_selftest: FAIL, the ignored ring reset level was not seen"
+    exit 1
+fi
+if ! grep -q '^CASE settings rst_cfg_n .* FAIL$' "$work/bad/settings.log"; then
+    echo "reset_sweep_selftest: FAIL, the copy failed for another reason than a settings case in rst_cfg_n"
+    exit 1
+fi
+echo "reset_sweep_selftest: copy fails in $(grep -c ' FAIL$' "$work/bad/settings.log") settings cases, as expected"
+
+# Expect the checkout to pass the settings cases that the copy fails
+# The whole sweep's verdict on the checkout is printed as it is, since another group can hold a miss of its own.
+echo "reset_sweep_selftest: RTL as checked in"
+if scripts/reset_sweep.sh rtl/files.f "$work/good" "$seed"; then
+    echo "reset_sweep_selftest: the checked-in RTL passes the whole sweep"
+else
+    echo "reset_sweep_selftest: the checked-in RTL fails the sweep in: $(grep -l ' FAIL$' "$work"/good/*.log | xargs -r -n1 basename | tr '\n' ' ')"
+fi
+settings_pass=$(grep -c '^CASE settings .* PASS$' "$work/good/settings.log" 2>/dev/null)
+if [[ $settings_pass -ne 192 ]]; then
+    echo "reset_sweep_selftest: FAIL, the checked-in RTL passes $settings_pass of 192 settings cases"
+    exit 1
+fi
+echo "reset_sweep_selftest: checked-in RTL passes 192 of 192 settings cases"
+echo "reset_sweep_selftest: pass"

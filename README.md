@@ -26,7 +26,7 @@ Closed: the specification with the core and die outline, the bit-exact model, th
 self-checking bench (12 of 12 runs), coverage, mutants, the constraints for `func` and `shift`, and the flow from
 RTL to GDS on the planned floorplan: eight scan chains stitched by location, balanced clock trees, routing on M2
 to M7 with M8 and M9 straps, fill, GDS, and two ECO stages on the routed database (`flow/eco.tcl`, then
-`flow/eco_hold.tcl` with the fast corner alone). The project's own checks all pass on the final database.
+`flow/eco_hold.tcl` with the fast corner alone). The project's own checks all pass on the final database, except the reset sweep, which was added after sign-off and holds one miss in its table-read cases (see Known gaps).
 
 Open (`signoff/pending`):
 
@@ -68,6 +68,7 @@ RTL is that of commit 46ce006 and the bench that of commit e80774d.
 | outline | 2.2:1 | core 262.548 x 119.340 um, die 266.868 x 123.660 um | `doc/spec.rst` |
 | scan chains | 8, each within one tree | 8 chains, 6,137 of 6,137 flops, flush passes | `make check-scan` |
 | four-state reset | no unknown control output | 4 of 4 pass | `make check-reset` |
+| reset sweep | every case passes | 689 of 703 (14 table reads in rst_dp_n fail) | `make check-reset-sweep` |
 | static IR drop | 2% | pass | sign-off `ir` |
 | power (func, workload) | - | 75.8 mW | sign-off `power` |
 | DRC, LVS, routing | clean | pass | sign-off `drc`, `lvs`, `routing` |
@@ -83,9 +84,14 @@ RTL is that of commit 46ce006 and the bench that of commit e80774d.
   as often as the front end can fill it. The other clears the phase counter to 1 instead of 0, which only shortens
   one divided cycle at a reset; zero-delay simulation shows nothing at the ports, and the RTL assertion for short
   clk_d2 cycles catches it in the bench runs, which the mutant simulation leaves out.
-- The bench does not check that iter wraps at 65,536, that each cmd.copy write gives exactly one copy, the
-  transfer-in-flight status bit, or any TAPS other than 3.
-- A settings transfer is hit by rst_dp_n at six offsets over about 50 cycles, not in every cycle of the transfer.
+- The sign-off bench does not check that iter wraps at 65,536, that each cmd.copy write gives exactly one copy,
+  or the transfer-in-flight status bit, and no bench runs any TAPS other than 3. The reset sweep checks the
+  first three (`runs/reset_sweep.rst`).
+- The sign-off bench hits a settings transfer with rst_dp_n at six offsets only. The reset sweep
+  (`make check-reset-sweep`) asserts each reset alone and both together, at the minimum lengths, in every cycle of
+  each transfer between clocks. It fails in one place: a table read hit by rst_dp_n after the engine has answered
+  but before the ring has taken the word ends with `done` and tbl_data 0, because rst_d4 clears the engine's
+  read-data register. The RTL is frozen, so this miss stands (`runs/reset_sweep.rst`).
 - The four-state reset simulation uses the project's own small models of the clock gate, inverter, AO22 and the
   two fakerams, not the kit's Verilog, which Icarus cannot read.
 - Equivalence and the RTL comparison in sign-off hold scan_en and test_mode at 0 and leave the scan outputs out;
@@ -117,13 +123,13 @@ and the ECO stage each need about 28 GB of memory.
 | `make eco`, `make eco_hold` | repair the last slew, setup and hold misses on the routed database (`flow/eco.tcl`), then hold once more with the fast corner alone (`flow/eco_hold.tcl`), each writing a database, report and GDS |
 | `make views` | hand-off views into `build/views/`: GDS, LEF, Liberty for each corner and mode, netlist, SPEF, SDC |
 | `make signoff` | the whole flow, `signoff run signoff/pimc.toml --record` and the project's own checks |
-| `make checks` | the project's own checks on the final database: four-state reset, floorplan and utilization, clock trees and crossings, SLVT share, scan flush, latencies |
+| `make checks` | the project's own checks on the final database: four-state reset, reset sweep, floorplan and utilization, clock trees and crossings, SLVT share, scan flush, latencies |
 | `make picture` | the routed picture above |
 
 | folder | content |
 |---|---|
 | `rtl/` | SystemVerilog of the block, one module per file, `rtl/files.f` in compile order |
-| `tb/`, `tests/` | self-checking testbench, model vectors, the four-state reset bench and check self-tests |
+| `tb/`, `tests/` | self-checking testbench, the reset sweep bench (`tb/sweep/`), model vectors, the four-state reset bench and check self-tests |
 | `model/` | bit-exact reference model and vector generator |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | flow settings and Tcl for floorplan, pins, power grid, scan, clock tree, ECO and views |
