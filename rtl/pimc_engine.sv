@@ -408,10 +408,10 @@ module pimc_engine #(
     end
 
     // Return the table word to the ring
+    // The word has no reset: the ring takes it when the acknowledge falls, which rst_d4 can cause just after the
+    // engine has answered, and a read served before the reset must still return its word.
     always_ff @(posedge clk_engine) begin
-        if (rst_d4) begin
-            tbl_rdata <= 64'd0;
-        end else if (state == TABLE_READ) begin
+        if (state == TABLE_READ) begin
             tbl_rdata <= table_word;
         end
     end

@@ -8,10 +8,10 @@ random time, and starts the reset in a random clk_dp cycle of the swept cycle. A
 outcome that the specification gives under "Resets in a transfer". While every case runs, monitors check that no
 side takes a transfer in its reset, that the applied set is only ever the old, the new or the default set, that
 every RX word is dropped or passed as the reset rules allow, and that every live-table write and meter word
-arrives once and unchanged. The bench is ``tb/sweep/reset_sweep_tb.sv``. It runs on the frozen RTL in Verilator,
+arrives once and unchanged. The bench is ``tb/sweep/reset_sweep_tb.sv``. It runs on the RTL in Verilator,
 and ``scripts/reset_sweep.sh`` (``make check-reset-sweep``) builds and runs it.
 
-The run recorded here is ``make check-reset-sweep SWEEP_SEED=20261225`` on the RTL of commit 46ce006. It took 38 s
+The first run recorded here is ``make check-reset-sweep SWEEP_SEED=20261225`` on the RTL of commit 46ce006. It took 38 s
 on four threads, and its largest process (the C++ build) used 489 MB. The runner printed:
 
 ::
@@ -74,7 +74,7 @@ The miss
 --------
 
 A table read that rst_dp_n hits after the engine has answered, but before the ring has taken the word, ends with
-``done`` and tbl_data 0. This is a fault of the frozen RTL against the rule that a pending table access is served
+``done`` and tbl_data 0. This was a fault of the frozen RTL against the rule that a pending table access is served
 after the reset. It failed at offsets 14 to 26 and 29 with this seed (13 or 14 offsets with seeds 1, 4242 and 31337). The
 trace of offset 14, written by
 ``build/checks/reset_sweep/obj/reset_sweep +group=table_read +seed=20261225 "+trace=table_read rst_dp_n offset 14"``
@@ -94,7 +94,28 @@ Time (ns)     Event
 The ring takes the read word when the acknowledge falls and relies on the engine holding it until the next access,
 but the datapath reset clears both. A table write in the same window is correct, because the write lands before the
 acknowledge. A fix would keep ``tbl_rdata`` out of the datapath reset, or have the ring take the word when the
-acknowledge rises. The RTL is frozen, so the cases stay in and the sweep fails until the RTL changes.
+acknowledge rises.
+
+The fix takes the first way. ``tbl_rdata`` in ``rtl/pimc_engine.sv`` no longer has a reset, so a word that the engine
+has returned stays in place until the next read, whatever rst_d4 does meanwhile. The register is loaded only in
+TABLE_READ, and the ring copies it only when a read's acknowledge falls, so its state before the first read is never
+seen. The same sweep on the fixed RTL passed every case:
+
+::
+
+    table_read  rst_dp_n       44     44      0
+    reset_sweep: 37 s, seed 20261225
+    703 cases, 703 passed, 0 failed
+    reset_sweep: pass
+
+============================== ============== ============== ==============
+RTL                            seed 20261225  seed 1         seed 4242
+============================== ============== ============== ==============
+commit 46ce006 (frozen)        689 of 703     690 of 703     689 of 703
+with tbl_rdata unreset         703 of 703     703 of 703     703 of 703
+============================== ============== ============== ==============
+
+The four-state reset simulation (``make check-reset``) passed 4 of 4 on the fixed RTL.
 
 Self-test
 ---------
@@ -102,8 +123,8 @@ Self-test
 ``tests/reset_sweep_selftest.sh`` builds a copy of ``pimc_ring.sv`` whose settings take ignores the ring reset level
 (7 lines changed by sed) and runs the whole sweep on it and on the checked-in RTL with seed 1. The copy failed 5 of
 64 settings cases in rst_cfg_n (``set applied while the ring reset level was set``), and the checked-in RTL passed
-192 of 192 settings cases. The self-test passed. It accepts the checked-in RTL while another group fails, and it
-prints that group (table_read). The same copy failed 2 to 7 settings cases on each of ten seeds. It is caught only
+192 of 192 settings cases. Once the RTL was fixed, the self-test also requires the checked-in RTL to pass the whole
+sweep. The same copy failed 2 to 7 settings cases on each of ten seeds. It is caught only
 by the monitor of the reset level, because the request's own fall also stops the take.
 
 Three more bad copies were run once by hand and each made the sweep fail. A meter back end without the reset of

@@ -36,18 +36,16 @@ if ! grep -q '^CASE settings rst_cfg_n .* FAIL$' "$work/bad/settings.log"; then
 fi
 echo "reset_sweep_selftest: copy fails in $(grep -c ' FAIL$' "$work/bad/settings.log") settings cases, as expected"
 
-# Expect the checkout to pass the settings cases that the copy fails
-# The whole sweep's verdict on the checkout is printed as it is, since another group can hold a miss of its own.
+# Expect the checkout to pass the whole sweep
 echo "reset_sweep_selftest: RTL as checked in"
-if scripts/reset_sweep.sh rtl/files.f "$work/good" "$seed"; then
-    echo "reset_sweep_selftest: the checked-in RTL passes the whole sweep"
-else
-    echo "reset_sweep_selftest: the checked-in RTL fails the sweep in: $(grep -l ' FAIL$' "$work"/good/*.log | xargs -r -n1 basename | tr '\n' ' ')"
+if ! scripts/reset_sweep.sh rtl/files.f "$work/good" "$seed"; then
+    echo "reset_sweep_selftest: FAIL, the checked-in RTL fails the sweep in: $(grep -l ' FAIL$' "$work"/good/*.log | xargs -r -n1 basename | tr '\n' ' ')"
+    exit 1
 fi
 settings_pass=$(grep -c '^CASE settings .* PASS$' "$work/good/settings.log" 2>/dev/null)
 if [[ $settings_pass -ne 192 ]]; then
     echo "reset_sweep_selftest: FAIL, the checked-in RTL passes $settings_pass of 192 settings cases"
     exit 1
 fi
-echo "reset_sweep_selftest: checked-in RTL passes 192 of 192 settings cases"
+echo "reset_sweep_selftest: checked-in RTL passes the whole sweep, 192 of 192 settings cases"
 echo "reset_sweep_selftest: pass"

@@ -26,7 +26,8 @@ Closed: the specification with the core and die outline, the bit-exact model, th
 self-checking bench (12 of 12 runs), coverage, mutants, the constraints for `func` and `shift`, and the flow from
 RTL to GDS on the planned floorplan: eight scan chains stitched by location, balanced clock trees, routing on M2
 to M7 with M8 and M9 straps, fill, GDS, and two ECO stages on the routed database (`flow/eco.tcl`, then
-`flow/eco_hold.tcl` with the fast corner alone). The project's own checks all pass on the final database, except the reset sweep, which was added after sign-off and holds one miss in its table-read cases (see Known gaps).
+`flow/eco_hold.tcl` with the fast corner alone). The project's own checks all pass on the final database. The reset sweep, added after that sign-off, found a
+fault in the table read across rst_dp_n, which the RTL now fixes; the flow has to be run again from synthesis.
 
 Open (`signoff/pending`):
 
@@ -68,7 +69,7 @@ RTL is that of commit 46ce006 and the bench that of commit e80774d.
 | outline | 2.2:1 | core 262.548 x 119.340 um, die 266.868 x 123.660 um | `doc/spec.rst` |
 | scan chains | 8, each within one tree | 8 chains, 6,137 of 6,137 flops, flush passes | `make check-scan` |
 | four-state reset | no unknown control output | 4 of 4 pass | `make check-reset` |
-| reset sweep | every case passes | 689 of 703 (14 table reads in rst_dp_n fail) | `make check-reset-sweep` |
+| reset sweep | every case passes | 703 of 703 (seed 20261225, RTL with tbl_rdata unreset) | `make check-reset-sweep` |
 | static IR drop | 2% | pass | sign-off `ir` |
 | power (func, workload) | - | 75.8 mW | sign-off `power` |
 | DRC, LVS, routing | clean | pass | sign-off `drc`, `lvs`, `routing` |
@@ -89,9 +90,9 @@ RTL is that of commit 46ce006 and the bench that of commit e80774d.
   first three (`runs/reset_sweep.rst`).
 - The sign-off bench hits a settings transfer with rst_dp_n at six offsets only. The reset sweep
   (`make check-reset-sweep`) asserts each reset alone and both together, at the minimum lengths, in every cycle of
-  each transfer between clocks. It fails in one place: a table read hit by rst_dp_n after the engine has answered
-  but before the ring has taken the word ends with `done` and tbl_data 0, because rst_d4 clears the engine's
-  read-data register. The RTL is frozen, so this miss stands (`runs/reset_sweep.rst`).
+  each transfer between clocks (`runs/reset_sweep.rst`). On the RTL of commit 46ce006 it failed 14 table reads
+  hit by rst_dp_n, because rst_d4 cleared the engine's read-data register before the ring took the word. The
+  register has no reset since, and the sweep passes 703 of 703 cases.
 - The four-state reset simulation uses the project's own small models of the clock gate, inverter, AO22 and the
   two fakerams, not the kit's Verilog, which Icarus cannot read.
 - Equivalence and the RTL comparison in sign-off hold scan_en and test_mode at 0 and leave the scan outputs out;
