@@ -14,7 +14,7 @@ RESULTS    := $(FLOW_WORK)/results/asap7/pimc/base
 ECO_RESULTS   := $(FLOW_WORK)/results/asap7/pimc/eco
 FINAL_RESULTS := $(FLOW_WORK)/results/asap7/pimc/eco_hold
 LOGS       := $(FLOW_WORK)/logs/asap7/pimc/base
-VIEWS      := $(BUILD)/views
+VIEWS      ?= $(BUILD)/views
 RTL_LIST   ?= $(CURDIR)/rtl/files.f
 
 # The platform sets DONT_USE_CELLS itself, so the list is passed on the command line.
@@ -39,10 +39,10 @@ ECO_INPUTS          = flow/eco.tcl
 # Run an ORFS stage unless its key is unchanged and its database is there
 # A key hashes the contents of the stage's input files with the key of the stage before it, so neither the dates nor
 # the place of a fresh checkout matter.
-# $(1) stage, $(2) stage before, $(3) input files, $(4) ORFS targets, $(5) database
+# $(1) stage, $(2) stage before, $(3) input files, $(4) ORFS targets, $(5) database, $(6) settings
 define run_stage
 	@mkdir -p $(KEYS)
-	@key=$$( { cat $(KEYS)/$(2).key 2>/dev/null; for file in $(3); do sha256sum < $$file || echo missing $$file; done; } \
+	@key=$$( { cat $(KEYS)/$(2).key 2>/dev/null; $(if $(6),echo '$(6)';) for file in $(3); do sha256sum < $$file || echo missing $$file; done; } \
 	  | sha256sum | cut -c1-16 ); \
 	if [ -f $(5) ] && [ "$$key" = "$$(cat $(KEYS)/$(1).key 2>/dev/null)" ]; then \
 	  echo "$(1): unchanged, key $$key"; \
@@ -82,32 +82,68 @@ route: cts
 final: route
 	$(call run_stage,final,route,$(FINAL_INPUTS),do-finish do-gds,$(RESULTS)/6_final.gds)
 
-# Repair the last misses on the routed database, then the flow's final report and GDS on the result
-ECO_ENV = PIMC_ECO_INPUT=$(RESULTS)
-eco: final
-	$(call run_stage,eco,final,$(ECO_INPUTS),FLOW_VARIANT=eco $(ECO_ENV) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl \
-	  do-6_report do-gds,$(ECO_RESULTS)/6_final.gds)
+# Repair the last misses on the routed database, one pass a corner, then the flow's final report and GDS
+# The slow pass splits slow clock leaves and repairs setup with the slow corner alone, and the fast pass repairs hold
+# with the fast corner alone. With both corners loaded, a divided clock takes the slow latency up to its divider at
+# the fast corner and hold there reads up to 41 ps wrong. A session of one corner reads sign-off's slack at every
+# endpoint (runs/correlation.rst), so the margins cover only what a pass changes after its repair.
+# Slow setup margin 20 ps: the leaf splits and rerouting of the earlier single pass took 15.2 ps from the worst path.
+# Slow hold margin 0 ps: SS hold has 30 ps to spare, and the fast pass repairs the binding corner.
+# Fast hold margin 5 ps: its buffers and the nets routed again around them moved hold by 1.1 ps (run eco-hold).
+# Fast setup margin 0 ps: FF setup has 280 ps to spare, so only SS setup binds, and sign-off reads it afterwards.
+ECO_SLOW_SETTINGS = CORNERS=slow PIMC_ECO_SETUP_MARGIN=20 PIMC_ECO_HOLD_MARGIN=0
+ECO_FAST_SETTINGS = CORNERS=fast PIMC_ECO_SETUP_MARGIN=0 PIMC_ECO_HOLD_MARGIN=5
 
-# Repair hold once more with the fast corner alone, on the ECO's result
-ECO_HOLD_INPUTS = flow/eco.tcl flow/eco_hold.tcl
+eco: final
+	$(call run_stage,eco,final,$(ECO_INPUTS),FLOW_VARIANT=eco $(ECO_SLOW_SETTINGS) PIMC_ECO_INPUT=$(RESULTS) \
+	  run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl do-6_report do-gds,$(ECO_RESULTS)/6_final.gds,$(ECO_SLOW_SETTINGS))
+
 eco_hold: eco
-	$(call run_stage,eco_hold,eco,$(ECO_HOLD_INPUTS),FLOW_VARIANT=eco_hold CORNERS=fast PIMC_ECO_INPUT=$(ECO_RESULTS) \
-	  run RUN_SCRIPT=$(CURDIR)/flow/eco_hold.tcl do-6_report do-gds,$(FINAL_RESULTS)/6_final.gds)
+	$(call run_stage,eco_hold,eco,$(ECO_INPUTS),FLOW_VARIANT=eco_hold $(ECO_FAST_SETTINGS) \
+	  PIMC_ECO_INPUT=$(ECO_RESULTS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl do-6_report do-gds,$(FINAL_RESULTS)/6_final.gds,$(ECO_FAST_SETTINGS))
 
 # Hand-off views, one session for each corner and mode
+RUN_NAME   ?= unnamed
+VIEW_LIBS   = $(foreach mode,func shift,$(foreach corner,slow typical fast,pimc_$(mode)_$(corner).lib))
+VIEW_FILES  = pimc.odb pimc.def pimc.gds pimc.lef pimc.v pimc.spef pimc_func.sdc pimc_shift.sdc $(VIEW_LIBS) \
+  pimc_crossings.rpt
+VIEW_LOGS  ?= $(FLOW_WORK)
 views: eco_hold
-	@mkdir -p $(VIEWS)
+	@mkdir -p $(VIEWS) $(VIEW_LOGS)
+	@rm -f $(VIEWS)/MANIFEST $(addprefix $(VIEWS)/,$(VIEW_FILES))
+	@echo "views: copying the final database from $(FINAL_RESULTS)"
+	cp $(FINAL_RESULTS)/6_final.odb $(VIEWS)/pimc.odb
+	cp $(FINAL_RESULTS)/6_final.def $(VIEWS)/pimc.def
 	cp $(FINAL_RESULTS)/6_final.gds $(VIEWS)/pimc.gds
 	cp $(FINAL_RESULTS)/6_final.v $(VIEWS)/pimc.v
 	cp $(FINAL_RESULTS)/6_final.spef $(VIEWS)/pimc.spef
-	for corner in slow fast; do \
+	@for corner in slow typical fast; do \
 	  for mode in func shift; do \
-	    PIMC_VIEWS=$(VIEWS) PIMC_CORNER=$$corner PIMC_MODE=$$mode PIMC_RESULTS=$(FINAL_RESULTS) \
-	      $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl > $(FLOW_WORK)/views_$${mode}_$$corner.log 2>&1 \
-	      || { tail -20 $(FLOW_WORK)/views_$${mode}_$$corner.log; exit 1; }; \
+	    echo "views: $$mode at $$corner"; start=$$(date +%s); \
+	    PIMC_VIEWS=$(abspath $(VIEWS)) PIMC_CORNER=$$corner PIMC_MODE=$$mode PIMC_RESULTS=$(FINAL_RESULTS) \
+	      $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl LOG_DIR=$(abspath $(VIEW_LOGS)) RUN_LOG_NAME_STEM=views_$${mode}_$$corner \
+	      > /dev/null 2>&1 || { tail -20 $(VIEW_LOGS)/views_$${mode}_$$corner.log; echo "views: $$mode at $$corner failed"; exit 1; }; \
+	    echo "views: $$mode at $$corner done in $$(( $$(date +%s) - start )) s"; \
 	  done; \
 	done
-	ls -l $(VIEWS)
+
+	@echo "views: crossing report"
+	$(MAKE) --no-print-directory -B clock-tables
+	$(PYTHON) scripts/check_clocks.py $(REPORTS)/clocks $(VIEWS)/pimc_crossings.rpt --report-only \
+	  --database $(FINAL_RESULTS)/6_final.odb --run $(RUN_NAME)
+
+	@echo "views: manifest"
+	@cd $(VIEWS) && { \
+	  echo "run $(RUN_NAME)"; \
+	  echo "database $(FINAL_RESULTS)/6_final.odb"; \
+	  echo "commit $$(git -C $(CURDIR) rev-parse HEAD)$$(test -z "$$(git -C $(CURDIR) status --porcelain)" || echo ' dirty')"; \
+	  echo "file size sha256"; \
+	  for file in $(VIEW_FILES); do \
+	    test -s $$file || { echo "views: $$file missing or empty" >&2; exit 1; }; \
+	    echo "$$file $$(stat -c %s $$file) $$(sha256sum $$file | cut -d' ' -f1)"; \
+	  done; \
+	} > MANIFEST.partial && mv MANIFEST.partial MANIFEST
+	cat $(VIEWS)/MANIFEST
 
 # Flow through global placement, then the placed design's checks
 ci-flow: global_place

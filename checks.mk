@@ -6,10 +6,13 @@ CHECKS    = $(BUILD)/checks
 REPORTS   = $(BUILD)/reports
 
 # Standard-cell and macro Liberty for one corner
-corner_libs = $(filter-out %SRAM% %FAKE%,$(wildcard $(LIB_DIR)/asap7sc7p5t_*VT_$(1)_nldm_*.lib*)) \
+corner_libs = $(foreach vt,LVT RVT SLVT,$(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib) \
   $(LIB_DIR)/fakeram7_256x32.lib $(LIB_DIR)/fakeram_256x64.lib
 
-.PHONY: ci check-bench check-early check-reset check-reset-sweep check-clocks check-slvt check-scan check-latency checks picture
+.PHONY: ci check-bench check-early check-reset check-reset-sweep clock-tables check-clocks check-slvt check-scan check-latency check-views checks \
+  picture
 
 # The test command: function checks, the flow through global placement and its checks
 ci:
@@ -33,19 +36,25 @@ check-reset:
 	scripts/reset_x.sh rtl/files.f $(CHECKS)/reset_x
 
 # Resets at their minimum length in every cycle of each clock-crossing transfer
+SWEEP_SEED ?= 20261225
 check-reset-sweep:
 	scripts/reset_sweep.sh rtl/files.f $(CHECKS)/reset_sweep $(SWEEP_SEED)
 
-# Clock trees and crossings at both corners, on the final layout
-check-clocks:
+# Clock trees and crossings at one corner, on the final layout
+CLOCK_TABLES = $(foreach corner,SS FF,$(REPORTS)/clocks/crossings_$(corner).tsv)
+$(REPORTS)/clocks/crossings_%.tsv: $(FINAL_RESULTS)/6_final.odb $(FINAL_RESULTS)/6_final.spef constraints/func.sdc \
+  scripts/clock_report.tcl
 	@mkdir -p $(REPORTS)
-	for corner in SS FF; do \
-	  if [ $$corner = SS ]; then libs="$(call corner_libs,SS)"; else libs="$(call corner_libs,FF)"; fi; \
-	  CORNER=$$corner OUT_DIR=$(REPORTS)/clocks ODB=$(FINAL_RESULTS)/6_final.odb SPEF=$(FINAL_RESULTS)/6_final.spef \
-	    SDC=constraints/func.sdc LIBS="$$libs" openroad -no_init -threads 4 -exit scripts/clock_report.tcl \
-	    > $(REPORTS)/clock_report_$$corner.log 2>&1 || { tail -20 $(REPORTS)/clock_report_$$corner.log; exit 1; }; \
-	done
-	$(PYTHON) scripts/check_clocks.py $(REPORTS)/clocks $(REPORTS)/crossings.rpt
+	CORNER=$* OUT_DIR=$(REPORTS)/clocks ODB=$(FINAL_RESULTS)/6_final.odb SPEF=$(FINAL_RESULTS)/6_final.spef \
+	  SDC=constraints/func.sdc LIBS="$(call corner_libs,$*)" openroad -no_init -threads 4 -exit scripts/clock_report.tcl \
+	  > $(REPORTS)/clock_report_$*.log 2>&1 || { tail -20 $(REPORTS)/clock_report_$*.log; exit 1; }
+
+clock-tables: $(CLOCK_TABLES)
+
+# Clock targets and the crossing report at both corners
+check-clocks: $(CLOCK_TABLES)
+	$(PYTHON) scripts/check_clocks.py $(REPORTS)/clocks $(REPORTS)/crossings.rpt \
+	  --database $(FINAL_RESULTS)/6_final.odb --run $(RUN_NAME)
 
 check-slvt:
 	ODB=$(FINAL_RESULTS)/6_final.odb openroad -no_init -exit scripts/check_slvt.tcl
@@ -56,9 +65,17 @@ check-scan:
 check-latency:
 	$(PYTHON) scripts/check_latency.py $(BUILD)/signoff/pimc/report.json
 
-checks: check-reset check-reset-sweep check-floorplan check-clocks check-slvt check-scan check-latency
+# Hand-off views read back as an integrator reads them
+check-views:
+	$(PYTHON) scripts/check_views.py $(VIEWS) $(CHECKS)/views --platform $(FLOW_HOME)/platforms/asap7
 
-# Picture of the routed GDS for the README (doc/images/pimc_routed.png is committed from it)
+checks: check-reset check-reset-sweep check-floorplan check-clocks check-slvt check-scan check-latency check-views
+
+# Pictures of the final layout for the README (the PNGs in doc/images/ are committed from them)
 PYTHON_KLAYOUT ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
+PICTURE = $(BUILD)/picture
 picture:
+	@mkdir -p $(PICTURE)
+	ODB=$(FINAL_RESULTS)/6_final.odb PICTURE_DATA=$(PICTURE)/layout.txt openroad -no_init -exit scripts/layout_picture.tcl
+	$(PYTHON_KLAYOUT) scripts/layout_picture.py $(PICTURE)/layout.txt doc/images/pimc_layout.png
 	$(PYTHON_KLAYOUT) scripts/routed_picture.py $(FINAL_RESULTS)/6_final.gds doc/images/pimc_routed.png

@@ -1,14 +1,11 @@
 # pimc ECO on the routed database
-# Repairs the last slew, setup and hold misses of the routed block in place: the cells that change are legalized, only
-# their nets are routed again, and the result goes to the eco variant as 6_1_fill, from which the flow's own final
-# report and GDS steps run.
 
-# Margins in ps at the slow corner, and the clock-pin slew above which a clock leaf is split
-# Sign-off reads every corner in a session of its own, while this session holds both; the margins cover the
-# difference, which reached 4 ps of setup and 2 ps of hold after the first ECO with 5 and 10 ps (run eco-r2a).
-set setup_margin 10
-set hold_margin 15
+# Stage settings
+# The Makefile gives each pass its corners (CORNERS), its margins in ps and the reason for them.
+set setup_margin $::env(PIMC_ECO_SETUP_MARGIN)
+set hold_margin $::env(PIMC_ECO_HOLD_MARGIN)
 set clock_slew_limit 60
+puts "ECO: corners $::env(CORNERS), setup margin $setup_margin ps, hold margin $hold_margin ps"
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -17,10 +14,15 @@ read_db $input/6_final.odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Time the routed block as the final report does, from its extracted parasitics at both corners
+# Time the routed block from its extracted parasitics at the pass's corners
+# Read the parasitics ahead of the SDC and again after it, in sign-off's order, since the port budgets count from
+# clock arrivals that the SDC computes as it is read.
+source $::env(LAYER_PARASITICS_FILE)
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $input/6_final.spef
+}
 set ::clock_tree_built 1
 read_sdc $::env(PIMC_FUNC_SDC)
-source $::env(LAYER_PARASITICS_FILE)
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $input/6_final.spef
 }
@@ -32,6 +34,7 @@ proc eco_report {label} {
   report_wns
   report_tns
   report_worst_slack -min
+  report_worst_slack -max
   report_check_types -max_slew -max_capacitance -violators
 }
 eco_report before
@@ -112,9 +115,10 @@ unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 
-# Setup and hold in the func mode
+# Repair setup and hold in the func mode
+# Hold repair keeps the setup margin too, so that its buffers do not spend the setup repair's gain.
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 
 # Hold from the scan inputs as the shift mode times them (flow/clock.tcl does the same before routing)
 set_case_analysis 1 [get_ports scan_en]
@@ -122,6 +126,8 @@ unset_path_exceptions -hold -from [get_ports scan_in*]
 set_input_delay {*}[at_mean_arrival clk_dp] -min 0 [get_ports scan_in*]
 repair_timing -hold -hold_margin $hold_margin
 read_sdc $::env(PIMC_FUNC_SDC)
+set_propagated_clock [all_clocks]
+eco_report "after repair, with extracted parasitics on unchanged nets"
 
 # Legalize only the cells that changed: the others are locked in place meanwhile
 set changed {}

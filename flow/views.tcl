@@ -7,7 +7,8 @@ puts "Views: $mode mode at the $corner corner"
 
 # Read only this corner's libraries
 # With several corners loaded, a timing model mixes them and hides hold at the top.
-foreach lib $::env([string toupper $corner]_LIB_FILES) {
+set corner_libs [dict create slow WC_NLDM_LIB_FILES typical TC_NLDM_LIB_FILES fast BC_NLDM_LIB_FILES]
+foreach lib [concat $::env([dict get $corner_libs $corner]) $::env(ADDITIONAL_LIBS)] {
   read_liberty $lib
 }
 read_db $::env(PIMC_RESULTS)/6_final.odb

@@ -7,20 +7,20 @@ meter and an SPSA engine tune the coefficients in the idle windows of the uplink
 flat ASAP7 block with 14 SRAM macros, clocked at 1,105.92 MHz (clk_dp) with on-block divide-by-2 and divide-by-4
 clocks and a 100 MHz register ring.
 
-![pimc routed: macro rows north and south, M2 to M7 signal wiring, M8 and M9 supply straps](doc/images/pimc_routed.png)
+![pimc layout: SRAM rows north and south, standard cells coloured by unit, clock trunks drawn over them](doc/images/pimc_layout.png)
 
-The picture is the final GDS of run eco-hold, drawn by `make picture` (`scripts/routed_picture.py`): cell
-boundaries grey, M2 blue, M3 green, M4 red, M5 violet, M6 orange, M7 cyan, M8 olive and M9 pink. The SRAMs are
-the blocks of the north and south rows, which only the supply straps cross. `doc/images/pimc_placed.png` shows the earlier placement coloured by unit.
+The picture is drawn from the final database of run eco-hold by `make picture` (`scripts/layout_picture.tcl` and
+`scripts/layout_picture.py`). Standard cells are coloured by unit, and each cell with a generated name takes the
+unit of its nearest registers by net distance. The 14 SRAMs are outlined in white in the north and south rows, and
+the routed clock trunks of clk_dp (white), clk_d2 (yellow) and clk_d4 (cyan) are drawn over them with their
+buffers and clock gates. `doc/images/pimc_routed.png`, from the same target, shows every routed layer.
 
 ## Status
 
-The block is signed off. A whole `signoff run signoff/pimc.toml --record` on the final database at commit bc2688d
-(run eco-hold) ends `SIGNOFF PASS pimc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults,
-record`, in modes `func` and `shift` at SS, TT and FF, and the project's own checks pass on the same database. The
-final stage of that database, `flow/eco_hold.tcl`, was started by hand with the command that `make eco_hold`
-gives, and `make signoff` from a clean checkout has not yet been run through it (it was, through the stage before,
-at commit e8cdff5).
+The block is not signed off at this commit. The last whole sign-off run (run eco-hold, commit bc2688d) ended
+`SIGNOFF PASS pimc: 28 passed` on the RTL of commit 46ce006. The reset sweep then found a fault in a table read
+across rst_dp_n, which commit 9feddc9 fixes in the RTL, so the flow runs again from synthesis. The figures below
+are those of run eco-hold until that run lands.
 
 Closed: the specification with the core and die outline, the bit-exact model, the RTL at TAPS = 3, the
 self-checking bench (12 of 12 runs), coverage, mutants, the constraints for `func` and `shift`, and the flow from
