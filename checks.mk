@@ -12,7 +12,7 @@ corner_libs = $(foreach vt,LVT RVT SLVT,$(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nld
   $(LIB_DIR)/fakeram7_256x32.lib $(LIB_DIR)/fakeram_256x64.lib
 
 .PHONY: ci check-bench check-early check-reset check-reset-sweep clock-tables check-clocks check-slvt check-scan check-latency check-views checks \
-  picture
+  picture port-table
 
 # The test command: function checks, the flow through global placement and its checks
 ci:
@@ -70,6 +70,10 @@ check-views:
 	$(PYTHON) scripts/check_views.py $(VIEWS) $(CHECKS)/views --platform $(FLOW_HOME)/platforms/asap7
 
 checks: check-reset check-reset-sweep check-floorplan check-clocks check-slvt check-scan check-latency check-views
+
+# Port table of the integration notes (doc/ports.rst is committed from it)
+port-table:
+	ODB=$(FINAL_RESULTS)/6_final.odb OUT=doc/ports.rst openroad -no_init -exit scripts/port_table.tcl
 
 # Pictures of the final layout for the README (the PNGs in doc/images/ are committed from them)
 PYTHON_KLAYOUT ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)

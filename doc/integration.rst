@@ -1,84 +1,145 @@
 Integration notes
 =================
 
-``pimc`` is a hard block for the DFE ASIC's top level. This page tells you how to place, clock, power, reset and
-test it, and which views you get. The behaviour at the ports is in :doc:`interface`.
+``pimc`` is a hard block for the top level of the radio's DFE ASIC. It is one flat ASAP7 block of 266.868 x
+123.660 um with its signal pins on the west, east, north and south edges and its supply pins on M9. This page
+tells you what the hand-off set contains and how to place, clock, power, reset and test the block. The behaviour at
+the ports is specified in :doc:`interface`.
 
-Views
------
+Hand-off set
+------------
 
-``make views`` writes the hand-off set into ``build/views/`` from the final database, the routed one after the ECO
-stage.
+``make views`` writes the set into ``build/views/`` from the final database, and ``make signoff`` runs it before
+sign-off. ``MANIFEST`` names the run, the database and the commit, and gives the size and SHA-256 of every file.
 
-=================================== ================================================================
-File                                Content
-=================================== ================================================================
-pimc.gds                            layout, merged with the standard cells and SRAM abstracts
-pimc.lef                            abstract with pins and obstructions, M1 to M7 blocked
-pimc_func_slow.lib and three more   timing views for ``func`` and ``shift`` at SS and FF
-pimc.v                              final netlist, scan stitched
-pimc.spef                           parasitics of the final layout
-pimc_func.sdc, pimc_shift.sdc       the block's constraints for each mode, written by the timer with the port
-                                    budgets resolved to numbers and reference pins, and without port drivers
-=================================== ================================================================
+=================================== ============================================================================
+File                                Use
+=================================== ============================================================================
+``pimc.gds``                        layout, merged with the standard cells, for the top-level GDS merge
+``pimc.lef``                        abstract for top-level placement and routing, pins and M1 to M7 obstructions
+``pimc.def``, ``pimc.odb``          the routed block, for flat timing or an ECO at the top
+``pimc.v``                          final netlist with the scan chains stitched, for flat timing and simulation
+``pimc.spef``                       extracted parasitics of the final layout
+``pimc_MODE_CORNER.lib``            timing models for ``func`` and ``shift`` at slow, typical and fast
+``pimc_func.sdc``, ``pimc_shift.sdc`` the block's constraints, written by the timer with the port budgets resolved to
+                                    numbers and reference pins, without port drivers
+``pimc_crossings.rpt``              every endpoint between clk_dp, clk_d2 and clk_d4 with its launch and capture
+                                    arrivals and slack at SS and FF
+=================================== ============================================================================
 
-Each timing view is written in an OpenROAD session of its own with one corner loaded, since a session with several
-corners gives the fast view the slow clock-to-output and hides hold misses at the top.
+Each timing model is written in an OpenROAD session with one corner loaded. With several corners loaded, the fast
+model would get the slow clock-to-output and hide hold misses at the top. The models are written from an SDC
+without ``set_driving_cell``, because ``write_timing_model`` would count the clock port's driver into every arc.
+
+``make check-views`` reads the set back as an integrator would. It writes a top with one instance of the block,
+loads the LEF and each model in OpenROAD, applies the mode's SDC at the top and reports the port timing in both
+modes at every corner. It fails on a view that is missing or does not load, and on any port whose name, direction
+or width differs between the LEF, the models, the netlist and the SDCs.
 
 Pins
 ----
 
-============ ===== ===================================================================================
-Edge         Layer Pins
-============ ===== ===================================================================================
-west         M4    TX reference above the middle band, RX in across it
-east         M4    RX out across the middle band, framer_idle above it
-north        M5    ring_in_*, clk_cfg, rst_cfg_n, ring_out_* in one group east of the master tables
-south        M5    clk_dp and rst_dp_n at the centre, test_mode, scan_en and scan_in west of them, scan_out
-                   east of them
-============ ===== ===================================================================================
+Signals use M1 to M7. The TX reference and RX inputs enter on the west edge and the corrected RX output leaves on
+the east edge, across the middle band of the die between the two SRAM rows, so the sample path crosses the block
+from west to east. The ring, clk_cfg and rst_cfg_n are grouped on the north edge east of the master tables, and
+clk_dp, rst_dp_n and the test ports are at the centre of the south edge. Positions are pin centres, in um from
+the die's lower left corner.
 
-Signals use M1 to M7 only. M8 and M9 carry power, and the M9 straps are the block's supply pins, so the top
-level reaches VDD and VSS from its bumps straight down onto them.
+.. include:: ports.rst
 
 Clocks
 ------
 
-Drive clk_dp from the radio's sample PLL at 1,105.92 MHz. The block makes clk_d2 and clk_d4 itself, and its
-insertion delay from the clk_dp pin is capped at 350 ps for clk_dp and at 420 ps for the divided trees, the
-same caps as its neighbours on that PLL. The port budgets of the SDC count from the mean clock arrival at the
-port registers, so balance the clk_dp pin of this block with the neighbours' pins and the budgets hold as
-written. clk_cfg is asynchronous to clk_dp. All its crossings are synchronized inside.
+Drive clk_dp from the radio's sample PLL at 1,105.92 MHz (904.2 ps). The block divides it by 2 and by 4 with
+clock gates behind a phase counter, so clk_d2 and clk_d4 need no pins. clk_cfg, the 100 MHz ring clock, is
+asynchronous to clk_dp, and every crossing from it is synchronized inside.
 
-============ ====================== ==============================
-Interface    Constraint             Clock
-============ ====================== ==============================
-TX, RX in    input delay 400 ps     clk_dp
-RX out       output delay 450 ps    clk_dp
-framer_idle  input delay 450 ps     clk_dp
-ring         4.5 ns in and out      clk_cfg
-============ ====================== ==============================
+The insertion delays below are measured from the clock pin to the register clock pins of the final layout. Their
+caps, 350 ps for clk_dp and 420 ps for clk_d2 and clk_d4 from the pin through the dividers, are those of the
+other blocks on the same PLL. Balance the clk_dp pin with those blocks' pins to the mean of the block's registers.
+
+========== ================== ================== ===========
+Tree       SS, min to max     FF, min to max     Cap
+========== ================== ================== ===========
+clk_dp     253.3 to 322.0 ps  154.5 to 206.8 ps  350 ps
+clk_d2     253.3 to 299.3 ps  154.5 to 191.4 ps  420 ps
+clk_d4     257.9 to 322.0 ps  154.7 to 206.8 ps  420 ps
+========== ================== ================== ===========
+
+Port budgets
+~~~~~~~~~~~~
+
+Every sample port has a register of its own at the pin. The SDC counts each budget from the mean clock arrival
+at the block's registers, so a budget holds as written when the top's clk_dp arrives at the block's pin
+balanced to that mean. The resolved SDCs in the hand-off set carry the budgets as numbers with the register that
+they count from.
+
+============ ========================== =========== ===========================================
+Interface    Budget in ``func``         Clock       Counted from
+============ ========================== =========== ===========================================
+TX, RX in    400 ps input delay         clk_dp      mean clk_dp register arrival
+RX out       450 ps output delay        clk_dp      mean clk_dp register arrival
+framer_idle  450 ps input delay         clk_dp      mean clk_dp register arrival
+ring         4.5 ns in and out          clk_cfg     mean clk_cfg register arrival
+============ ========================== =========== ===========================================
+
+In ``shift`` every port is budgeted from 0 to 3 ns of the 100 MHz shift clock on clk_dp.
 
 Resets
 ------
 
-Both resets are active low and asynchronous at the pins. Hold rst_dp_n low for at least 8 clk_dp cycles and
-rst_cfg_n for at least 4 clk_cfg cycles, with the clocks running. Either may be asserted alone. After rst_dp_n
-the block needs up to 20 clk_d4 cycles before it takes samples again. Load the master tables, issue a copy and
-only then set the canceller enable, since the live tables power up with unknown contents.
-
-Test
-----
-
-Set test_mode and scan_en to 1 and clock clk_dp at up to 100 MHz to shift. Every flip-flop, clock generator and
-synchronizers included, is on one of eight chains, each within one clock tree, from scan_in[i] to scan_out[i].
-The SDFH scan flip-flop has only an inverted output, so a chain inverts where its length is odd. The chain
-lengths are printed by the scan flush check (``make check-scan``). The SRAMs are not on the chains and have no
-built-in test.
+Both resets are active low and asynchronous at the pins, and each has its own synchronizer inside. Hold rst_dp_n
+low for at least 8 clk_dp cycles and rst_cfg_n for at least 4 clk_cfg cycles, with the clocks running. Either may
+be asserted alone, and no release order is needed. After rst_dp_n rises the datapath stays in reset for 16 clk_d4
+cycles and takes samples again within 20 clk_d4 cycles. The live tables power up with unknown contents, so load the
+master tables, issue a copy, and only then set the canceller enable.
 
 Power
 -----
 
-The supply is one VDD and one VSS net. The static drop within the block is held under 2% of the supply with the
-SRAMs analysed at 3 mW per 256x32 table and 2 mW per dither store. The drop of the top level's own grid comes on
-top of that, so share the 2% between the levels when you plan the bumps.
+The block has one VDD and one VSS net. Its grid runs M1 and M2 rails under the cells, M5 and M6 straps at 5.4 um,
+M7 at 10.8 um, and M8 and M9 straps of 1.6 um at 12.96 um. The M9 straps are the block's supply pins (20 for VDD
+and 21 for VSS), so you reach them from the bumps straight down. The SRAMs' M4 rails are reached from the M5
+straps above them.
+
+The static drop within the block, with ideal supplies on every M9 strap, is 1.12% on VDD and 1.09% on VSS. The
+limit of 2% per rail is shared between the levels, since their drops add, so the top's grid must keep its own drop
+at the block's M9 straps under 0.88%. Power in the functional workload is 75.8 mW as analysed, with every
+256x32 table at 3 mW. At the specified 1 mW per master table it is 63.8 mW, a figure derived from the analysed one
+by taking 2 mW off each of the six master tables.
+
+Test
+----
+
+Set test_mode to 1 and scan_en to 1, and clock clk_dp at up to 100 MHz to shift. test_mode drives the test enable
+of every clock gate, which bypasses the dividers, and selects clk_dp for the clk_cfg tree, so every flip-flop shifts
+on clk_dp. All 6,137 flip-flops, the clock generator and the synchronizers included, are on eight chains from
+scan_in[i] to scan_out[i], each within one clock tree. The scan flip-flop has an inverted output only, so some
+chains invert. The SRAMs are not on the chains and have no built-in test.
+
+====== ====== ============ ================================================================
+Chain  Length Polarity     First and last flip-flop in
+====== ====== ============ ================================================================
+0      588    true         ring and register file (clk_cfg tree)
+1      666    true         engine
+2      665    inverted     meter back end
+3      789    inverted     basis builders and tap delay lines
+4      789    inverted     tap delay lines and meter front end
+5      788    true         meter front end
+6      926    true         FIR multiply-accumulate units
+7      926    true         clock generator, FIR multiply-accumulate units
+====== ====== ============ ================================================================
+
+Caveats
+-------
+
+- The SRAMs (fakeram7_256x32 and fakeram_256x64) have typical timing views only. Paths through them carry 10%
+  derates each way in every corner and are estimates.
+- Sign-off analyses every fakeram7_256x32 at the live table's 3 mW, because its per-macro power setting is keyed
+  by macro master and the live and master tables share that master. The specification gives 1 mW per master
+  table. The power figure above is therefore 12 mW high for the six master tables, and the IR-drop figure bounds
+  the drop at the specified power.
+- Hold at the top was not checked with these views. The block's worst hold slack is 6.1 ps at FF, so the top's
+  clock tree must not arrive at clk_dp later than the balance above.
+- The kit has no antenna rules and no LVS device deck. Sign-off traces the GDS's metal and vias to the cells'
+  pins and checks DRC on a sample of windows.

@@ -271,6 +271,16 @@ Two changes would shrink the margins. Reading the SPEF before the SDC in the ECO
 (final_b_first). Splitting clock leaves in a pass of its own, followed by extraction, lets the repair see the new
 clock arrivals, which moved two paths by 15.2 and 18.6 ps here.
 
+Margins in the flow
+~~~~~~~~~~~~~~~~~~~
+
+From commit 781aea6 the ECO runs as two passes of one corner each, and each reads the SPEF before and after the
+SDC, as sign-off does. That removes the port-budget class, so the fast pass needs no cover for the 9.8 ps of
+west-edge input hold, and its hold margin is 5 ps, the cover for the nets that it routes again around its buffers
+(+0.08 ps on h01 in eco-hold). The slow pass keeps the 20 ps setup margin and 0 ps of hold, and its hold repair
+is bounded by the same setup margin. The margins and their reasons stand with ``ECO_SLOW_SETTINGS`` and
+``ECO_FAST_SETTINGS`` in the Makefile.
+
 Worst paths at sign-off
 -----------------------
 
