@@ -77,6 +77,15 @@ scheme = "synchroniser"
 from = ["u_clock_gen.dp_in_reset", "u_ring.set_ack", "u_ring.set_req", "u_ring.snap_ack", "u_ring.snap_req", "u_ring.tbl_ack", "u_ring.tbl_req_cfg"]
 reason = "four-phase request and acknowledge of the settings, snapshot and table-access handshakes, and the datapath reset level"
 
+# The stitcher picks the clk_cfg chain's last flip-flop by location, so this entry names the one of the final
+# layout and must come ahead of the qualified entry, which would otherwise take its path to the port.
+[[crossing]]
+scheme = "static"
+from = ["u_ring.held_set[68]"]
+to = ["scan_out"]
+modes = ["func"]
+reason = "the last flip-flop of the clk_cfg scan chain drives scan_out[0], which carries data only in shift mode; scan_en is held at 0 in func"
+
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring.held_set", "u_ring.held_write", "u_ring.held_tbl_data", "u_ring.held_tbl_addr"]
@@ -87,9 +96,3 @@ scheme = "qualified"
 from = ["u_ring.held_snapshot_status", "u_ring.held_snapshot_settings", "u_ring.outcome_refused_d4", "u_engine.tbl_rdata"]
 reason = "snapshot and table result, held by the datapath while its acknowledge is high"
 
-[[crossing]]
-scheme = "static"
-from = ["u_ring.status_cfg"]
-to = ["scan_out"]
-modes = ["func"]
-reason = "the last flip-flop of the clk_cfg scan chain drives scan_out, which carries data only in shift mode; scan_en is held at 0 in func"
