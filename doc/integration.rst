@@ -54,16 +54,17 @@ Drive clk_dp from the radio's sample PLL at 1,105.92 MHz (904.2 ps). The block d
 clock gates behind a phase counter, so clk_d2 and clk_d4 need no pins. clk_cfg, the 100 MHz ring clock, is
 asynchronous to clk_dp, and every crossing from it is synchronized inside.
 
-The insertion delays below are measured from the clock pin to the register clock pins of the final layout. Their
+The insertion delays below are measured from the clock pin to the register clock pins of the final layout of run
+clean-1 (``make check-clocks``). Their
 caps, 350 ps for clk_dp and 420 ps for clk_d2 and clk_d4 from the pin through the dividers, are those of the
 other blocks on the same PLL. Balance the clk_dp pin with those blocks' pins to the mean of the block's registers.
 
 ========== ================== ================== ===========
 Tree       SS, min to max     FF, min to max     Cap
 ========== ================== ================== ===========
-clk_dp     253.3 to 322.0 ps  154.5 to 206.8 ps  350 ps
-clk_d2     253.3 to 299.3 ps  154.5 to 191.4 ps  420 ps
-clk_d4     257.9 to 322.0 ps  154.7 to 206.8 ps  420 ps
+clk_dp     241.7 to 309.4 ps  145.4 to 196.9 ps  350 ps
+clk_d2     241.7 to 280.2 ps  146.2 to 176.5 ps  420 ps
+clk_d4     253.0 to 309.4 ps  148.9 to 196.9 ps  420 ps
 ========== ================== ================== ===========
 
 Port budgets
@@ -102,11 +103,11 @@ M7 at 10.8 um, and M8 and M9 straps of 1.6 um at 12.96 um. The M9 straps are the
 and 21 for VSS), so you reach them from the bumps straight down. The SRAMs' M4 rails are reached from the M5
 straps above them.
 
-The static drop within the block, with ideal supplies on every M9 strap, is 1.12% on VDD and 1.09% on VSS. The
+The static drop within the block, with ideal supplies on every M9 strap, is 1.12% on VDD and 1.05% on VSS (run signoff-1.0). The
 limit of 2% per rail is shared between the levels, since their drops add, so the top's grid must keep its own drop
-at the block's M9 straps under 0.88%. Power in the functional workload is 75.8 mW as analysed, with every
-256x32 table at 3 mW. At the specified 1 mW per master table it is 63.8 mW, a figure derived from the analysed one
-by taking 2 mW off each of the six master tables.
+at the block's M9 straps under 0.88%. Power in the functional workload is 75.65 mW as analysed, with every
+256x32 table at 3 mW. At the specified 1 mW per master table it is 63.65 mW, a figure derived from the analysed
+one by taking 2 mW off each of the six master tables.
 
 Test
 ----
@@ -122,12 +123,12 @@ Chain  Length Polarity     First and last flip-flop in
 ====== ====== ============ ================================================================
 0      588    true         ring and register file (clk_cfg tree)
 1      666    true         engine
-2      665    inverted     meter back end
-3      789    inverted     basis builders and tap delay lines
-4      789    inverted     tap delay lines and meter front end
+2      665    inverted     engine, meter back end
+3      789    inverted     basis builders, tap delay lines
+4      789    inverted     live-table writer, meter front end
 5      788    true         meter front end
 6      926    true         FIR multiply-accumulate units
-7      926    true         clock generator, FIR multiply-accumulate units
+7      926    true         FIR multiply-accumulate units, clock generator
 ====== ====== ============ ================================================================
 
 Caveats
@@ -139,7 +140,7 @@ Caveats
   by macro master and the live and master tables share that master. The specification gives 1 mW per master
   table. The power figure above is therefore 12 mW high for the six master tables, and the IR-drop figure bounds
   the drop at the specified power.
-- Hold at the top was not checked with these views. The block's worst hold slack is 6.1 ps at FF, so the top's
-  clock tree must not arrive at clk_dp later than the balance above.
+- Hold at the top was not checked with these views. The block's worst hold slack is 1.5 ps, so balance the top's
+  clk_dp arrival as given above and leave no extra latency on it.
 - The kit has no antenna rules and no LVS device deck. Sign-off traces the GDS's metal and vias to the cells'
   pins and checks DRC on a sample of windows.

@@ -251,6 +251,20 @@ The core is 2.2 times as wide as it is tall (262.548 / 119.340 = 2.20), and the 
 each side. These are the figures of the routed database (run route-frozen), where sign-off reads the same die and
 core areas.
 
+The block as built at TAPS = 3 has these sizes, measured in run clean-1 (commit 781aea6) by sign-off and by the
+project's checks:
+
+============================== ====================== =========================================================
+Quantity                       Value                  Measured by
+============================== ====================== =========================================================
+Cells after synthesis          88,300                 sign-off ``size``
+Standard cells, final layout   88,540                 ``make check-slvt``, fill and taps excluded
+SRAM macros                    14                     six live, six master, two dither
+Standard-cell area             11,161 um\ :sup:`2`    sign-off ``cell_area_um2``, without fill, taps and SRAMs
+SRAM area                      5,618 um\ :sup:`2`     12 x 351.12 and 2 x 702.24 um\ :sup:`2`
+Starting utilization           53.73%                 ``make check-floorplan``
+============================== ====================== =========================================================
+
 Term 0 has its live tables, master tables and dither store in the north macro row, and term 1 in the south row.
 Both rows are flush with the core edge. The fakeram pins all lie on the macro's west edge on M4, so macros are
 placed in pairs, one mirrored, facing a shared channel. MAC *k* sits between live tables (0, *k*) above and (1, *k*)

@@ -16,3 +16,5 @@ signoff-route-r2,frozen RTL with the flow of commit 4b47175,sign-off timing grou
 eco-r2a,frozen RTL with the flow of commit fda9958,ECO and whole sign-off run,-4.1,-6.4,-1.8,0,0,,signoff.rst
 eco-r2b,frozen RTL with the flow of commit af421f0,ECO and whole sign-off run,0.1,0,-0.17,0,0,11312,signoff.rst
 eco-hold,frozen RTL with the flow of commit bc2688d,hold pass at the fast corner and whole sign-off run (SIGNOFF PASS),0.1,0,6.1,0,0,11312,signoff.rst
+clean-1,RTL of commit 9feddc9 with the flow of commit 781aea6,clean-checkout make signoff from an empty build (SIGNOFF FAIL on crossings alone),13.9,0,1.5,0,0,11161,release.rst
+signoff-1.0,the database of clean-1 at commit c5cef4f,make signoff with every stage reused (SIGNOFF PASS),13.9,0,1.5,0,0,11161,release.rst
