@@ -7,8 +7,8 @@ Release 1.0
 Release 1.0 is the first hand-off of ``pimc`` to chip integration. Its commit is c5cef4f. The database was built
 from a clean checkout with an empty build folder by ``make signoff`` at commit 781aea6 (run clean-1), and
 ``make signoff`` at c5cef4f reused every stage of it (run signoff-1.0). ``signoff run signoff/pimc.toml
---release`` on that database ended ``SIGNOFF PASS pimc: 28 passed`` (run release-1.0). The records are in
-``runs/release.rst``.
+--release`` on that database ended ``SIGNOFF PASS pimc: 28 passed`` (run release-1.0). A ``make signoff`` from an empty build at
+c5cef4f itself was not run. The records are in ``runs/release.rst``.
 
 Delivered
 ~~~~~~~~~

@@ -17,18 +17,19 @@ buffers and clock gates. `doc/images/pimc_routed.png`, from the same target, sho
 
 ## Status
 
-Release 1.0 is commit c5cef4f, and the block is signed off there. `make signoff` at that commit (run
-signoff-1.0) ended `SIGNOFF PASS pimc: 27 passed` with every project check passing, and `signoff run
-signoff/pimc.toml --release` on its database (run release-1.0) ended `SIGNOFF PASS pimc: 28 passed; not
-applicable: lock, frozen, antenna, rebuilt, levels, faults`. Both ran in a clone outside the project's folder,
-where sign-off finds no lock to compare with. The lock check passes in the project's own checkout.
+Release 1.0 is commit c5cef4f. At that commit `make signoff` (run signoff-1.0) ended `SIGNOFF PASS pimc: 27
+passed` with every project check passing, and `signoff run signoff/pimc.toml --release` on its database (run
+release-1.0) ended `SIGNOFF PASS pimc: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels,
+faults`. Both ran in a clone outside the project's folder, where sign-off finds no lock to compare with; the lock
+check passes in the project's own checkout.
 
-A `make signoff` from a clean checkout with an empty build folder at commit 781aea6 (run clean-1) rebuilt the
-block from RTL to GDS, both ECO passes included, and every project check passed on it. Its sign-off failed one
-check only, crossings, because the scan stitcher had ended the clk_cfg chain on another flip-flop than the
-sign-off configuration named. Commit c5cef4f corrects that entry and changes no flow input, and `make signoff` at
-that commit (run signoff-1.0) reused every stage of clean-1 by its unchanged keys. The records are
-`runs/release.rst` and `runs/signoff.csv`.
+Run signoff-1.0 reused every flow stage of run clean-1 by its unchanged keys, since no flow input differs between
+the two commits. Run clean-1 was `make signoff` from a clean checkout with an empty build folder at commit
+781aea6. It rebuilt the block from RTL to GDS, both ECO passes included, and every project check passed, but its
+sign-off failed one check, crossings, because the scan stitcher had ended the clk_cfg chain on another flip-flop
+than the sign-off configuration named. Commit c5cef4f corrects only that entry. A `make signoff` from an empty
+build at c5cef4f itself has not been run, so sign-off from a clean checkout stands on clean-1 together with that
+correction. The records are `runs/release.rst` and `runs/signoff.csv`.
 
 Closed: the specification with the core and die outline, the bit-exact model, the RTL at TAPS = 3, the
 self-checking bench, coverage, mutants, the reset sweep with the bench gaps it covers, the constraints for `func`
@@ -45,6 +46,9 @@ Open (`signoff/pending`):
   is 63.65 mW, derived from that run by taking 2 mW off each master table, not analysed. Static IR drop rises
   with every sink's current, so the pass at 3 mW per master table (1.12% on VDD and 1.05% on VSS in run signoff-1.0) bounds the drop
   at the specified 1 mW.
+
+Open outside `signoff/pending`: a `make signoff` from an empty build folder at the release commit, which would
+rebuild what run signoff-1.0 reused (2 h 24 min on 8 threads in run clean-1).
 
 The RTL changed once after the freeze at commit 46ce006: commit 9feddc9 takes the reset off the engine's table
 read word, because the reset sweep failed 14 table reads hit by rst_dp_n (`runs/reset_sweep.rst`). The flow was
