@@ -10,22 +10,25 @@ Hand-off set
 ------------
 
 ``make views`` writes the set into ``build/views/`` from the final database, and ``make signoff`` runs it before
-sign-off. ``MANIFEST`` names the run, the database and the commit, and gives the size and SHA-256 of every file.
+sign-off.
 
-=================================== ============================================================================
-File                                Use
-=================================== ============================================================================
-``pimc.gds``                        layout, merged with the standard cells, for the top-level GDS merge
-``pimc.lef``                        abstract for top-level placement and routing, pins and M1 to M7 obstructions
-``pimc.def``, ``pimc.odb``          the routed block, for flat timing or an ECO at the top
-``pimc.v``                          final netlist with the scan chains stitched, for flat timing and simulation
-``pimc.spef``                       extracted parasitics of the final layout
-``pimc_MODE_CORNER.lib``            timing models for ``func`` and ``shift`` at slow, typical and fast
-``pimc_func.sdc``, ``pimc_shift.sdc`` the block's constraints, written by the timer with the port budgets resolved to
-                                    numbers and reference pins, without port drivers
-``pimc_crossings.rpt``              every endpoint between clk_dp, clk_d2 and clk_d4 with its launch and capture
-                                    arrivals and slack at SS and FF
-=================================== ============================================================================
+====================================== =========================================================================
+File                                   Use
+====================================== =========================================================================
+``pimc.gds``                           layout, merged with the standard cells, for the top-level GDS merge
+``pimc.lef``                           abstract for top-level placement and routing, pins and M1 to M7
+                                       obstructions
+``pimc.def``, ``pimc.odb``             the routed block, for flat timing or an ECO at the top
+``pimc.v``                             final netlist with the scan chains stitched, for flat timing and
+                                       simulation
+``pimc.spef``                          extracted parasitics of the final layout
+``pimc_MODE_CORNER.lib``               timing models for ``func`` and ``shift`` at slow, typical and fast
+``pimc_func.sdc``, ``pimc_shift.sdc``  the block's constraints, written by the timer with the port budgets
+                                       resolved to numbers and reference pins, without port drivers
+``pimc_crossings.rpt``                 every endpoint between clk_dp, clk_d2 and clk_d4 with its launch and
+                                       capture arrivals and slack at SS and FF
+``MANIFEST``                           run, database, commit, and the size and SHA-256 of each file
+====================================== =========================================================================
 
 Each timing model is written in an OpenROAD session with one corner loaded. With several corners loaded, the fast
 model would get the slow clock-to-output and hide hold misses at the top. The models are written from an SDC
@@ -55,9 +58,8 @@ clock gates behind a phase counter, so clk_d2 and clk_d4 need no pins. clk_cfg, 
 asynchronous to clk_dp, and every crossing from it is synchronized inside.
 
 The insertion delays below are measured from the clock pin to the register clock pins of the final layout of run
-clean-1 (``make check-clocks``). Their
-caps, 350 ps for clk_dp and 420 ps for clk_d2 and clk_d4 from the pin through the dividers, are those of the
-other blocks on the same PLL. Balance the clk_dp pin with those blocks' pins to the mean of the block's registers.
+clean-1 (``make check-clocks``). Their caps, 350 ps for clk_dp and 420 ps for clk_d2 and clk_d4 from the pin
+through the dividers, are those of the other blocks on the same PLL. Balance the clk_dp pin with those blocks' pins to the mean of the block's registers.
 
 ========== ================== ================== ===========
 Tree       SS, min to max     FF, min to max     Cap
