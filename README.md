@@ -87,7 +87,7 @@ signoff-1.0 at commit c5cef4f reads the same database.
 | DRC, LVS, routing | clean | pass | sign-off `drc`, `lvs`, `routing` |
 | cell count | about 50,000 planned | 88,300 after synthesis at TAPS = 3 | sign-off `size` |
 | standard-cell area | - | 11,161 um2 | sign-off figures |
-| CI (`make ci`) | all steps pass | 4 passed, 0 failed | commit da46e15 |
+| CI (`make ci`) | all steps pass | 4 passed, 0 failed, in 16.5 min | `.ci/run` at commit 7bdedfa in a clone with an empty build and HOME |
 | sign-off | SIGNOFF PASS | SIGNOFF PASS (27 passed); clean-1 from an empty build failed crossings alone | run signoff-1.0 |
 | release | SIGNOFF PASS with `--release` | SIGNOFF PASS (28 passed) | run release-1.0 |
 
