@@ -4,11 +4,12 @@ Release notes
 Release 1.0
 -----------
 
-Release 1.0 is the first hand-off of ``pimc`` to chip integration. Its commit is c5cef4f. The database was built
-from a clean checkout with an empty build folder by ``make signoff`` at commit 781aea6 (run clean-1), and
-``make signoff`` at c5cef4f reused every stage of it (run signoff-1.0). ``signoff run signoff/pimc.toml
---release`` on that database ended ``SIGNOFF PASS pimc: 28 passed`` (run release-1.0). A ``make signoff`` from an empty build at
-c5cef4f itself was not run. The records are in ``runs/release.rst``.
+Release 1.0 is the first hand-off of ``pimc`` to chip integration. Its commit is 1eb08fd. ``make signoff
+NUM_CORES=8`` at that commit, from a clean checkout with an empty build folder, rebuilt the block from RTL to GDS
+and ended ``SIGNOFF PASS pimc: 27 passed`` with every project check passing (run clean-2), and ``signoff run
+signoff/pimc.toml --release`` on its database ended ``SIGNOFF PASS pimc: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults`` (run release-1.0b). Commit c5cef4f, where the
+release was first signed off on reused stages, has the same RTL, constraints, flow, scripts and sign-off
+configuration. The records are in ``runs/release.rst``.
 
 Delivered
 ~~~~~~~~~
@@ -30,16 +31,22 @@ Changes since the first sign-off
 What was run
 ~~~~~~~~~~~~
 
-============ ============================================ ====================================================
-Run          Command                                      Result
-============ ============================================ ====================================================
-clean-1      ``make signoff NUM_CORES=8`` at 781aea6,     every stage in 2 h 24 min; SIGNOFF FAIL on crossings
-             clean checkout, empty build folder           alone (the scan_out entry named another flip-flop);
-                                                          every project check passed
-signoff-1.0  ``make signoff NUM_CORES=8`` at c5cef4f,     SIGNOFF PASS, 27 passed; every project check passed
-             same build, every stage reused
-release-1.0  ``signoff run signoff/pimc.toml --release``  SIGNOFF PASS, 28 passed
-============ ============================================ ====================================================
+============== ============================================ ====================================================
+Run            Command                                      Result
+============== ============================================ ====================================================
+clean-1        ``make signoff NUM_CORES=8`` at 781aea6,     every stage in 2 h 24 min; SIGNOFF FAIL on crossings
+               clean checkout, empty build folder           alone (the scan_out entry named another flip-flop);
+                                                            every project check passed
+signoff-1.0    ``make signoff NUM_CORES=8`` at c5cef4f,     SIGNOFF PASS, 27 passed; every project check passed
+               same build, every stage reused
+release-1.0    ``signoff run signoff/pimc.toml --release``  SIGNOFF PASS, 28 passed
+               on the database of clean-1
+clean-2        ``make signoff NUM_CORES=8`` at 1eb08fd,     every stage in 2 h 35 min, each database
+               clean checkout, empty build folder           byte-identical to clean-1's; SIGNOFF PASS, 27
+                                                            passed; every project check passed
+release-1.0b   ``signoff run signoff/pimc.toml --release``  SIGNOFF PASS, 28 passed
+               on the database of clean-2
+============== ============================================ ====================================================
 
 Setup passes by 13.9 ps at SS and hold by 1.5 ps, power is 75.65 mW as analysed, and the standard-cell area is
 11,161 um\ :sup:`2` for 88,300 cells after synthesis. The project checks are the four-state reset, the reset sweep

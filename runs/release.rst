@@ -1,10 +1,94 @@
 Clean-checkout sign-off and release 1.0
 =======================================
 
-Three runs make release 1.0. Run clean-1 is ``make signoff`` from a clean checkout with an empty build folder.
-Run signoff-1.0 is ``make signoff`` again at the commit that corrects the one sign-off entry that clean-1 failed,
-on the same build folder, where every flow stage is reused. Run release-1.0 is ``signoff run signoff/pimc.toml
---release`` on that database.
+Four runs make release 1.0. Run clean-2 is ``make signoff`` from a clean checkout with an empty build folder at
+commit 1eb08fd, and it ended ``SIGNOFF PASS`` with every project check passing. Run release-1.0b is ``signoff run
+signoff/pimc.toml --release`` on its database. The two earlier runs are kept below: run clean-1, the first
+empty-build run at commit 781aea6, failed one sign-off entry, and run signoff-1.0 passed at commit c5cef4f with
+every stage of clean-1 reused. Commits c5cef4f and 1eb08fd have the same RTL, constraints, flow, scripts and
+sign-off configuration; the commits between them change documents and the record of sign-off figures only.
+
+Run clean-2
+-----------
+
+The repository was cloned at commit 1eb08fd into an empty folder, ``build/`` was linked to an empty folder, and
+
+.. code-block:: text
+
+   make signoff NUM_CORES=8 RUN_NAME=clean-2
+
+ran every stage from the committed files on 8 threads, from 23:41:58 to 02:16:58 (9,300 s), with sign-off 1.6d,
+and returned 0. Each stage printed the same content key as in run clean-1, and none was reused.
+
+=============== ========== =========================================================================
+Stage           Time (s)   Result
+=============== ========== =========================================================================
+synth           238        88,300 cells
+floorplan       109        database byte-identical to clean-1's
+global_place    349        byte-identical
+place           228        byte-identical
+cts             651        byte-identical
+route           2,956      byte-identical
+final           293        database byte-identical
+eco             1,715      slow pass, 37 cells changed, 1,107 nets routed again; byte-identical
+eco_hold        1,638      fast pass; final database byte-identical
+views, sign-off 1,123      views, ``signoff run --record`` and ``make -k checks``
+and checks
+total           9,300
+=============== ========== =========================================================================
+
+"Byte-identical" compares the stage's ODB with clean-1's by MD5. The synthesized netlists differ only in the
+source paths of their attributes, which name the clone's folder. The final GDS files differ only in the date
+fields of their BGNLIB record and 225 BGNSTR records, and agree in every other record of 12,893,299 (a record by
+record comparison). The stage times are within 10% of clean-1's except for the two ECO passes (12% and 13%
+longer). So one commit's flow, on a pinned thread count, repeats exactly from an empty build.
+
+Sign-off ended
+
+.. code-block:: text
+
+   PASS  crossings    9 of 9 items passed
+   figures: bench_rx_msps=491.63 bench_rx_latency=6 bench_tx_latency=20 synth_cells=88300 die_area_um2=33001
+            core_area_um2=31332 cell_area_um2=11161 wire_length_um=4.387e+05 power_mw=75.653 period_ns=0.9042
+            setup_slack_ns=0.0139 hold_slack_ns=0.001461 timed_endpoints=25970 exceptions=24
+            excepted_endpoints=2126 max_delays_ns=16.329
+   SIGNOFF PASS pimc: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+The record check is not applicable in a ``--record`` run, which writes ``runs/signoff.csv``; the file came out
+unchanged. ``make -k checks`` then passed every project check:
+
+.. code-block:: text
+
+   reset_x: 4 passed, 0 failed
+   reset_sweep: 703 cases, 703 passed, 0 failed (seed 20261225)
+   check_floorplan: all passed
+   PASS: clock trees and crossings
+   SLVT 13552 of 88540 standard-cell instances, 15.31% (limit 28%)
+   scan_flush: pass (8 chains, 6,137 flops)
+   check_latency: pass
+   PASS: views read back at the top
+
+The lock check is not applicable in a clone outside the project's folder; ``signoff run --only lock`` in the
+project's own checkout at the same commit passed 2 of 2.
+
+Run release-1.0b
+----------------
+
+In the same clone, ``signoff run signoff/pimc.toml --release --out build/signoff/release`` ran every check on the
+database of clean-2, from 02:23 to 02:33:
+
+.. code-block:: text
+
+   PASS  record       18 of 18 items passed, 0 s
+   figures: bench_rx_msps=491.63 bench_rx_latency=6 bench_tx_latency=20 synth_cells=88300 die_area_um2=33001
+            core_area_um2=31332 cell_area_um2=11161 wire_length_um=4.387e+05 power_mw=75.653 period_ns=0.9042
+            setup_slack_ns=0.0139 hold_slack_ns=0.001461 timed_endpoints=25970 exceptions=24
+            excepted_endpoints=2126 max_delays_ns=16.329
+   SIGNOFF PASS pimc: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+The record check compared the figures with ``runs/signoff.csv`` as clean-2 had written it. The pending row
+``master_table_power``, whose reason starts with ``tool:``, stood in the release; sign-off 1.6d analyses the
+master tables at the live table's 3 mW, as in run clean-1, and reads the same 75.653 mW.
 
 Run clean-1
 -----------
@@ -138,5 +222,5 @@ port budgets in both ECO passes.
 Not checked
 -----------
 
-The DRC of sign-off ran on its sample of windows. Flat timing in a top level was not run. The clean run did not
-repeat run eco-hold's RTL, so the repeatability of one commit's flow from an empty build was not measured twice.
+The DRC of sign-off ran on its sample of windows. Flat timing in a top level was not run. Runs clean-1 and
+clean-2 measured the repeatability of one flow on one thread count, not on another thread count or machine.

@@ -18,3 +18,4 @@ eco-r2b,frozen RTL with the flow of commit af421f0,ECO and whole sign-off run,0.
 eco-hold,frozen RTL with the flow of commit bc2688d,hold pass at the fast corner and whole sign-off run (SIGNOFF PASS),0.1,0,6.1,0,0,11312,signoff.rst
 clean-1,RTL of commit 9feddc9 with the flow of commit 781aea6,clean-checkout make signoff from an empty build (SIGNOFF FAIL on crossings alone),13.9,0,1.5,0,0,11161,release.rst
 signoff-1.0,the database of clean-1 at commit c5cef4f,make signoff with every stage reused (SIGNOFF PASS),13.9,0,1.5,0,0,11161,release.rst
+clean-2,RTL of commit 9feddc9 with the flow of commit 1eb08fd,clean-checkout make signoff from an empty build (SIGNOFF PASS),13.9,0,1.5,0,0,11161,release.rst

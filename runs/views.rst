@@ -71,3 +71,12 @@ must fail on both and pass on the views themselves. On the views of run clean-1 
 A renamed pin does not stop the link, because OpenROAD links the top against the LEF, so only the comparison of
 port names finds it. The read-back does not judge hold at the top against a real top-level clock tree, and it
 does not detect a multicycle in a view.
+
+Views of run clean-2
+--------------------
+
+Run clean-2 (commit 1eb08fd, empty build folder) wrote the set again, and ``make check-views`` printed ``PASS:
+views read back at the top``. Against the MANIFEST of the set that run signoff-1.0 wrote from clean-1's database,
+the ODB, DEF, LEF, netlist, both SDCs and all six Liberty files have the same SHA-256. The GDS differs only in the
+date fields of its BGNLIB and BGNSTR records, the SPEF only in its ``*DATE`` line, and the crossing report only in
+the two header lines that name the run and its database.

@@ -17,19 +17,19 @@ buffers and clock gates. `doc/images/pimc_routed.png`, from the same target, sho
 
 ## Status
 
-Release 1.0 is commit c5cef4f. At that commit `make signoff` (run signoff-1.0) ended `SIGNOFF PASS pimc: 27
-passed` with every project check passing, and `signoff run signoff/pimc.toml --release` on its database (run
-release-1.0) ended `SIGNOFF PASS pimc: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels,
-faults`. Both ran in a clone outside the project's folder, where sign-off finds no lock to compare with; the lock
-check passes in the project's own checkout.
+Release 1.0 is commit 1eb08fd, signed off. At that commit `make signoff NUM_CORES=8` from a clean checkout with an
+empty build folder (run clean-2) rebuilt the block from RTL to GDS, both ECO passes included, in 2 h 35 min and
+ended `SIGNOFF PASS pimc: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record`, and
+every project check passed. `signoff run signoff/pimc.toml --release` on its database (run release-1.0b) ended
+`SIGNOFF PASS pimc: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults`. Both ran in a
+clone outside the project's folder, where sign-off finds no lock to compare with; `signoff run --only lock` in the
+project's own checkout at the same commit passed 2 of 2.
 
-Run signoff-1.0 reused every flow stage of run clean-1 by its unchanged keys, since no flow input differs between
-the two commits. Run clean-1 was `make signoff` from a clean checkout with an empty build folder at commit
-781aea6. It rebuilt the block from RTL to GDS, both ECO passes included, and every project check passed, but its
-sign-off failed one check, crossings, because the scan stitcher had ended the clk_cfg chain on another flip-flop
-than the sign-off configuration named. Commit c5cef4f corrects only that entry. A `make signoff` from an empty
-build at c5cef4f itself has not been run, so sign-off from a clean checkout stands on clean-1 together with that
-correction. The records are `runs/release.rst` and `runs/signoff.csv`.
+Every stage database of clean-2 is byte-identical to that of run clean-1 (commit 781aea6, same flow), so the flow
+repeats exactly on 8 threads, and figures named for clean-1 below hold for clean-2. Run clean-1 failed one sign-off
+entry, corrected at commit c5cef4f, where `make signoff` on clean-1's reused stages passed (run signoff-1.0).
+Commits c5cef4f and 1eb08fd have the same RTL, constraints, flow, scripts and sign-off configuration. The records
+are `runs/release.rst` and `runs/signoff.csv`.
 
 Closed: the specification with the core and die outline, the bit-exact model, the RTL at TAPS = 3, the
 self-checking bench, coverage, mutants, the reset sweep with the bench gaps it covers, the constraints for `func`
@@ -42,13 +42,10 @@ Open (`signoff/pending`):
 
 - `master_table_power`, a limit of the sign-off command: `power.macro_mw` is keyed by macro master, and the live
   and master tables share fakeram7_256x32, so all twelve are analysed at the live table's 3 mW instead of 1 mW
-  for each of the six master tables. Sign-off reads 75.65 mW (run clean-1). At the specified figures the power
-  is 63.65 mW, derived from that run by taking 2 mW off each master table, not analysed. Static IR drop rises
-  with every sink's current, so the pass at 3 mW per master table (1.12% on VDD and 1.05% on VSS in run signoff-1.0) bounds the drop
-  at the specified 1 mW.
-
-Open outside `signoff/pending`: a `make signoff` from an empty build folder at the release commit, which would
-rebuild what run signoff-1.0 reused (2 h 24 min on 8 threads in run clean-1).
+  for each of the six master tables. Sign-off reads 75.65 mW (runs clean-1 and clean-2; sign-off 1.6d read the
+  same). At the specified figures the power is 63.65 mW, derived from those runs by taking 2 mW off each master
+  table, not analysed. Static IR drop rises with every sink's current, so the pass at 3 mW per master table
+  (1.12% on VDD and 1.05% on VSS in runs signoff-1.0 and clean-2) bounds the drop at the specified 1 mW.
 
 The RTL changed once after the freeze at commit 46ce006: commit 9feddc9 takes the reset off the engine's table
 read word, because the reset sweep failed 14 table reads hit by rst_dp_n (`runs/reset_sweep.rst`). The flow was
@@ -56,8 +53,8 @@ rerun from synthesis on it in run clean-1.
 
 ## Targets and results
 
-Figures come from run clean-1 (commit 781aea6, RTL of commit 9feddc9) unless the row names another run; run
-signoff-1.0 at commit c5cef4f reads the same database.
+Figures come from run clean-1 (commit 781aea6, RTL of commit 9feddc9) unless the row names another run. Run
+clean-2 at commit 1eb08fd rebuilt the same databases byte for byte and gave the same sign-off figures.
 
 | target | limit | measured | from |
 |---|---|---|---|
@@ -88,8 +85,8 @@ signoff-1.0 at commit c5cef4f reads the same database.
 | cell count | about 50,000 planned | 88,300 after synthesis at TAPS = 3 | sign-off `size` |
 | standard-cell area | - | 11,161 um2 | sign-off figures |
 | CI (`make ci`) | all steps pass | 4 passed, 0 failed, in 16.5 min | `.ci/run` at commit 7bdedfa in a clone with an empty build and HOME |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS (27 passed); clean-1 from an empty build failed crossings alone | run signoff-1.0 |
-| release | SIGNOFF PASS with `--release` | SIGNOFF PASS (28 passed) | run release-1.0 |
+| sign-off from an empty build | SIGNOFF PASS | SIGNOFF PASS (27 passed), every project check passing | run clean-2 at commit 1eb08fd |
+| release | SIGNOFF PASS with `--release` | SIGNOFF PASS (28 passed) | run release-1.0b at commit 1eb08fd |
 
 ## Known gaps
 
