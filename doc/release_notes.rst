@@ -61,6 +61,16 @@ What was not run
 - ATPG. The scan chains are checked by a shift simulation through every chain.
 - An LVS with device extraction and antenna checks, which the kit does not provide.
 
+After release 1.0
+~~~~~~~~~~~~~~~~~
+
+Commit 95818ba widens sign-off's crossing entry for scan_out from the clk_cfg chain's last flip-flop of this
+layout to any ring register, so a placement that ends the chain elsewhere needs no new entry. ``signoff run
+--only crossings`` passed 9 of 9 with it on the database of clean-2, whose chain ends on ``u_ring.held_set[68]``,
+and on an earlier database of the frozen RTL, whose chain ends on ``u_ring.status_cfg[6]`` and which fails the
+entry of release 1.0. ``make signoff`` at that commit reused every stage of clean-2 (run signoff-1.0.1) and
+ended ``SIGNOFF PASS pimc: 27 passed``, with every project check passing.
+
 Open items
 ~~~~~~~~~~
 
@@ -68,5 +78,4 @@ Open items
   macro power is keyed by macro master and the live tables share theirs. The specified 1 mW each gives 63.65 mW,
   derived from the analysed 75.65 mW.
 - Hold passes by 1.5 ps, on a port path in the shift mode at SS that the ECO passes do not time.
-- The sign-off entry for scan_out names the clk_cfg chain's last flip-flop, which the stitcher picks by location.
 - The other known gaps are listed in the README.

@@ -90,6 +90,33 @@ The record check compared the figures with ``runs/signoff.csv`` as clean-2 had w
 ``master_table_power``, whose reason starts with ``tool:``, stood in the release; sign-off 1.6d analyses the
 master tables at the live table's 3 mW, as in run clean-1, and reads the same 75.653 mW.
 
+Run signoff-1.0.1
+-----------------
+
+Commit 95818ba widens the sign-off entry for scan_out from ``u_ring.held_set[68]`` to ``u_ring.*``, still only
+into scan_out and only in func, so that the entry holds wherever the stitcher ends the clk_cfg chain. Before the
+commit, ``signoff run --only crossings`` with the new entry passed 9 of 9 on the database of clean-2 and on an
+earlier routed database of the frozen RTL of commit 46ce006, left in the project's own build folder before run
+clean-1, whose clk_cfg chain ends on ``u_ring.status_cfg[6]``. The entry of release 1.0 failed
+on the latter:
+
+.. code-block:: text
+
+   fail unlisted/func: 1 crossings with no [[crossing]] entry: u_ring.status_cfg[6] (clk_cfg) to scan_out[0] (clk_dp)
+   fail static/u_ring.held_set[68]: u_ring.held_set[68], scan_out: matches no crossing that an earlier entry has
+   not taken
+
+The clone was brought to commit 95818ba, and ``make signoff NUM_CORES=8 RUN_NAME=signoff-1.0.1`` reported every
+stage key unchanged, reused the stages of clean-2, and ran views, sign-off and the project checks from 02:40 to
+02:57:
+
+.. code-block:: text
+
+   PASS  crossings    9 of 9 items passed, 103 s
+   SIGNOFF PASS pimc: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+Every project check passed again, and the figures equal clean-2's.
+
 Run clean-1
 -----------
 

@@ -19,3 +19,4 @@ eco-hold,frozen RTL with the flow of commit bc2688d,hold pass at the fast corner
 clean-1,RTL of commit 9feddc9 with the flow of commit 781aea6,clean-checkout make signoff from an empty build (SIGNOFF FAIL on crossings alone),13.9,0,1.5,0,0,11161,release.rst
 signoff-1.0,the database of clean-1 at commit c5cef4f,make signoff with every stage reused (SIGNOFF PASS),13.9,0,1.5,0,0,11161,release.rst
 clean-2,RTL of commit 9feddc9 with the flow of commit 1eb08fd,clean-checkout make signoff from an empty build (SIGNOFF PASS),13.9,0,1.5,0,0,11161,release.rst
+signoff-1.0.1,the database of clean-2 at commit 95818ba,make signoff with every stage reused (SIGNOFF PASS),13.9,0,1.5,0,0,11161,release.rst
