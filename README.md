@@ -89,7 +89,7 @@ clean-2 at commit 1eb08fd rebuilt the same databases byte for byte and gave the 
 | DRC, LVS, routing | clean | pass | sign-off `drc`, `lvs`, `routing` |
 | cell count | about 50,000 planned | 88,300 after synthesis at TAPS = 3 | sign-off `size` |
 | standard-cell area | - | 11,161 um2 | sign-off figures |
-| CI (`make ci`) | all steps pass | 4 passed, 0 failed, in 16.5 min | `.ci/run` at commit 7bdedfa in a clone with an empty build and HOME |
+| CI (`make ci`) | all steps pass | 4 passed, 0 failed, in 17.7 min | `.ci/run` at commit 7a4eac0 in a clone with an empty build and HOME |
 | sign-off from an empty build | SIGNOFF PASS | SIGNOFF PASS (27 passed), every project check passing | run clean-2 at commit 1eb08fd |
 | release | SIGNOFF PASS with `--release` | SIGNOFF PASS (28 passed) | run release-1.0b at commit 1eb08fd |
 
