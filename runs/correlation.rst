@@ -83,7 +83,8 @@ A one-corner session that reads as sign-off does gives sign-off's slack at every
 (runs final_c_slow_first and final_ff_v: endpoints, matched, worst slack in the run and in sign-off,
 then mean, least and greatest difference). With ``constraints/shift.sdc`` and sign-off's Liberty copies, runs
 final_shift_lib and base_shift_lib match sign-off's shift mode at FF at all 12,985 setup and 12,455 hold
-endpoints, including the base database's -3.52 ps. Every difference below therefore comes from how the flow
+endpoints, including the base database's -3.52 ps, and
+at SS the same holds (Shift mode at SS and FF, below). Every difference below therefore comes from how the flow
 loads the block, not from the timer.
 
 Named paths
@@ -345,13 +346,172 @@ What to change next, by class:
 No target was moved. Setup is judged at 0 ps with the specification's uncertainty (27 ps on clk_dp) and 5% OCV,
 as in every run above.
 
+Shift mode at SS and FF
+-----------------------
+
+The release 1.1 ECO times the shift mode (``constraints/shift.sdc``) at SS and FF in sessions of one corner. In
+that mode every ICG has its test enable held at 1, and with the stock ASAP7 Liberty OpenSTA passes no clock edge
+through such a gate. Sign-off reads the SEQ libraries through copies in which the ``when`` condition
+``(ENA) + (!ENA * SE)`` of each ICG cell's falling clock arc is removed. ``eco/clock_gate_liberty.py`` writes the
+same copies at run time, and they are never committed:
+
+.. code-block:: text
+
+   python3 eco/clock_gate_liberty.py OUTPUT_DIR SEQ_LIBERTY...
+
+Each copy is written under ``OUTPUT_DIR`` followed by the resolved path of its source, as sign-off lays out its own
+copies, so the folder can be given to ``correlate.tcl`` as ``CORR_LIBERTY_ROOT``. The script stops with an error
+and writes nothing when an input is missing or has no such condition. From the nine SEQ files (LVT, RVT and SLVT at
+SS, TT and FF) it removed 10 conditions in each, one for each ICG cell, and ``diff -r`` found its folder identical
+to the ``liberty`` folder of the sign-off run below. Given ``fakeram7_256x32.lib`` it failed with ``no ICG clock
+arc condition removed``.
+
+How it was run
+~~~~~~~~~~~~~~
+
+Sign-off's timing group was run on the release 1.0 database into a folder of its own:
+
+.. code-block:: text
+
+   signoff run signoff/pimc.toml --only timing -j 2 --out TIMING_OUT
+
+It ended ``SIGNOFF PARTIAL`` with its 8 timing checks passed and ``hold_slack_ns=0.001461``. Its shift-mode
+``hold.rpt`` at SS and at FF equals that of the release run, its ``SS.spef`` and ``FF.spef`` differ from
+``eco_hold/6_final.spef`` only in the date line, and its Liberty copies equal those of the release run.
+
+Each correlation session loaded one corner with the flow's SPEF, read the SPEF before and after the shift SDC, and
+took the SEQ libraries from the script's copies. At SS:
+
+.. code-block:: text
+
+   CORNERS=slow SLOW_LIB_FILES=... FAST_LIB_FILES=... SCRIPTS_DIR=/opt/orfs/flow/scripts \
+   PLATFORM_DIR=/opt/orfs/flow/platforms/asap7 LAYER_PARASITICS_FILE=flow/setup.tcl \
+   PIMC_FUNC_SDC=constraints/func.sdc CORR_SDC=constraints/shift.sdc CORR_SPEF_FIRST=1 \
+   CORR_LIBERTY_ROOT=COPIES REPORTS_DIR=... RESULTS_DIR=... LOG_DIR=... \
+   CORR_INPUT=build/flow/results/asap7/pimc/eco_hold CORR_PATHS=paths_shift.tsv \
+   CORR_OUT=... CORR_SIGNOFF=TIMING_OUT \
+   CORR_SIGNOFF_MODE=shift openroad -no_init -threads 4 -exit scripts/correlate.tcl
+
+The path list named the five worst ring_in_data hold paths at SS, the four worst at FF, and the worst ring_in_valid,
+scan_in and rx_in_q hold paths at each corner, as sign-off's ``sta.tsv`` names them. They are marked ``func``, which
+``correlate.tcl`` reports on the SDC as read. Each session took 66 to 76 s and 1.9 GB on 4 threads.
+
+============== ====== =============================================
+Run            Corner Liberty
+============== ====== =============================================
+shift_ss_lib   slow   ORFS, with the SEQ copies of the script
+shift_ff_lib   fast   as shift_ss_lib
+shift_ss_stock slow   ORFS only
+============== ====== =============================================
+
+Both sessions with the copies give sign-off's slack at every endpoint:
+
+.. code-block:: text
+
+   correlate: slow max against sign-off: slow max 12985 12985 6363.94 6363.94 0.000 0.000 0.000
+   correlate: slow min against sign-off: slow min 12455 12455 1.46 1.46 0.000 0.000 0.000
+   correlate: fast max against sign-off: fast max 12985 12985 6504.72 6504.72 0.000 0.000 0.000
+   correlate: fast min against sign-off: fast min 12455 12455 3.09 3.09 0.000 0.000 0.000
+
+(runs shift_ss_lib and shift_ff_lib, columns as above). The port budgets count from the same register as in
+sign-off, ``u_fir.g_mac[1].u_mac.real_high_sum[13]`` at SS and ``u_fir.g_mac[2].u_mac.imag_low_carry[5]`` at FF.
+Without the copies the SS session is off on 1,508 setup and 794 hold endpoints:
+
+.. code-block:: text
+
+   correlate: slow max against sign-off: slow max 12985 12985 6295.28 6363.94 -0.246 -88.324 92.115
+   correlate: slow min against sign-off: slow min 12455 12455 -33.46 1.46 -0.552 -88.322 92.115
+
+============== ============ ========= ========== =============== ============================
+Run            Check        Endpoints Over 0.5   Range           Within 50 ps at sign-off
+============== ============ ========= ========== =============== ============================
+shift_ss_lib   setup SS     12,985    0          0               none
+shift_ss_lib   hold SS      12,455    0          0               3,723, exact
+shift_ff_lib   setup FF     12,985    0          0               none
+shift_ff_lib   hold FF      12,455    0          0               8,938, exact
+shift_ss_stock hold SS      12,455    794        -88.3 to +92.1  3,723, none off
+============== ============ ========= ========== =============== ============================
+
+At SS the ICG class is wider than at FF (51.4 ps in run final_shift_c). The stock session reads 87 hold endpoints
+below zero, 86 of them launched from u_tap_delay on the gated clk_d2, each 88.3 ps pessimistic against sign-off's
+54.9 ps or more. It reads the scan_in paths into five gated registers 90.2 to 92.1 ps optimistic. The ring input
+paths read the same with either Liberty, since their registers are clocked through the clock mux and not through a
+gate.
+
+Shift-mode port paths
+~~~~~~~~~~~~~~~~~~~~~
+
+Hold slack of the port paths at sign-off, in ps:
+
+==================================================== ======= =======
+Path                                                 SS      FF
+==================================================== ======= =======
+ring_in_data[3] to u_ring.in_data[3]/D               +1.46   +3.09
+ring_in_data[5] to u_ring.in_data[5]/D               +10.30  +4.48
+ring_in_data[11] to u_ring.in_data[11]/D             +12.38  +5.09
+ring_in_data[7] to u_ring.in_data[7]/D               +12.67  +5.25
+ring_in_data[9] to u_ring.in_data[9]/D               +12.74  +5.61
+ring_in_valid to u_ring.in_valid/D                   +14.56  +6.60
+worst scan_in (scan_in[6] at SS, scan_in[7] at FF)   +37.81  +10.21
+rx_in_q[3] to u_rx_path.q1[3]/D                      +78.84  +18.66
+worst of rx_in_i, framer_idle, tx_* and branches     +81.33  +20.03
+==================================================== ======= =======
+
+The terms of ring_in_data[3] to u_ring.in_data[3]/D from sign-off's ``hold.rpt``, in ps:
+
+=============================================== ======= =======
+Term                                            SS      FF
+=============================================== ======= =======
+clock at the port budget register (launch)      238.6   140.5
+input delay                                     0.0     0.0
+data delay, port to D                           89.9    44.4
+data arrival                                    328.5   184.9
+clock at u_ring.in_data[3]/CLK (capture)        312.7   167.5
+clock uncertainty                               8.0     8.0
+CRPR                                            0.0     0.0
+library hold time                               6.3     6.2
+data required                                   327.0   181.8
+slack                                           +1.46   +3.09
+=============================================== ======= =======
+
+The data delay is made of the port (3.8 and 2.0 ps), the earlier hold buffer ``hold15997`` (BUFx2_ASAP7_75t_R,
+29.7 and 13.5 ps), the input buffer ``input25`` (BUFx2_ASAP7_75t_L, 26.5 and 14.0 ps) and ``_098280_``
+(AND2x2_ASAP7_75t_R, 29.7 and 14.6 ps). The ring registers are clocked through the clock mux
+``u_clock_gen.u_mux_cfg.u_ao`` (AO22x1, 115.8 ps with a 203 ps output slew at SS, 49.3 ps at FF) and the clk_cfg
+tree, so they see the clock 74.1 ps after the port budget register at SS and 27.0 ps after it at FF. That is why
+these paths are tightest at SS, unlike the register paths in func. A delay buffer on them costs no setup, since the
+same D pins have at least 5,022 ps of setup slack in func at SS and 6,561 ps in shift.
+
+Recommended margin
+~~~~~~~~~~~~~~~~~~
+
+Repair shift-mode hold on every port path (ring_in_*, scan_in, and the tx, rx_in and framer_idle inputs) to the
+intended slack plus 5 ps, at SS and at FF alike. A session of one corner that reads the SPEF before and after
+``constraints/shift.sdc`` and the SEQ copies of ``eco/clock_gate_liberty.py`` equals sign-off at every shift
+endpoint, port paths included, so the margin covers only what the ECO's own buffers and the nets routed again
+around them move, as in the fast pass of release 1.0 (see Margins in the flow). Note that the slow pass's hold
+margin of 0 ps was derived for func, where SS hold has 30 ps. In shift the ring inputs are tightest at SS, so the
+SS session must use the 5 ps too.
+
+For an intended slack S, ring_in_data[3] needs at least S + 3.54 ps more data delay at SS and S + 1.91 ps at FF.
+Every other port path needs S + 5 ps less its slack in the table above, at whichever corner asks more (S + 0.52 ps
+at FF for ring_in_data[5]). On this path one BUFx2_ASAP7_75t_R gives 29.7 ps at SS and 13.5 ps at FF.
+
+The margin holds only while the session reads the copies and the clock tree stays as sign-off saw it. Without the
+copies no margin serves, because the session then reads scan_in paths into gated registers up to 92.1 ps
+optimistic at SS. Every port path counts from the register nearest the mean clk_dp arrival, so a pass that
+changes the clock tree (a leaf split in the slow pass, for example) moves the launch of all of them at once, which
+the 5 ps does not cover. Time the ports again after such a pass.
+
 Not compared
 ------------
 
-The TT corner and the shift mode at SS were not compared. The ECO session's own view during repair, with the new
-nets unextracted, was not rerun, since that needs the repair itself. Its figures here are the stage's log lines
-and the margins it repaired to, and the cause given for e01 (a launch flop on a split leaf timed with its old
-wire) fits those figures but was not traced inside that session. Sign-off enables recovery, removal and
-clock-gating checks, and its tables hold no such endpoint on this block, so none was compared. The database
-between the two ECO passes (eco) was compared on its worst paths only, since its sign-off tables were not kept.
-The SRAM timing is from the fakerams' typical view under 10% derates, so figures on SRAM paths are estimates.
+The TT corner was not compared, nor the shift mode in a session with both corners loaded. The 5 ps shift-mode port
+margin rests on the rerouting figures of the release 1.0 fast pass, since no shift-mode hold repair has been run
+yet. The ECO session's own view during repair, with the new nets unextracted, was not rerun, since that needs the
+repair itself. Its figures here are the stage's log lines and the margins it repaired to, and the cause given for
+e01 (a launch flop on a split leaf timed with its old wire) fits those figures but was not traced inside that
+session. Sign-off enables recovery, removal and clock-gating checks, and its tables hold no such endpoint on this
+block, so none was compared. The database between the two ECO passes (eco) was compared on its worst paths only,
+since its sign-off tables were not kept. The SRAM timing is from the fakerams' typical view under 10% derates, so
+figures on SRAM paths are estimates.
