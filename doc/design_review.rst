@@ -126,3 +126,65 @@ Second review
      - clk_d2 is enabled at phases 1 and 3 and clk_d4 at phase 3, so a clear to 0 only lengthens a cycle.
      - RTL assertions in the clock generator (no clk_d2 cycle shorter than two clk_dp cycles, every clk_d4 edge
        a clk_d2 edge) in every bench run, ``reset_dp``
+
+Release 1.1 review
+------------------
+
+The per-branch bypass of release 1.1 changes the architecture, so the change and its ECO plan were read against
+the requirements in the same way before the patch was written. The change and its ECO are described in
+:doc:`release_notes`.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R11-1
+     - A branch bypassed while the engine runs. The meter sums every branch's residual into one dwell, so the
+       bypassed branch's uncorrected power swamps the other branches' differences, and the engine keeps updating
+       that branch's master coefficients from a residual that they no longer steer, so they drift.
+     - high
+     - Bypass acts only while the applied ``run`` is 0. The bits are held while ``run`` is 1 and take effect in
+       the write slot that applies ``run`` at 0. The interface states the outcome when both change in one set.
+     - bench run ``bypass,branch_bypass`` (bypass with ``run`` at 1, ``run`` and bypass in one set, ``run``
+       falling with bypass bits set), model vectors ``model_bypass``
+   * - R11-2
+     - Release 1.0's RTL and scripts edited in place for the change. ``make`` then no longer rebuilds the signed-off
+       database, so nothing shows that the ECO started from it, and the frozen check compares against another
+       layout.
+     - high
+     - Release 1.0's files stay as they are. The RTL, bench, model and documents of release 1.1 are one patch in
+       ``eco/`` that make applies to a copy, and ``make signoff`` rebuilds and signs off release 1.0 before the
+       ECO, recording every stage key and database checksum.
+     - ``make stage-record`` in the release run, sign-off of ``signoff/pimc.toml`` in the same run
+   * - R11-3
+     - The flow's own ECO passes (``flow/eco.tcl``) split clock leaves, legalize with every cell free and route
+       neighbours again. Run against a frozen placement and clock tree they move start cells and add clock
+       buffers, which the frozen check fails.
+     - high
+     - The release 1.1 ECO has its own scripts. Every start cell is locked while the new cells are legalized, new
+       flip-flops hang on existing leaves of their clock, no leaf is split, and repair touches only new cells and
+       the nets that the patch changed.
+     - sign-off ``frozen`` of ``signoff/pimc-eco.toml`` (cells_moved goal 0)
+   * - R11-4
+     - A shift-mode hold repair of the ring inputs timed with the stock clock-gate view, with no correlation at SS
+       and no margin. With the test enable held at 1 that view passes no clock edge through a gate, so paths into
+       gated registers read up to 92 ps off at SS, and a repair to 0 ps leaves nothing for the wires that the
+       ECO routes again.
+     - medium
+     - The ECO times shift mode with run-time Liberty copies whose clock-gate arcs have no ``when`` condition, as
+       sign-off does. Shift mode at SS and FF was correlated with sign-off, and the port paths are repaired to a
+       margin of 5 ps taken from that record.
+     - ``runs/correlation.rst`` (Shift mode at SS and FF), sign-off ``slack`` in shift mode
+   * - R11-5
+     - The reset sweep keeps its own copy of the settings type. With four new bits its hierarchical reads of the
+       applied set would be truncated or shifted, so the sweep would silently drop the bypass bits or misread
+       every field below them.
+     - medium
+     - The sweep imports the settings type and its defaults from the RTL package, draws ``ctrl`` writes over bits
+       5:0, and fails when the width of a hierarchical read differs from the type.
+     - ``make check-reset-sweep`` on the patched copy, ``tests/reset_sweep_selftest.sh``
