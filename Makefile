@@ -197,7 +197,7 @@ include checks.mk
 include eco/eco.mk
 
 # Release 1.1: views, sign-off and the project's checks on the ECO's database and the patched sources
-ECO_CHECK_VARS = FINAL_RESULTS=$(ECO_RESULTS) VIEWS=$(BUILD)/views-1.1 VIEW_LOGS=$(BUILD)/views-1.1 \
+ECO_CHECK_VARS = FINAL_RESULTS=$(PATCH_RESULTS) VIEWS=$(BUILD)/views-1.1 VIEW_LOGS=$(BUILD)/views-1.1 \
   REPORTS=$(BUILD)/reports-1.1 CHECKS=$(BUILD)/checks-1.1 CHECK_SOURCE=$(ECO_SOURCE) \
   SIGNOFF_REPORT=$(BUILD)/signoff/pimc-eco/report.json
 .PHONY: signoff-1.0 signoff-1.1 signoff-release-1.0 signoff-release-1.1 stage-record views-1.1 checks-1.1

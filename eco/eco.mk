@@ -10,7 +10,7 @@ ECO_START         ?= $(FINAL_RESULTS)
 ECO_START_NETLIST ?= $(RESULTS)/1_2_yosys.v
 ECO_START_STAGE   ?= eco_hold
 ECO_SYNTH_RESULTS  = $(ECO_WORK)/results/asap7/pimc/release-1.1
-ECO_RESULTS        = $(ECO_WORK)/results/asap7/pimc/release-1.1
+PATCH_RESULTS      = $(ECO_WORK)/results/asap7/pimc/release-1.1
 ECO_THREADS       ?= 4
 ECO_ROUTE_THREADS ?= 8
 ECO_SOURCE_PARTS   = rtl tb model tests scripts doc design.json
@@ -98,45 +98,45 @@ ECO_REPAIR = RUN_SCRIPT=$(CURDIR)/eco/eco_repair.tcl
 ECO_ROUTE = $(ECO_ORFS) FLOW_VARIANT=release-1.1 NUM_CORES=$(ECO_ROUTE_THREADS) CORNERS=fast run \
   RUN_SCRIPT=$(CURDIR)/eco/eco_route.tcl
 ECO_FIRST = PIMC_ECO_SPEF=$(ECO_START)/6_final.spef
-ECO_SECOND = PIMC_ECO_SPEF=$(ECO_RESULTS)/eco_5_route.spef PIMC_ECO_FIX=1
+ECO_SECOND = PIMC_ECO_SPEF=$(PATCH_RESULTS)/eco_5_route.spef PIMC_ECO_FIX=1
 ECO_STAGE_COMMAND = \
   echo "eco_release: Liberty copies for shift mode" && python3 eco/clock_gate_liberty.py $(ECO_BUILD)/liberty $(ECO_SEQ_LIBERTY) \
   && echo "eco_release: apply, func at slow" && $(ECO_RUN) CORNERS=slow $(ECO_FUNC) $(ECO_FIRST) \
     PIMC_ECO_DATABASE=$(ECO_START)/6_final.odb PIMC_ECO_PATCH=$(ECO_BUILD)/release-1.1.eco \
-    PIMC_ECO_OUTPUT=$(ECO_RESULTS)/eco_1_apply.odb RUN_SCRIPT=$(CURDIR)/eco/eco.tcl RUN_LOG_NAME_STEM=eco_1_apply \
+    PIMC_ECO_OUTPUT=$(PATCH_RESULTS)/eco_1_apply.odb RUN_SCRIPT=$(CURDIR)/eco/eco.tcl RUN_LOG_NAME_STEM=eco_1_apply \
   && echo "eco_release: hold, func at fast" && $(ECO_RUN) CORNERS=fast $(ECO_FUNC) $(ECO_FIRST) $(ECO_REPAIR) \
-    PIMC_ECO_DATABASE=$(ECO_RESULTS)/eco_1_apply.odb PIMC_ECO_OUTPUT=$(ECO_RESULTS)/eco_2_func_fast.odb \
+    PIMC_ECO_DATABASE=$(PATCH_RESULTS)/eco_1_apply.odb PIMC_ECO_OUTPUT=$(PATCH_RESULTS)/eco_2_func_fast.odb \
     RUN_LOG_NAME_STEM=eco_2_func_fast \
   && echo "eco_release: hold, shift at slow" && $(ECO_RUN) CORNERS=slow $(ECO_SHIFT) $(ECO_FIRST) $(ECO_REPAIR) \
-    PIMC_ECO_DATABASE=$(ECO_RESULTS)/eco_2_func_fast.odb PIMC_ECO_OUTPUT=$(ECO_RESULTS)/eco_3_shift_slow.odb \
+    PIMC_ECO_DATABASE=$(PATCH_RESULTS)/eco_2_func_fast.odb PIMC_ECO_OUTPUT=$(PATCH_RESULTS)/eco_3_shift_slow.odb \
     RUN_LOG_NAME_STEM=eco_3_shift_slow \
   && echo "eco_release: hold, shift at fast" && $(ECO_RUN) CORNERS=fast $(ECO_SHIFT) $(ECO_FIRST) $(ECO_REPAIR) \
-    PIMC_ECO_DATABASE=$(ECO_RESULTS)/eco_3_shift_slow.odb PIMC_ECO_OUTPUT=$(ECO_RESULTS)/eco_4_shift_fast.odb \
+    PIMC_ECO_DATABASE=$(PATCH_RESULTS)/eco_3_shift_slow.odb PIMC_ECO_OUTPUT=$(PATCH_RESULTS)/eco_4_shift_fast.odb \
     RUN_LOG_NAME_STEM=eco_4_shift_fast \
   && echo "eco_release: route and extract" && $(ECO_ROUTE) PIMC_ECO_ROUTE_MARK=pimc_eco \
-    PIMC_ECO_DATABASE=$(ECO_RESULTS)/eco_4_shift_fast.odb PIMC_ECO_OUTPUT=$(ECO_RESULTS)/eco_5_route.odb \
-    PIMC_ECO_SPEF_OUTPUT=$(ECO_RESULTS)/eco_5_route.spef RUN_LOG_NAME_STEM=eco_5_route \
+    PIMC_ECO_DATABASE=$(PATCH_RESULTS)/eco_4_shift_fast.odb PIMC_ECO_OUTPUT=$(PATCH_RESULTS)/eco_5_route.odb \
+    PIMC_ECO_SPEF_OUTPUT=$(PATCH_RESULTS)/eco_5_route.spef RUN_LOG_NAME_STEM=eco_5_route \
   && echo "eco_release: setup and hold, func at slow, routed" && $(ECO_RUN) CORNERS=slow $(ECO_FUNC) $(ECO_SECOND) $(ECO_REPAIR) \
-    PIMC_ECO_DATABASE=$(ECO_RESULTS)/eco_5_route.odb PIMC_ECO_OUTPUT=$(ECO_RESULTS)/eco_6_func_slow.odb \
+    PIMC_ECO_DATABASE=$(PATCH_RESULTS)/eco_5_route.odb PIMC_ECO_OUTPUT=$(PATCH_RESULTS)/eco_6_func_slow.odb \
     RUN_LOG_NAME_STEM=eco_6_func_slow \
   && echo "eco_release: hold, func at fast, routed" && $(ECO_RUN) CORNERS=fast $(ECO_FUNC) $(ECO_SECOND) $(ECO_REPAIR) \
-    PIMC_ECO_DATABASE=$(ECO_RESULTS)/eco_6_func_slow.odb PIMC_ECO_OUTPUT=$(ECO_RESULTS)/eco_7_func_fast.odb \
+    PIMC_ECO_DATABASE=$(PATCH_RESULTS)/eco_6_func_slow.odb PIMC_ECO_OUTPUT=$(PATCH_RESULTS)/eco_7_func_fast.odb \
     RUN_LOG_NAME_STEM=eco_7_func_fast \
   && echo "eco_release: hold, shift at slow, routed" && $(ECO_RUN) CORNERS=slow $(ECO_SHIFT) $(ECO_SECOND) $(ECO_REPAIR) \
-    PIMC_ECO_DATABASE=$(ECO_RESULTS)/eco_7_func_fast.odb PIMC_ECO_OUTPUT=$(ECO_RESULTS)/eco_8_shift_slow.odb \
+    PIMC_ECO_DATABASE=$(PATCH_RESULTS)/eco_7_func_fast.odb PIMC_ECO_OUTPUT=$(PATCH_RESULTS)/eco_8_shift_slow.odb \
     RUN_LOG_NAME_STEM=eco_8_shift_slow \
   && echo "eco_release: hold, shift at fast, routed" && $(ECO_RUN) CORNERS=fast $(ECO_SHIFT) $(ECO_SECOND) $(ECO_REPAIR) \
-    PIMC_ECO_DATABASE=$(ECO_RESULTS)/eco_8_shift_slow.odb PIMC_ECO_OUTPUT=$(ECO_RESULTS)/eco_9_shift_fast.odb \
+    PIMC_ECO_DATABASE=$(PATCH_RESULTS)/eco_8_shift_slow.odb PIMC_ECO_OUTPUT=$(PATCH_RESULTS)/eco_9_shift_fast.odb \
     RUN_LOG_NAME_STEM=eco_9_shift_fast \
   && echo "eco_release: route what the second pass changed" && $(ECO_ROUTE) PIMC_ECO_ROUTE_MARK=pimc_fix \
-    PIMC_ECO_DATABASE=$(ECO_RESULTS)/eco_9_shift_fast.odb PIMC_ECO_OUTPUT=$(ECO_RESULTS)/6_1_fill.odb \
+    PIMC_ECO_DATABASE=$(PATCH_RESULTS)/eco_9_shift_fast.odb PIMC_ECO_OUTPUT=$(PATCH_RESULTS)/6_1_fill.odb \
     RUN_LOG_NAME_STEM=eco_10_route \
-  && cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc \
+  && cp $(PATCH_RESULTS)/6_1_fill.sdc $(PATCH_RESULTS)/6_final.sdc \
   && echo "eco_release: final report and GDS" && $(ECO_ORFS) NUM_CORES=$(ECO_THREADS) FLOW_VARIANT=release-1.1 CORNERS=fast \
     do-6_report do-gds
 
 eco-release: eco-diff $(ECO_START_STAGE)
-	$(call eco_stage,eco_release,none,$(ECO_STAGE_INPUTS),$(ECO_STAGE_COMMAND),$(ECO_RESULTS)/6_final.gds,$(ECO_SETTINGS))
+	$(call eco_stage,eco_release,none,$(ECO_STAGE_INPUTS),$(ECO_STAGE_COMMAND),$(PATCH_RESULTS)/6_final.gds,$(ECO_SETTINGS))
 
 # Timing of the result at each mode and corner, one session each, its netlist against the patched synthesis
 # register by register, and the scan chains
@@ -147,18 +147,18 @@ ECO_CHECK_COMMAND = \
       $(ECO_ORFS) NUM_CORES=$(ECO_THREADS) FLOW_VARIANT=release-1.1 CORNERS=$$corner PIMC_ECO_MODE=$$mode \
         PIMC_ECO_SDC=$(CURDIR)/constraints/$$mode.sdc \
         PIMC_ECO_LIBERTY_ROOT=$$([ $$mode = shift ] && echo $(ECO_BUILD)/liberty) \
-        PIMC_ECO_DATABASE=$(ECO_RESULTS)/6_final.odb PIMC_ECO_SPEF=$(ECO_RESULTS)/6_final.spef \
-        PIMC_ECO_OUTPUT=$(ECO_RESULTS)/eco_timing_$${mode}_$$corner.txt \
+        PIMC_ECO_DATABASE=$(PATCH_RESULTS)/6_final.odb PIMC_ECO_SPEF=$(PATCH_RESULTS)/6_final.spef \
+        PIMC_ECO_OUTPUT=$(PATCH_RESULTS)/eco_timing_$${mode}_$$corner.txt \
         run RUN_SCRIPT=$(CURDIR)/eco/eco_check.tcl RUN_LOG_NAME_STEM=eco_timing_$${mode}_$$corner || exit 1; \
     done; \
   done \
-  && python3 eco/netlist_diff.py $(ECO_SYNTH_RESULTS)/1_2_yosys.v $(ECO_RESULTS)/6_final.v --check \
+  && python3 eco/netlist_diff.py $(ECO_SYNTH_RESULTS)/1_2_yosys.v $(PATCH_RESULTS)/6_final.v --check \
     --lef $(ECO_LEFS) --liberty $(ECO_LIBERTY) \
-  && python3 scripts/scan_flush.py $(ECO_RESULTS)/6_final.odb --work $(ECO_BUILD)/scan_flush
+  && python3 scripts/scan_flush.py $(PATCH_RESULTS)/6_final.odb --work $(ECO_BUILD)/scan_flush
 
 eco-check: eco-release
-	$(call eco_stage,eco_check,eco_release,eco/eco_check.tcl eco/netlist_diff.py scripts/scan_flush.py,$(ECO_CHECK_COMMAND),$(ECO_RESULTS)/eco_timing_shift_fast.txt)
-	@cat $(ECO_RESULTS)/eco_timing_*.txt
+	$(call eco_stage,eco_check,eco_release,eco/eco_check.tcl eco/netlist_diff.py scripts/scan_flush.py,$(ECO_CHECK_COMMAND),$(PATCH_RESULTS)/eco_timing_shift_fast.txt)
+	@cat $(PATCH_RESULTS)/eco_timing_*.txt
 	@awk '$$1 == "func" && $$2 == "slow" && $$4 < 0 { print "eco-check: func setup at slow " $$4 " ps"; bad = 1 } \
-	  $$6 < 0 { print "eco-check: " $$1 " hold at " $$2 " " $$6 " ps"; bad = 1 } END { exit bad }' $(ECO_RESULTS)/eco_timing_*.txt
+	  $$6 < 0 { print "eco-check: " $$1 " hold at " $$2 " " $$6 " ps"; bad = 1 } END { exit bad }' $(PATCH_RESULTS)/eco_timing_*.txt
 	@grep -q "^chain.*FAIL\|^FAIL" $(ECO_BUILD)/eco_check.log && { echo "eco-check: scan chains fail"; exit 1; } || true
