@@ -48,7 +48,7 @@ define eco_stage
 	  echo "$(1): running, key $$key, log $(ECO_BUILD)/$(1).log"; \
 	  rm -f $(ECO_KEYS)/$(1).key; \
 	  start=$$(date +%s); \
-	  { $(4); } 2>&1 | tee $(ECO_BUILD)/$(1).log | awk '/^(eco_|ECO timing|netlist_diff: pass|chain [0-9])/ { print; fflush() }' \
+	  { $(4); } 2>&1 | tee $(ECO_BUILD)/$(1).log | awk '/^(eco_|ECO timing|netlist_diff: (pass|every reused|patch:)|chain [0-9])/ { print; fflush() }' \
 	    || { tail -40 $(ECO_BUILD)/$(1).log; echo "$(1): failed, log $(ECO_BUILD)/$(1).log"; exit 1; }; \
 	  echo $$key > $(ECO_KEYS)/$(1).key; \
 	  echo "$(1): done in $$(( $$(date +%s) - start )) s"; \
@@ -152,7 +152,7 @@ ECO_CHECK_COMMAND = \
         run RUN_SCRIPT=$(CURDIR)/eco/eco_check.tcl RUN_LOG_NAME_STEM=eco_timing_$${mode}_$$corner || exit 1; \
     done; \
   done \
-  && python3 eco/netlist_diff.py $(ECO_SYNTH_RESULTS)/1_2_yosys.v $(PATCH_RESULTS)/6_final.v --check \
+  && python3 eco/netlist_diff.py $(ECO_SYNTH_RESULTS)/1_2_yosys.v $(PATCH_RESULTS)/6_final.v --check --work $(ECO_BUILD)/check.proof \
     --lef $(ECO_LEFS) --liberty $(ECO_LIBERTY) \
   && python3 scripts/scan_flush.py $(PATCH_RESULTS)/6_final.odb --work $(ECO_BUILD)/scan_flush
 

@@ -26,16 +26,6 @@ puts "ECO: [llength $changed] cells and [dict size $nets] nets marked $mark"
 
 remove_fillers
 if {[dict size $nets]} {
-  global_route -start_incremental
-
-  # Connect every pin of a changed net again, so that the incremental router takes it up
-  dict for {name net} $nets {
-    foreach iterm [$net getITerms] {
-      $iterm disconnect
-      $iterm connect $net
-    }
-  }
-
   # Route again the nets of the ECO's neighbours too: 1 um to either side, and the rows above and below
   # Routing only the changed nets stopped on an untouched neighbour's pin without an access point (DRT-1231).
   set reach_x [expr {1 * $dbu}]
@@ -75,7 +65,16 @@ if {[dict size $nets]} {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
   }
   puts "ECO: [dict size $nets] nets of the ECO and of $touched neighbours routed again"
-  global_route -end_incremental
+
+  # Route globally every net without wires, and leave the routed nets as they are
+  # An incremental global route on a database read from disk gave the ECO's nets no guides, so detailed routing
+  # left all of them open (run release-1.1-first). A plain global route takes up exactly the unwired nets.
+  global_route
+  set open 0
+  dict for {name net} $nets {
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [llength [$net getGuides]] == 0} { incr open }
+  }
+  puts "ECO: global route done, $open of the nets routed again have no guide in the database"
 
   set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
   if {[catch {detailed_route {*}$route_args} message]} {
@@ -90,6 +89,16 @@ if {[dict size $nets]} {
 } else {
   puts "ECO: nothing to route again"
 }
+
+# Stop if a net of the ECO is still without wires
+set unrouted {}
+dict for {name net} $nets {
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} { lappend unrouted $name }
+}
+if {[llength $unrouted]} {
+  error "ECO: [llength $unrouted] nets left without wires, for example [lrange $unrouted 0 4]"
+}
+puts "ECO: every net routed again has wires"
 
 # Fill and supplies as the flow leaves them
 filler_placement $::env(FILL_CELLS)

@@ -150,12 +150,13 @@ except = [
 ]
 
 # ECO targets
-# The patch's synthesis gives 235 cells (211 gates and 24 flip-flops). Its constant inputs take up to 8 tie cells,
-# and hold repair of the new paths and the shift-mode ring inputs may add 12 buffers.
+# The patch's synthesis gives 249 cells (225 gates and 24 flip-flops). The ECO adds a tie cell for each constant
+# input of its gates and repair buffers for hold on the new paths and at the shift-mode ring inputs, at most 21 in
+# all, so at most 270 cells are added.
 [[goal]]
 figure = "cells_moved"
 max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 255
+max = 270
