@@ -138,8 +138,8 @@ ECO_STAGE_COMMAND = \
 eco-release: eco-diff $(ECO_START_STAGE)
 	$(call eco_stage,eco_release,none,$(ECO_STAGE_INPUTS),$(ECO_STAGE_COMMAND),$(PATCH_RESULTS)/6_final.gds,$(ECO_SETTINGS))
 
-# Timing of the result at each mode and corner, one session each, its netlist against the patched synthesis
-# register by register, and the scan chains
+# Timing of the result at each mode and corner, one session each, and its netlist against the patched synthesis
+# register by register (the scan chains are flushed by check-scan)
 ECO_CHECK_COMMAND = \
   for mode in func shift; do \
     for corner in slow fast; do \
@@ -153,12 +153,10 @@ ECO_CHECK_COMMAND = \
     done; \
   done \
   && python3 eco/netlist_diff.py $(ECO_SYNTH_RESULTS)/1_2_yosys.v $(PATCH_RESULTS)/6_final.v --check --work $(ECO_BUILD)/check.proof \
-    --lef $(ECO_LEFS) --liberty $(ECO_LIBERTY) \
-  && python3 scripts/scan_flush.py $(PATCH_RESULTS)/6_final.odb --work $(ECO_BUILD)/scan_flush
+    --lef $(ECO_LEFS) --liberty $(ECO_LIBERTY)
 
 eco-check: eco-release
-	$(call eco_stage,eco_check,eco_release,eco/eco_check.tcl eco/netlist_diff.py scripts/scan_flush.py,$(ECO_CHECK_COMMAND),$(PATCH_RESULTS)/eco_timing_shift_fast.txt)
+	$(call eco_stage,eco_check,eco_release,eco/eco_check.tcl eco/netlist_diff.py,$(ECO_CHECK_COMMAND),$(PATCH_RESULTS)/eco_timing_shift_fast.txt)
 	@cat $(PATCH_RESULTS)/eco_timing_*.txt
 	@awk '$$1 == "func" && $$2 == "slow" && $$4 < 0 { print "eco-check: func setup at slow " $$4 " ps"; bad = 1 } \
 	  $$6 < 0 { print "eco-check: " $$1 " hold at " $$2 " " $$6 " ps"; bad = 1 } END { exit bad }' $(PATCH_RESULTS)/eco_timing_*.txt
-	@grep -q "^chain.*FAIL\|^FAIL" $(ECO_BUILD)/eco_check.log && { echo "eco-check: scan chains fail"; exit 1; } || true

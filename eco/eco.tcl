@@ -178,6 +178,7 @@ foreach name $removals {
 
 # Remove the logic left without loads
 set removed_cells {}
+set removed_sites {}
 while {[llength $orphans]} {
   set net [$block findNet [lindex $orphans 0]]
   set orphans [lrange $orphans 1 end]
@@ -200,6 +201,13 @@ while {[llength $orphans]} {
           && [[$iterm getNet] getSigType] ni {POWER GROUND}} { lappend orphans [[$iterm getNet] getName] }
     }
     lappend removed_cells [$inst getName]
+    lassign [$inst getLocation] site_x site_y
+    set input_nets {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { lappend input_nets [[$iterm getNet] getName] }
+    }
+    lappend removed_sites [list [regsub {_ASAP7_75t_.*$} [[$inst getMaster] getName] {}] $site_x $site_y \
+      [$inst getOrient] $input_nets]
     odb::dbInst_destroy $inst
   }
   odb::dbNet_destroy $net
@@ -255,6 +263,113 @@ foreach inst $new_cells {
   $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
   $inst setPlacementStatus PLACED
 }
+
+# Put a new gate in the site of the removed start gate that it rebuilds
+# The patch mostly rebuilds gates that it removes (the rank 4 select and sum of u_rx_path.i4 and q4), and in their
+# old sites the new gates keep release 1.0's short wires. Placed only by their pins, the two gates of each sum bit
+# sat 9 and 26 um away and put 115 ps on the sum path at SS (run release-1.1, first pass). A removed gate of the
+# same function that read the same start nets is the one rebuilt, and the nearest of those is taken.
+set site_reach [expr {40 * $dbu}]
+set pairs {}
+foreach inst $new_cells {
+  if {[[$inst getMaster] isSequential]} continue
+  set function [regsub {_ASAP7_75t_.*$} [[$inst getMaster] getName] {}]
+  set inputs {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { dict set inputs [[$iterm getNet] getName] 1 }
+  }
+  lassign [dict get $targets [$inst getName]] x y
+  set index 0
+  foreach site $removed_sites {
+    lassign $site site_function site_x site_y orient input_nets
+    set shared 0
+    foreach name $input_nets {
+      if {[dict exists $inputs $name]} { incr shared }
+    }
+    if {$site_function eq $function && $shared} {
+      set distance [expr {abs($site_x + [[$inst getMaster] getWidth] / 2 - $x) + abs($site_y + [[$inst getMaster] getHeight] / 2 - $y)}]
+      if {$distance <= $site_reach} { lappend pairs [list [expr {-$shared}] $distance [$inst getName] $index] }
+    }
+    incr index
+  }
+}
+set taken_sites {}
+set taken_cells {}
+foreach pair [lsort -integer -index 0 [lsort -integer -index 1 $pairs]] {
+  lassign $pair shared distance name index
+  if {[dict exists $taken_sites $index] || [dict exists $taken_cells $name]} continue
+  dict set taken_sites $index 1
+  dict set taken_cells $name 1
+  lassign [lindex $removed_sites $index] site_function site_x site_y orient
+  set inst [$block findInst $name]
+  $inst setOrient $orient
+  $inst setLocation $site_x $site_y
+  set master [$inst getMaster]
+  dict set targets $name [list [expr {$site_x + [$master getWidth] / 2}] [expr {$site_y + [$master getHeight] / 2}]]
+}
+
+# Give the gates that read no start net of a removed gate the nearest free site of their function, near their loads
+# and their new drivers (the XNOR that ends each sum bit also reads the RX word from a register 56 um away)
+set near_reach [expr {10 * $dbu}]
+set second 0
+foreach inst $new_cells {
+  if {[[$inst getMaster] isSequential] || [dict exists $taken_cells [$inst getName]]} continue
+  set function [regsub {_ASAP7_75t_.*$} [[$inst getMaster] getName] {}]
+  # Count the loads and the new drivers, which carry the late signals, and other drivers only where no new one is
+  set points {}
+  set start_drivers {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [llength [$net getITerms]] > 16} continue
+    foreach other [$net getITerms] {
+      set neighbour [$other getInst]
+      if {$neighbour eq $inst || [$iterm isInputSignal] == [$other isInputSignal]} continue
+      if {[dict exists $targets [$neighbour getName]]} {
+        set point [dict get $targets [$neighbour getName]]
+      } else {
+        set point [centre_of $neighbour]
+      }
+      if {[$iterm isInputSignal] && [odb::dbBoolProperty_find $neighbour pimc_eco] eq "NULL"} {
+        lappend start_drivers $point
+      } else {
+        lappend points $point
+      }
+    }
+  }
+  if {[llength $points] < 2} { set points [concat $points $start_drivers] }
+  if {![llength $points]} continue
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  foreach point $points {
+    incr sum_x [lindex $point 0]
+    incr sum_y [lindex $point 1]
+    incr count
+  }
+  set x [expr {$sum_x / $count}]
+  set y [expr {$sum_y / $count}]
+  set best ""
+  set index 0
+  foreach site $removed_sites {
+    lassign $site site_function site_x site_y orient
+    if {$site_function eq $function && ![dict exists $taken_sites $index]} {
+      set distance [expr {abs($site_x + [[$inst getMaster] getWidth] / 2 - $x) + abs($site_y + [[$inst getMaster] getHeight] / 2 - $y)}]
+      if {$distance <= $near_reach && ($best eq "" || $distance < [lindex $best 0])} { set best [list $distance $index] }
+    }
+    incr index
+  }
+  if {$best eq ""} continue
+  set index [lindex $best 1]
+  dict set taken_sites $index 1
+  dict set taken_cells [$inst getName] 1
+  lassign [lindex $removed_sites $index] site_function site_x site_y orient
+  $inst setOrient $orient
+  $inst setLocation $site_x $site_y
+  set master [$inst getMaster]
+  dict set targets [$inst getName] [list [expr {$site_x + [$master getWidth] / 2}] [expr {$site_y + [$master getHeight] / 2}]]
+  incr second
+}
+puts "ECO: [dict size $taken_cells] new gates put in the sites of the removed gates that they rebuild, $second of them by place alone"
 
 remove_fillers
 place_eco

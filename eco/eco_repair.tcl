@@ -48,7 +48,8 @@ if {$mode eq "shift"} {
 # Repair setup on the ECO's cells in the routed pass at the slow corner
 if {$::eco_fix && $mode eq "func" && $eco_corner eq "slow"} {
   hold_start 1
-  repair_timing -setup -setup_margin $setup_margin
+  # Buffering is left out: its rebuffer move needs a global route, and without one it crashed (run release-1.1)
+  repair_timing -setup -setup_margin $setup_margin -skip_buffering
   hold_start 0
 }
 
