@@ -46,9 +46,12 @@ if {$mode eq "shift"} {
 }
 
 # Repair setup on the ECO's cells in the routed pass at the slow corner
+# The resizer's cell swaps call the global router, which crashed without a global route in the session (run
+# release-1.1). On the routed database a plain global route routes nothing and builds the router's grid.
 if {$::eco_fix && $mode eq "func" && $eco_corner eq "slow"} {
+  source $::env(FASTROUTE_TCL)
+  global_route
   hold_start 1
-  # Buffering is left out: its rebuffer move needs a global route, and without one it crashed (run release-1.1)
   repair_timing -setup -setup_margin $setup_margin -skip_buffering
   hold_start 0
 }
