@@ -3,14 +3,17 @@ Integration notes
 
 ``pimc`` is a hard block for the top level of the radio's DFE ASIC. It is one flat ASAP7 block of 266.868 x
 123.660 um with its signal pins on the west, east, north and south edges and its supply pins on M9. This page
-tells you what the hand-off set contains and how to place, clock, power, reset and test the block. The behaviour at
-the ports is specified in :doc:`interface`.
+tells you what the hand-off set contains and how to place, clock, power, reset and test the block. It is issued
+for release 1.1, which adds a canceller bypass for each receive branch as an ECO on release 1.0's layout, with the
+same ports, pins and outline. The behaviour at the ports is specified in :doc:`interface`, and release 1.1's
+version of that page is part of its patch (see :doc:`release_notes`).
 
 Hand-off set
 ------------
 
-``make views`` writes the set into ``build/views/`` from the final database, and ``make signoff`` runs it before
-sign-off.
+``make views-1.1`` writes release 1.1's set into ``build/views-1.1/`` from the ECO's final database, and ``make
+signoff`` runs it before release 1.1's sign-off. ``make views`` still writes release 1.0's set into
+``build/views/``. Both sets have the files below.
 
 ====================================== =========================================================================
 File                                   Use
@@ -116,22 +119,27 @@ Test
 
 Set test_mode to 1 and scan_en to 1, and clock clk_dp at up to 100 MHz to shift. test_mode drives the test enable
 of every clock gate, which bypasses the dividers, and selects clk_dp for the clk_cfg tree, so every flip-flop shifts
-on clk_dp. All 6,137 flip-flops, the clock generator and the synchronizers included, are on eight chains from
+on clk_dp. All 6,161 flip-flops of release 1.1, the clock generator and the synchronizers included, are on eight
+chains from
 scan_in[i] to scan_out[i], each within one clock tree. The scan flip-flop has an inverted output only, so some
 chains invert. The SRAMs are not on the chains and have no built-in test.
 
 ====== ====== ============ ================================================================
 Chain  Length Polarity     First and last flip-flop in
 ====== ====== ============ ================================================================
-0      588    true         ring and register file (clk_cfg tree)
-1      666    true         engine
+0      596    true         ring and register file (clk_cfg tree)
+1      670    true         engine
 2      665    inverted     engine, meter back end
 3      789    inverted     basis builders, tap delay lines
-4      789    inverted     live-table writer, meter front end
+4      797    inverted     live-table writer, meter front end
 5      788    true         meter front end
 6      926    true         FIR multiply-accumulate units
-7      926    true         FIR multiply-accumulate units, clock generator
+7      930    true         FIR multiply-accumulate units, clock generator
 ====== ====== ============ ================================================================
+
+The lengths are release 1.1's (``make check-scan``, run release-1.1-finish). The ECO put each of its 24 new
+flip-flops into the chain of its own clock tree, 0, 4 or 8 to a chain, so every chain keeps release 1.0's polarity.
+Release 1.0's chains 0, 1, 4 and 7 are 588, 666, 789 and 926 long.
 
 Caveats
 -------
@@ -142,7 +150,9 @@ Caveats
   by macro master and the live and master tables share that master. The specification gives 1 mW per master
   table. The power figure above is therefore 12 mW high for the six master tables, and the IR-drop figure bounds
   the drop at the specified power.
-- Hold at the top was not checked with these views. The block's worst hold slack is 1.5 ps, so balance the top's
-  clk_dp arrival as given above and leave no extra latency on it.
+- Hold at the top was not checked with these views. Release 1.1's worst hold slack is 3.9 ps (shift mode at FF,
+  ring_in_data[11]), so balance the top's clk_dp arrival as given above and leave no extra latency on it.
+- Release 1.1 is not signed off: its setup misses by 20.2 ps at SS on two RX-path registers and 30 pins exceed the
+  slew limit at SS (:doc:`release_notes`). Its views are written from that database.
 - The kit has no antenna rules and no LVS device deck. Sign-off traces the GDS's metal and vias to the cells'
   pins and checks DRC on a sample of windows.

@@ -1,6 +1,100 @@
 Release notes
 =============
 
+Release 1.1
+-----------
+
+Release 1.1 adds a canceller bypass for each receive branch, made as an ECO on release 1.0's signed-off database.
+It is not signed off yet. Release 1.0's RTL, flow scripts, Makefile stages and ``signoff/pimc.toml`` are
+unchanged, so ``make`` still rebuilds release 1.0 exactly, and in the same run that made the ECO release 1.0
+signed off again (``SIGNOFF PASS pimc: 27 passed``, run release-1.1 at commit 22e8d1a). The records are in
+``runs/release.rst``.
+
+The change
+~~~~~~~~~~
+
+``ctrl`` (0x01) gains bits 5:2, ``bypass[3:0]``, one bit for each receive branch, reset 0 and read back as
+written. A branch is bypassed while the applied ``cancel`` is 1, its applied bypass bit is 1 and the applied
+``run`` is 0. Its rx_out word then equals its rx_in word at the same latency of six cycles, and the other branches
+are corrected as before. The bits are settings, so they are applied whole in the datapath's next write slot with
+``cancel`` and ``run``. Bypass has no effect while ``run`` is 1, because the meter sums every branch and the
+engine updates every branch's coefficients. With the bits at 0 the block behaves exactly as release 1.0, and every
+release 1.0 bench run passes unchanged. The specification, interface, model, bench, RTL and reset sweep of release
+1.1 are one patch, ``eco/release-1.1.patch``, and ``make eco-source`` applies it to a copy of the sources in
+``build/release-1.1/source``, where you find release 1.1's ``doc/interface.rst`` and ``doc/spec.rst``.
+
+What the ECO changed
+~~~~~~~~~~~~~~~~~~~~
+
+The patched RTL is synthesized with the flow's settings, and ``eco/netlist_diff.py`` compares it with release
+1.0's synthesis register by register. Every start net that the patch reuses is proved equal to its patched net (an
+ABC sweep, then Yosys SAT), so only logic that differs is copied. Sign-off's frozen check on the ECO's routed
+database (run release-1.1-finish) passed with these figures:
+
+=============== ======= =====================================================================================
+Figure          Value   Cells
+=============== ======= =====================================================================================
+cells_added     255     24 flip-flops and 225 gates of the patch, 2 ring input and 4 other hold buffers
+cells_removed   143     136 start gates left without loads and 7 repair buffers on their nets
+cells_resized   0
+cells_moved     0
+nets_rerouted   2,986   the patch's nets, the clock leaves with new sinks, and the nets of neighbouring cells
+=============== ======= =====================================================================================
+
+The new flip-flops hold the bypass bits of the register file, held set, copy, applied set and snapshot in the ring
+and the bypass copy beside the canceller enable in the RX path. Each is a scan flip-flop on an existing leaf of
+its own clock gate, next to a nearby flip-flop of the same tree in its chain, and no leaf is split. The patch
+rewires 38 start pins, the rank 4 registers ``u_rx_path.i4`` and ``q4`` and the ring's read data bits 5:2. Each
+new gate that rebuilds a removed one takes its site (96 of 225).
+
+Timing before and after
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Worst slack in ps from sign-off (release 1.0, run clean-2; release 1.1, run release-1.1-finish):
+
+======================== ============ ==================
+Check                    release 1.0  release 1.1 (ECO)
+======================== ============ ==================
+setup, func, SS          +13.9        -20.2 (2 endpoints)
+setup, func, FF          +285.6       +286.2
+hold, func, SS           +25.7        +24.7
+hold, func, TT           +13.2        +12.5
+hold, func, FF           +5.4         +4.9
+setup, shift, SS         +6,363.9     +6,363.1
+hold, shift, SS          +1.5         +11.3
+hold, shift, TT          +1.6         +6.8
+hold, shift, FF          +3.1         +3.9
+======================== ============ ==================
+
+The setup miss is on ``u_rx_path.i3[1]`` to ``u_rx_path.i4[15]``, release 1.0's subtraction followed by the
+patch's select and sum gates (+27.2 ps in release 1.0). The worst shift-mode hold is now on ``ring_in_data[11]``,
+whose buffer was placed before routing, and it is under the stated margin of 5 ps at FF.
+
+What was run
+~~~~~~~~~~~~
+
+================== ==================================================== =====================================================
+Run                Command                                              Result
+================== ==================================================== =====================================================
+release-1.1-trial  ``signoff run signoff/pimc-eco.toml`` on an ECO of a SIGNOFF FAIL: 253 nets open, 8 registers differ,
+                   development database                                 vectors not found (``runs/release.rst``)
+release-1.1        ``make -j2 signoff NUM_CORES=8`` at 22e8d1a, clean   release 1.0: SIGNOFF PASS, 27 passed; the ECO
+                   checkout, clean-2's build folder                     stopped in its routed pass (repair_timing, signal 11)
+release-1.1-finish the first pass's routed database through the final   SIGNOFF FAIL pimc-eco: 26 passed; failed: slack,
+                   report, GDS, views, ``signoff run`` and the checks   electrical, record; every project check passed
+``make ci``        ``.ci/run`` at 22e8d1a, empty build and HOME         5 passed, 0 failed, 26.6 min
+================== ==================================================== =====================================================
+
+What was not run
+~~~~~~~~~~~~~~~~
+
+- The second, routed pass of the ECO to its end, and the release run of release 1.1.
+- An empty-build ``make signoff`` at a release 1.1 commit. The run reused release 1.0's stages from the empty-build
+  run clean-2, whose keys and checksums it recorded.
+- Flat timing of the block in a top level, and any TAPS other than 3.
+- ATPG. The scan chains are checked by a shift simulation through every chain.
+- An LVS with device extraction and antenna checks, which the kit does not provide.
+
 Release 1.0
 -----------
 

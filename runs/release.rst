@@ -251,3 +251,154 @@ Not checked
 
 The DRC of sign-off ran on its sample of windows. Flat timing in a top level was not run. Runs clean-1 and
 clean-2 measured the repeatability of one flow on one thread count, not on another thread count or machine.
+
+Release 1.1
+===========
+
+Release 1.1 is the per-branch bypass, made as an ECO on release 1.0's final database (``eco/``). Three attempts
+came before the release run. Each is kept here with what it showed.
+
+Trial on a development database
+-------------------------------
+
+The ECO stage was first run on a copy of clean-2's build with a patch from the working tree, and its result was
+given to ``signoff run signoff/pimc-eco.toml`` (run release-1.1-trial). The layout kept every start cell in place
+(``frozen`` passed 7 of 7, ``cells_moved=0``), but sign-off failed it on three counts:
+
+.. code-block:: text
+
+   FAIL  lvs          6 of 7 items passed
+           fail opens: 253 of 89249 nets open: eco_port_hold_3_net (u_ring.in_data[5]$_SDFF_PP0_/D on V1 at
+           210.789 102.483 um does not reach eco_port_hold_3/Y), ...
+   FAIL  equiv        5 of 6 items passed
+           fail registers: 8 of 6163 registers' next states differ from the synthesised netlist: u_ring.file[124],
+           u_ring.file[125], u_ring.file[126], u_ring.file[127], u_ring.ring_out_data[2] and 3 more
+   FAIL  bench        15 of 16 items passed
+           fail run/test=model,model_bypass: ... model_bypass vectors missing from tests/cases
+
+- Opens. The routing session started an incremental global route on the database read from disk. The router
+  took up no net of the ECO (``write_guides`` listed none of them), so detailed routing left all 247 new nets and
+  6 hold-buffer nets without wires while it reported 0 violations. A plain ``global_route`` routes exactly the
+  nets without wires (``Routed nets: 252`` on the same database), and the routing session now uses it and stops
+  when a net that it routes again has no wires afterwards.
+- Equivalence. The netlist difference matched patched nets to start nets by simulation signatures. Random words
+  rarely select one ring address, so the write decode of the new ``ctrl`` bits matched a constant and the read
+  multiplexer's bits 5:2 matched start nets without the ID register's term, and the layout read the ID register
+  as 5c01 instead of 5c31. Every reused start net is now proved equal (an ABC sweep, then Yosys SAT on what it
+  leaves open). On this patch the proof refuted 8 of the 267 matches of the first walk and 4 more in later walks,
+  and the patch grew from 211 to 225 gates. Applied to the start netlist, the new patch proves equal to the
+  patched synthesis at all 13,063 sink pins, and the old one fails exactly at the 8 registers that sign-off named.
+- Vectors. Sign-off runs the bench from the project root, and the patched copy lies in ``build/release-1.1``, so
+  the bench found the release 1.0 vectors but not the new ones. The patched bench reads its vectors beside its
+  own source file.
+
+First runs at the release commits
+---------------------------------
+
+``make -j2 signoff`` in a clean checkout, with the build folder of run clean-2 copied in:
+
+- At commit a819df9 the release 1.0 ``eco`` stage started again although its key was unchanged: the ECO's make
+  fragment defined ``ECO_RESULTS`` too, which pointed release 1.0's ECO stages at release 1.1's folder. The run
+  was stopped at once and the build copied again, and the fragment's folder is now ``PATCH_RESULTS``.
+- At commit ba2323b release 1.0 signed off (``SIGNOFF PASS pimc: 27 passed``), and the ECO's first pass routed
+  every net (6,004 violations after the first of five iterations, 0 after the last, 20 min 54 s, 27.5 GB). Timed on its extracted parasitics, setup at SS failed by 77.1 ps
+  on ``u_rx_path.i3[1]`` to ``u_rx_path.i4[15]``, and the routed setup repair crashed in ``rebuffer``
+  (``grt::GlobalRouter::getPinGridPositions``), so the stage stopped.
+
+The path is release 1.0's ripple-carry subtraction followed by the two gates that select and end each sum bit.
+Release 1.0 had +27.2 ps there. The patch rebuilds those two gates (AND2 and XNOR2) with the bypass in the select,
+and the ECO had placed them by the centre of their pins, 9 and 26 um from the sites of the gates that they replace,
+because the XNOR also reads the RX word from a register 56 um west:
+
+=========================== ====================== ====================== ==========================
+Stage of the path           release 1.0            ECO, first pass        cause
+=========================== ====================== ====================== ==========================
+last carry (MAJx2), load    27.9 ps, 1.6 fF        40.8 ps, 8.3 fF        wire to the moved gates
+sum XOR2                    51.0 ps, 0.6 fF        70.0 ps, 2.9 fF        wire to the new AND2
+select AND2                 30.3 ps, 0.9 fF        46.1 ps, 3.3 fF        wire to the new XNOR2
+sum XNOR2                   54.9 ps, 0.7 fF        81.2 ps, 6.2 fF        26 um back to i4[15]
+slack                       +27.2 ps               -77.1 ps
+=========================== ====================== ====================== ==========================
+
+The ECO now puts each new gate in the site of the removed gate of the same function that read the same start
+nets, and the rest in the nearest free site of their function near their loads and new drivers (96 of 225 gates
+on this patch). The routed setup repair leaves buffering out.
+
+Run release-1.1
+---------------
+
+At commit 22e8d1a, in a clean checkout with the build folder of run clean-2 copied in:
+
+.. code-block:: text
+
+   make -j2 signoff NUM_CORES=8 RUN_NAME=release-1.1
+
+Every release 1.0 stage printed clean-2's key and was reused, and ``make stage-record`` wrote the keys and the MD5
+of every stage database, all equal to clean-2's (for example ``eco_hold/6_final.odb``
+bc700f113462802b1df82c933ee6aa5a and key ``eco_hold 4efd818b4127854b``). Release 1.0's half ended
+
+.. code-block:: text
+
+   SIGNOFF PASS pimc: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+The ECO's half synthesized the patched copy, proved its difference (``patch: 249 cells (225 gates, 24
+registers), 38 pins rewired``, 279 matches proved and 12 rejected), applied it (96 gates in the sites of the gates
+that they rebuild, 143 cells removed), repaired in four one-corner sessions and routed (0 violations, every routed
+net with wires). On the extracted first pass, func setup at SS read -20.2 ps on ``u_rx_path.i4[15]`` (from -77.1 ps
+in the previous attempt). The routed setup repair then crashed again, now in a threshold-voltage swap
+(``grt::GlobalRouter::addDirtyNet`` from ``odb::dbInst::swapMaster``), and the stage failed:
+
+.. code-block:: text
+
+   release 1.0 sign-off: passed
+   release 1.1 sign-off and checks: failed
+
+In a session of its own on the same routed database, the same repair with a plain ``global_route`` ahead of it ran
+without a crash and read ``worst slack max 13.25`` after ``Resized 6 instances: 0 up, 0 up match, 0 down, 6 VT``.
+Commit cd1f4bf puts that global route into the routed setup pass. It has not run in a whole ECO stage yet.
+
+Run release-1.1-finish
+----------------------
+
+To see where release 1.1 stands, the first pass's routed database (``eco_5_route.odb``) was taken by hand through
+the steps that follow the stage: ORFS ``do-6_report do-gds``, the ECO's timing sessions and netlist proof, ``make
+views`` and ``make -k checks`` with release 1.1's variables, and ``signoff run signoff/pimc-eco.toml`` without
+``--record``. The ECO's own sessions read:
+
+.. code-block:: text
+
+   func fast setup 286.15 hold 4.85 setup_misses 0 hold_misses 0
+   func slow setup -20.23 hold 24.70 setup_misses 2 hold_misses 0
+   shift fast setup 6504.67 hold 3.89 setup_misses 0 hold_misses 0 port_hold 3.89 ring_in_data[11]
+   shift slow setup 6363.07 hold 11.34 setup_misses 0 hold_misses 0 port_hold 11.34 ring_in_data[11]
+   netlist_diff: pass, every register, macro and port proved equal, scan ports aside (8 scan outputs differ)
+
+Sign-off:
+
+.. code-block:: text
+
+   FAIL  electrical   11 of 13 items passed
+           fail slew/func/SS: 30 pins over; worst eco_168051/A1 0.3556 ns (at most 0.32), eco_168055/A1 0.3555 ns
+   FAIL  slack        35 of 36 items passed
+           fail setup/func/SS: -0.020228 ns (at least 0), u_rx_path.i3[1]$_DFF_P_/QN to u_rx_path.i4[15]$_DFF_P_/D;
+           2 of 12973 endpoints miss, by 0.03141 ns in all
+   PASS  equiv        6 of 6 items passed
+   PASS  frozen       7 of 7 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  goals        4 of 4 items passed
+   ERROR record       0 of 1 items passed
+           error run: runs/signoff.csv has no row for pimc-eco: run once with --record, and commit it
+   figures: synth_cells=87745 cell_area_um2=11178 wire_length_um=4.4135e+05 power_mw=75.68
+            setup_slack_ns=-0.020228 hold_slack_ns=0.003888 cells_added=255 cells_removed=143 cells_resized=0
+            cells_moved=0 nets_rerouted=2986
+   SIGNOFF FAIL pimc-eco (not signed off): 26 passed; failed: slack, electrical, record; not applicable: lock,
+   antenna, rebuilt, levels, faults
+
+The slew misses are on the new select of the rank 4 sum bits (``eco_092508``, 36 pins over about 30 um), which the
+patch's synthesis gives without the buffers that repair gave the net it replaces. The record error follows from
+running without ``--record``. Every project check passed on this database: four-state reset 4 of 4, reset sweep
+703 of 703 (seed 20261225), floorplan, clock trees and crossings (1,589 endpoints, worst crossing skew 64.3 ps),
+SLVT 15.29%, scan flush on 8 chains (6,161 flops), latencies, and the read-back of the views.
+
+The three misses stand in ``signoff/pending``. The next run needs the routed repair of commit cd1f4bf and a slew
+repair of the ECO's own nets, and then ``make -j2 signoff`` and the release run.

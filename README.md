@@ -9,109 +9,130 @@ clocks and a 100 MHz register ring.
 
 ![pimc layout: SRAM rows north and south, standard cells coloured by unit, clock trunks drawn over them](doc/images/pimc_layout.png)
 
-The picture is drawn from the final database of run clean-1 by `make picture` (`scripts/layout_picture.tcl` and
-`scripts/layout_picture.py`). Standard cells are coloured by unit, and each cell with a generated name takes the
-unit of its nearest registers by net distance. The 14 SRAMs are outlined in white in the north and south rows, and
-the routed clock trunks of clk_dp (white), clk_d2 (yellow) and clk_d4 (cyan) are drawn over them with their
-buffers and clock gates. `doc/images/pimc_routed.png`, from the same target, shows every routed layer.
+The picture is drawn from release 1.1's routed ECO database of run release-1.1-finish by `make picture`
+(`scripts/layout_picture.tcl` and `scripts/layout_picture.py`, with `FINAL_RESULTS` set to the ECO's results).
+Standard cells are coloured by unit, and each cell with a generated name takes the unit of its nearest registers by
+net distance. The 14 SRAMs are outlined in white in the north and south rows, and the routed clock trunks of clk_dp
+(white), clk_d2 (yellow) and clk_d4 (cyan) are drawn over them with their buffers and clock gates.
+`doc/images/pimc_routed.png`, from the same target, shows every routed layer.
 
 ## Status
 
 Release 1.0 is commit 1eb08fd, signed off. At that commit `make signoff NUM_CORES=8` from a clean checkout with an
-empty build folder (run clean-2) rebuilt the block from RTL to GDS, both ECO passes included, in 2 h 35 min and
-ended `SIGNOFF PASS pimc: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record`, and
-every project check passed. `signoff run signoff/pimc.toml --release` on its database (run release-1.0b) ended
-`SIGNOFF PASS pimc: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults`. Both ran in a
-clone outside the project's folder, where sign-off finds no lock to compare with; `signoff run --only lock` in the
-project's own checkout at the same commit passed 2 of 2.
+empty build folder (run clean-2) rebuilt the block from RTL to GDS in 2 h 35 min and ended `SIGNOFF PASS pimc: 27
+passed`, every project check passed, and `signoff run signoff/pimc.toml --release` on its database (run
+release-1.0b) ended `SIGNOFF PASS pimc: 28 passed`. Every stage database of clean-2 is byte-identical to that of
+run clean-1, so the flow repeats exactly on 8 threads. The records are `runs/release.rst` and `runs/signoff.csv`.
 
-Every stage database of clean-2 is byte-identical to that of run clean-1 (commit 781aea6, same flow), so the flow
-repeats exactly on 8 threads, and figures named for clean-1 below hold for clean-2. Run clean-1 failed one sign-off
-entry, corrected at commit c5cef4f, where `make signoff` on clean-1's reused stages passed (run signoff-1.0).
-Commits c5cef4f and 1eb08fd have the same RTL, constraints, flow, scripts and sign-off configuration. The records
-are `runs/release.rst` and `runs/signoff.csv`.
+Release 1.1 adds a canceller bypass for each receive branch (`ctrl` bits 5:2), made as an ECO on release 1.0's
+final database. It is not signed off. Release 1.0's RTL, flow, Makefile stages and `signoff/pimc.toml` are
+unchanged, and release 1.1's specification, interface, model, bench, RTL and reset sweep are the patch
+`eco/release-1.1.patch`, which `make eco-source` applies to a copy in `build/release-1.1/source`.
 
-After the release, commit 95818ba widens sign-off's crossing entry for scan_out to any ring register, so that it
-no longer depends on where the stitcher ends the clk_cfg chain. It changes no flow input, and `make signoff` at
-that commit reused every stage of clean-2 and ended `SIGNOFF PASS pimc: 27 passed` with every project check
-passing (run signoff-1.0.1).
+At commit 22e8d1a, `make -j2 signoff NUM_CORES=8` in a clean checkout, with the build folder of run clean-2 copied
+in (run release-1.1), reused every release 1.0 stage, whose keys and database checksums equal clean-2's, and signed
+off release 1.0 again: `SIGNOFF PASS pimc: 27 passed`. Its ECO placed and routed the patch with every start cell in
+place, but the stage stopped in its second, routed pass, where `repair_timing` crashed in OpenROAD's global router
+(signal 11). The first pass's routed database was then taken by hand through the final report, GDS, the ECO's own
+timing sessions, the views, `signoff run signoff/pimc-eco.toml` and the project checks (run release-1.1-finish).
+Sign-off passed frozen (cells_moved 0), equivalence, LVS, routing and the benches, and failed on two items, now in
+`signoff/pending`:
 
-Closed: the specification with the core and die outline, the bit-exact model, the RTL at TAPS = 3, the
-self-checking bench, coverage, mutants, the reset sweep with the bench gaps it covers, the constraints for `func`
-and `shift`, the flow from RTL to GDS on the planned floorplan (eight scan chains stitched by location, balanced
-clock trees, routing on M2 to M7 with M8 and M9 straps, fill, GDS, and two ECO passes of one corner each), the
-timer correlation that sets the ECO margins (`runs/correlation.rst`), the hand-off views with their read-back,
-the crossing report and the integration notes (`doc/integration.rst`).
+- setup in func at SS, -20.2 ps on `u_rx_path.i3[1]` to `u_rx_path.i4[15]` (2 endpoints), and
+- slew at SS, 30 pins over 0.32 ns (worst 0.356 ns) on the new select net of the rank 4 sum bits.
 
-Open (`signoff/pending`):
+The shift-mode ring input hold is +11.3 ps at SS (from +1.5 ps in release 1.0) and +3.9 ps at FF, under the stated
+margin of 5 ps (`runs/correlation.rst`). Commit cd1f4bf makes the routed repair pass build the router's grid first;
+in one session on the finish database that pass read +13.25 ps at SS after six threshold-voltage swaps. It has not
+yet been taken through routing and sign-off, and the slew needs a repair of the ECO's own nets. The next work is
+those two changes and a new `make -j2 signoff` (about 1 h 40 min on release 1.0's stages), then the release run.
 
-- `master_table_power`, a limit of the sign-off command: `power.macro_mw` is keyed by macro master, and the live
-  and master tables share fakeram7_256x32, so all twelve are analysed at the live table's 3 mW instead of 1 mW
-  for each of the six master tables. Sign-off reads 75.65 mW (runs clean-1 and clean-2; sign-off 1.6d read the
-  same). At the specified figures the power is 63.65 mW, derived from those runs by taking 2 mW off each master
-  table, not analysed. Static IR drop rises with every sink's current, so the pass at 3 mW per master table
-  (1.12% on VDD and 1.05% on VSS in runs signoff-1.0 and clean-2) bounds the drop at the specified 1 mW.
+Open (`signoff/pending`): the two sign-off items of release 1.1 above, the shift-mode port hold margin, and
+`master_table_power`, a limit of the sign-off command: `power.macro_mw` is keyed by macro master, and the live and
+master tables share fakeram7_256x32, so all twelve are analysed at the live table's 3 mW instead of 1 mW for each
+of the six master tables. Sign-off reads 75.65 mW for release 1.0 (runs clean-1 and clean-2). At the specified
+figures the power is 63.65 mW, derived by taking 2 mW off each master table, not analysed. Static IR drop rises
+with every sink's current, so the pass at 3 mW per master table bounds the drop at the specified 1 mW.
 
-The RTL changed once after the freeze at commit 46ce006: commit 9feddc9 takes the reset off the engine's table
-read word, because the reset sweep failed 14 table reads hit by rst_dp_n (`runs/reset_sweep.rst`). The flow was
-rerun from synthesis on it in run clean-1.
+Closed for release 1.0: the specification with the core and die outline, the bit-exact model, the RTL at TAPS = 3,
+the self-checking bench, coverage, mutants, the reset sweep, the constraints for `func` and `shift`, the flow from
+RTL to GDS on the planned floorplan, the timer correlation that sets the ECO margins (`runs/correlation.rst`), the
+hand-off views with their read-back, the crossing report and the integration notes (`doc/integration.rst`).
+Closed for release 1.1: the specification, interface, model, bench, RTL and reset sweep of the change, the shift
+mode's correlation at SS and FF, the ECO stage through routing with its frozen check, and CI on the patched copy.
 
 ## Targets and results
 
-Figures come from run clean-1 (commit 781aea6, RTL of commit 9feddc9) unless the row names another run. Run
-clean-2 at commit 1eb08fd rebuilt the same databases byte for byte and gave the same sign-off figures.
+Release 1.0 figures come from run clean-1 (commit 781aea6), which run clean-2 rebuilt byte for byte, unless the row
+names another run. Release 1.1 figures come from sign-off and the project checks of run release-1.1-finish on the
+ECO's first routed pass (commit 22e8d1a), and are not signed off.
 
-| target | limit | measured | from |
-|---|---|---|---|
-| sustained throughput | 491.52 MS/s | 491.63 MS/s | bench `workload` |
-| RX in to RX out | 6 clk_dp cycles | 6 | bench `latency`, `make check-latency` |
-| TX reference to corrected output | 32 clk_dp cycles | 20 | bench `latency`, `make check-latency` |
-| bench runs | 12 of 12 pass | 16 of 16 items | sign-off `bench` |
-| coverage | 90% lines and branches | pass | sign-off `coverage` |
-| mutants | 26 of 30, 14 of 20 | pass, 2 survivors | sign-off `mutants` |
-| setup, every mode and corner | 0 ps | +13.9 ps (func at SS) | sign-off `slack` |
-| hold, every mode and corner | 0 ps | +1.5 ps | sign-off `slack` |
-| clock-pin slew at TT | 60 ps | pass | sign-off `clocks` |
-| registers on port paths | 5% of the period or 30 ps of the mean | pass | sign-off `clocks` |
-| insertion delay, clk_dp | 350 ps | 309.4 ps at SS, 196.9 ps at FF | `make check-clocks` |
-| insertion delay, clk_d2 and clk_d4 | 420 ps | 280.2 and 309.4 ps at SS | `make check-clocks` |
-| skew within each domain | 80 ps | 67.7 ps worst (clk_dp at SS) | `make check-clocks` |
-| skew at crossings | 80 ps | 62.0 ps worst over 1,581 endpoints | `make check-clocks`, `runs/crossings.rst` |
-| SLVT share | 28% | 15.31% | `make check-slvt` |
-| starting utilization | 54% | 53.73% | `make check-floorplan` |
-| outline | 2.2:1, die at most 33,001 um2 | core 262.548 x 119.340 um, die 266.868 x 123.660 um (33,001 um2) | sign-off `goals`, `doc/spec.rst` |
-| scan chains | 8, each within one tree | 8 chains, 6,137 of 6,137 flops, flush passes | `make check-scan` |
-| four-state reset | no unknown control output | 4 of 4 pass | `make check-reset` |
-| reset sweep | every case passes | 703 of 703 (seed 20261225) | `make check-reset-sweep` |
-| hand-off views | every view loads, ports agree | pass, 194 ports | `make check-views`, `runs/views.rst` |
-| static IR drop | 2% | pass | sign-off `ir` |
-| power (func, workload) | - | 75.65 mW analysed, 63.65 mW derived at the specified table power | sign-off `power` |
-| DRC, LVS, routing | clean | pass | sign-off `drc`, `lvs`, `routing` |
-| cell count | about 50,000 planned | 88,300 after synthesis at TAPS = 3 | sign-off `size` |
-| standard-cell area | - | 11,161 um2 | sign-off figures |
-| CI (`make ci`) | all steps pass | 4 passed, 0 failed, in 17.7 min | `.ci/run` at commit 7a4eac0 in a clone with an empty build and HOME |
-| sign-off from an empty build | SIGNOFF PASS | SIGNOFF PASS (27 passed), every project check passing | run clean-2 at commit 1eb08fd |
-| release | SIGNOFF PASS with `--release` | SIGNOFF PASS (28 passed) | run release-1.0b at commit 1eb08fd |
+| target | limit | release 1.1 (ECO) | release 1.0 | from |
+|---|---|---|---|---|
+| sustained throughput | 491.52 MS/s | 491.63 MS/s | 491.63 MS/s | bench `workload` |
+| RX in to RX out | 6 clk_dp cycles | 6 | 6 | bench `latency`, `make check-latency` |
+| TX reference to corrected output | 32 clk_dp cycles | 20 | 20 | bench `latency`, `make check-latency` |
+| bench runs | 12 of 12 pass | 16 of 16 items | 16 of 16 items | sign-off `bench` |
+| coverage | 90% lines and branches | pass | pass | sign-off `coverage` |
+| mutants | 26 of 30, 14 of 20 | pass, 2 survivors | pass, 2 survivors | sign-off `mutants` |
+| equivalence with synthesis | every register | pass | pass | sign-off `equiv` |
+| setup, every mode and corner | 0 ps | **-20.2 ps** (func at SS, 2 endpoints) | +13.9 ps (func at SS) | sign-off `slack` |
+| hold, every mode and corner | 0 ps | +3.9 ps (shift at FF) | +1.5 ps (shift at SS) | sign-off `slack` |
+| shift-mode ring input hold margin | 5 ps (`runs/correlation.rst`) | **+3.9 ps** at FF, +11.3 ps at SS | +3.1 ps at FF, +1.5 ps at SS | sign-off `slack` |
+| slew at SS | Liberty and SDC limits | **30 pins over**, worst 0.356 ns of 0.32 | pass | sign-off `electrical` |
+| clock-pin slew at TT | 60 ps | pass | pass | sign-off `clocks` |
+| registers on port paths | 5% of the period or 30 ps of the mean | pass | pass | sign-off `clocks` |
+| insertion delay and skew | 350 and 420 ps, 80 ps | pass | 309.4 ps at SS, skew 67.7 ps | `make check-clocks` |
+| skew at crossings | 80 ps | 64.3 ps over 1,589 endpoints | 62.0 ps over 1,581 endpoints | `make check-clocks`, crossing report |
+| SLVT share | 28% | 15.29% | 15.31% | `make check-slvt` |
+| starting utilization | 54% | 53.73% (release 1.0's floorplan) | 53.73% | `make check-floorplan` |
+| outline | 2.2:1, die at most 33,001 um2 | unchanged | core 262.548 x 119.340 um, die 266.868 x 123.660 um | sign-off `goals`, `frozen` |
+| frozen layout | ports, pins, pin order, outline, placement, clock tree | pass, cells_moved 0 | - | sign-off `frozen` |
+| ECO cells added | at most 270 (249 from the patch's synthesis) | 255 | - | sign-off `goals` |
+| scan chains | 8, each within one tree | 8 chains, 6,161 flops, flush passes | 8 chains, 6,137 flops | `make check-scan` |
+| four-state reset | no unknown control output | 4 of 4 pass | 4 of 4 pass | `make check-reset` |
+| reset sweep | every case passes | 703 of 703 (seed 20261225) | 703 of 703 | `make check-reset-sweep` |
+| hand-off views | every view loads, ports agree | pass | pass, 194 ports | `make check-views` |
+| static IR drop | 2% | pass, 1.12% | pass, 1.12% | sign-off `ir` |
+| power (func, workload) | - | 75.68 mW analysed | 75.65 mW analysed, 63.65 mW derived | sign-off `power` |
+| DRC, LVS, routing | clean | pass | pass | sign-off `drc`, `lvs`, `routing` |
+| cell count | about 50,000 planned | 87,745 in the patch's synthesis, 88,652 placed | 88,300 after synthesis | sign-off `size` |
+| standard-cell area | - | 11,178 um2 | 11,161 um2 | sign-off figures |
+| CI (`make ci`) | all steps pass | 5 passed, 0 failed, 26.6 min (commit 22e8d1a, under load) | 4 of 4 at 7a4eac0 | `.ci/run` in a clone with an empty build and HOME |
+| sign-off | SIGNOFF PASS | **SIGNOFF FAIL**, 26 passed; failed: slack, electrical, record | SIGNOFF PASS, 27 passed (run release-1.1, commit 22e8d1a) | `make -j2 signoff` |
+| release | SIGNOFF PASS with `--release` | not run | SIGNOFF PASS, 28 passed (run release-1.0b) | `signoff run --release` |
 
 ## Known gaps
 
-- Hold passes by 1.5 ps only, on a port path in the shift mode at SS (ring_in_data[3] into u_ring.in_data[3]).
-  The ECO passes time the func SDC and the scan inputs, not the shift mode's port budgets, so no pass repairs
-  that path. Sign-off's shift hold report of run clean-2 (its 15 worst paths a corner) lists ring_in_data[5],
-  [11], [7] and [9] next, at 10.3 to 12.7 ps at SS, and ring_in_data[3], [5], [11] and [7] at 3.1 to 5.2 ps at FF. The worst func hold path has 5.4 ps at FF
-  (`runs/release.rst`). The next change is a hold pass on the shift SDC's port budgets in the ECO.
+- Run release-1.1 started from the build folder of run clean-2, which rebuilt release 1.0 from an empty folder at
+  commit 1eb08fd. Release 1.0's stage keys at commit 22e8d1a equal clean-2's, so `make` reused every release 1.0
+  stage, and the run recorded each key and database checksum (`runs/release.rst`). No empty-build `make signoff`
+  has run at a release 1.1 commit.
+- The sign-off bench allows 12 runs, and release 1.0 used all of them, so three of release 1.1's runs hold two tests
+  each (`bypass,branch_bypass`, `cfg_reset_odd,bypass_resets`, `model,model_bypass`), the second starting after
+  both resets. The bench takes the point where a bypass change lands from a `cancel` change in the same run (3
+  words after the write slot), so a fault that moved both together would pass. The model vectors of the bypass use
+  one mask (branches 0 and 2) for the whole replay.
+- The ECO's netlist difference proves every reused start net combinationally, with registers paired by name. It
+  tries one start net for each simulation signature, so a refuted match copies gates where another start net might
+  have served. New flip-flops find their clock group by simulation signature; the patch's clock pins were proved
+  equal afterwards.
+- The ECO routes the nets of its neighbours again (the rule of `flow/eco.tcl` against DRT-1231), and the clock leaves
+  with new sinks are routed again whole, so start wiring and leaf delays move slightly. Sign-off's `frozen` check
+  keeps ports, pins, pin order, outline, placement and clock tree, not wiring.
 - Two mutants survive. One holds the meter-overrun bit of the status snapshot at 0; no traffic, legal or not, can
   set that flag, because the RX path drops a second word in a clk_d2 cycle and the back end visits each branch
   as often as the front end can fill it. The other clears the phase counter to 1 instead of 0, which only shortens
   one divided cycle at a reset; zero-delay simulation shows nothing at the ports, and the RTL assertion for short
-  clk_d2 cycles catches it in the bench runs, which the mutant simulation leaves out.
+  clk_d2 cycles catches it in the bench runs, which the mutant simulation leaves out. Both survive on release 1.1 too.
 - The sign-off bench does not check that iter wraps at 65,536, that each cmd.copy write gives exactly one copy,
   or the transfer-in-flight status bit. The reset sweep checks them (`runs/reset_sweep.rst`), iter by presetting
   it to 65,534. No bench runs any TAPS other than 3.
 - The reset sweep starts each reset in one random clk_dp cycle of each swept cycle, with the engine stopped except
-  in the copies, and does not sweep the phase of rst_cfg_n against clk_cfg (`runs/reset_sweep.rst`).
+  in the copies, and does not sweep the phase of rst_cfg_n against clk_cfg (`runs/reset_sweep.rst`). Release
+  1.1's sweep draws different random cases in its settings group than release 1.0's, with the same count.
 - The four-state reset simulation uses the project's own small models of the clock gate, inverter, AO22 and the
-  two fakerams, not the kit's Verilog, which Icarus cannot read.
+  two fakerams, not the kit's Verilog, which Icarus cannot read. It never writes the bypass bits.
 - Equivalence and the RTL comparison in sign-off hold scan_en and test_mode at 0 and leave the scan outputs out;
   the scan chains are covered by the project's scan flush only.
 - Sign-off's DRC runs on a drawn sample of the die's windows, and the kit has no LVS device deck or antenna rules.
@@ -125,28 +146,31 @@ clean-2 at commit 1eb08fd rebuilt the same databases byte for byte and gave the 
 ## Using the repository
 
 You need the installed `signoff` command (the project's sign-off tool), OpenROAD-flow-scripts at `$FLOW_HOME`
-with its ASAP7 platform, OpenROAD, Yosys with `read_slang`, Verilator 5, Icarus Verilog, KLayout with its Python
-module, and Python 3. Make `build/` a link to a folder with room for about 60 GB before you start; detailed routing
-and the ECO stage each need about 28 GB of memory.
+with its ASAP7 platform, OpenROAD, Yosys with `read_slang` and its ABC, Verilator 5, Icarus Verilog, KLayout with
+its Python module, Python 3 and `patch`. Make `build/` a link to a folder with room for about 60 GB before you
+start; detailed routing and each ECO routing pass need about 28 GB of memory.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: lock, design and bench checks, the flow through global placement with its checks, the early sign-off run and the floorplan check |
+| `make ci` | the test command: lock, design, bench, coverage and mutant checks of both releases, the flow through global placement with its checks, the early sign-off run and the floorplan check |
 | `make place`, `make cts`, `make route`, `make final` | the flow up to that stage, each stage redone only when the content of its inputs changed |
-| `make eco`, `make eco_hold` | the two ECO passes of `flow/eco.tcl` on the routed database: clock-leaf splits and setup with the slow corner alone, then hold with the fast corner alone, each writing a database, report and GDS |
-| `make views` | the hand-off set in `build/views/` (`doc/integration.rst`): GDS, LEF, DEF, ODB, timing models for both modes at SS, TT and FF, netlist, SPEF, resolved SDCs, crossing report and manifest |
-| `make signoff` | the whole flow, `signoff run signoff/pimc.toml --record` and the project's own checks |
-| `make checks` | the project's own checks on the final database: four-state reset, reset sweep, floorplan and utilization, clock trees and crossings, SLVT share, scan flush, latencies, read-back of the hand-off views |
-| `make picture`, `make port-table` | the pictures in `doc/images/` and the port table `doc/ports.rst`, from the final database |
+| `make eco`, `make eco_hold` | release 1.0's two ECO passes of `flow/eco.tcl` on the routed database: clock-leaf splits and setup with the slow corner alone, then hold with the fast corner alone |
+| `make eco-source`, `make eco-synth`, `make eco-diff` | release 1.1: the patched copy of the sources in `build/release-1.1/source`, its synthesis, and its difference with release 1.0's synthesis |
+| `make eco-release`, `make eco-check` | release 1.1's ECO on release 1.0's final database (`eco/`), and its timing in each mode and corner and its netlist against the patched synthesis |
+| `make views`, `make views-1.1` | the hand-off set of release 1.0 in `build/views/` and of release 1.1 in `build/views-1.1/` (`doc/integration.rst`) |
+| `make -j2 signoff` | release 1.0 from RTL to GDS and its sign-off, then release 1.1's ECO, views, sign-off and project checks, the two halves side by side |
+| `make signoff-1.0`, `make checks`, `make checks-1.1` | release 1.0's views, sign-off and checks alone; the project's own checks on either release's database: four-state reset, reset sweep, floorplan and utilization, clock trees and crossings, SLVT share, scan flush, latencies, read-back of the hand-off views |
+| `make picture`, `make port-table` | the pictures in `doc/images/` and the port table `doc/ports.rst`, from the final database (`FINAL_RESULTS`) |
 
 | folder | content |
 |---|---|
-| `rtl/` | SystemVerilog of the block, one module per file, `rtl/files.f` in compile order |
+| `rtl/` | SystemVerilog of release 1.0, one module per file, `rtl/files.f` in compile order |
 | `tb/`, `tests/` | self-checking testbench, the reset sweep bench (`tb/sweep/`), model vectors, the four-state reset bench and check self-tests |
 | `model/` | bit-exact reference model and vector generator |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | flow settings and Tcl for floorplan, pins, power grid, scan, clock tree, ECO and views |
+| `eco/` | release 1.1: the patch (`release-1.1.patch`, RTL, bench, model, reset sweep, specification and interface), the netlist difference, the ECO scripts and their make fragment |
 | `scripts/` | the project's own checks (clock trees and crossings, SLVT share, scan flush, latency, floorplan, reset sweep, views read-back), the timer correlation, the port table and pictures |
-| `signoff/` | sign-off configuration, locked limits and the list of open items |
+| `signoff/` | sign-off configurations of both releases, locked limits and the list of open items |
 | `doc/` | specification, interface, integration notes, design review and release notes |
 | `runs/` | table of runs, a record of each run that decided something, and `signoff.csv`, the recorded sign-off figures |
