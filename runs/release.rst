@@ -280,7 +280,8 @@ given to ``signoff run signoff/pimc-eco.toml`` (run release-1.1-trial). The layo
   took up no net of the ECO (``write_guides`` listed none of them), so detailed routing left all 247 new nets and
   6 hold-buffer nets without wires while it reported 0 violations. A plain ``global_route`` routes exactly the
   nets without wires (``Routed nets: 252`` on the same database), and the routing session now uses it and stops
-  when a net that it routes again has no wires afterwards.
+  when a net that it routes again has no wires afterwards. The same test, run in a session of its own on this
+  trial's final database, stopped with ``ECO: 253 nets left without wires``.
 - Equivalence. The netlist difference matched patched nets to start nets by simulation signatures. Random words
   rarely select one ring address, so the write decode of the new ``ctrl`` bits matched a constant and the read
   multiplexer's bits 5:2 matched start nets without the ID register's term, and the layout read the ID register
