@@ -51,6 +51,16 @@ if {$mode eq "shift"} {
 if {$::eco_fix && $mode eq "func" && $eco_corner eq "slow"} {
   source $::env(FASTROUTE_TCL)
   global_route
+
+  # Repair slew on the ECO's nets from their routed parasitics
+  # The first pass repairs them unwired, so the 36-pin select of the rank 4 sum bits kept no buffer and read 0.356 ns
+  # at SS against 0.32 (run release-1.1-finish).
+  hold_start 1 1
+  unset_case_analysis [get_ports scan_en]
+  repair_design
+  set_case_analysis 0 [get_ports scan_en]
+  hold_start 0
+
   hold_start 1
   repair_timing -setup -setup_margin $setup_margin -skip_buffering
   hold_start 0
