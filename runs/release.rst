@@ -401,5 +401,7 @@ running without ``--record``. Every project check passed on this database: four-
 703 of 703 (seed 20261225), floorplan, clock trees and crossings (1,589 endpoints, worst crossing skew 64.3 ps),
 SLVT 15.29%, scan flush on 8 chains (6,161 flops), latencies, and the read-back of the views.
 
-The three misses stand in ``signoff/pending``. The next run needs the routed repair of commit cd1f4bf and a slew
-repair of the ECO's own nets, and then ``make -j2 signoff`` and the release run.
+The three misses stand in ``signoff/pending``. After the run the routed slow pass gained a slew repair of the
+ECO's own nets ahead of setup repair. In one session on this database it put 2 buffers on the select net
+(``Inserted 2 buffers in 1 nets``) and read ``worst slack max 10.60`` after three threshold-voltage swaps, with the
+two new nets unwired. The next run is ``make -j2 signoff`` with both changes, then the release run.

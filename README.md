@@ -42,10 +42,11 @@ Sign-off passed frozen (cells_moved 0), equivalence, LVS, routing and the benche
 - slew at SS, 30 pins over 0.32 ns (worst 0.356 ns) on the new select net of the rank 4 sum bits.
 
 The shift-mode ring input hold is +11.3 ps at SS (from +1.5 ps in release 1.0) and +3.9 ps at FF, under the stated
-margin of 5 ps (`runs/correlation.rst`). Commit cd1f4bf makes the routed repair pass build the router's grid first;
-in one session on the finish database that pass read +13.25 ps at SS after six threshold-voltage swaps. It has not
-yet been taken through routing and sign-off, and the slew needs a repair of the ECO's own nets. The next work is
-those two changes and a new `make -j2 signoff` (about 1 h 40 min on release 1.0's stages), then the release run.
+margin of 5 ps (`runs/correlation.rst`). Commit cd1f4bf makes the routed repair pass build the router's grid
+first, and the commit after it adds a slew repair of the ECO's own nets to that pass. In one session on the finish
+database the two together put 2 buffers on the select net and read +10.6 ps at SS after three threshold-voltage
+swaps, with the two new nets unwired. Neither has been taken through a whole ECO stage, routing and sign-off. The
+next work is a new `make -j2 signoff` (about 1 h 40 min on release 1.0's stages), then the release run.
 
 Open (`signoff/pending`): the two sign-off items of release 1.1 above, the shift-mode port hold margin, and
 `master_table_power`, a limit of the sign-off command: `power.macro_mw` is keyed by macro master, and the live and
