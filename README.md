@@ -5,7 +5,8 @@ basis terms from both downlink carriers, moves them to the uplink offset, filter
 by branch and envelope bin, and subtracts the estimate from every uplink sample at 491.52 MS/s. A narrowband power
 meter and an SPSA engine tune the coefficients in the idle windows of the uplink frame. The block is `pimc`, one
 flat ASAP7 block with 14 SRAM macros, clocked at 1,105.92 MHz (clk_dp) with on-block divide-by-2 and divide-by-4
-clocks and a 100 MHz register ring.
+clocks and a 100 MHz register ring. Release 1.0 is signed off. Release 1.1 adds a canceller bypass for each receive
+branch as an ECO on release 1.0's layout, and is not signed off yet (see Status).
 
 ![pimc layout: SRAM rows north and south, standard cells coloured by unit, clock trunks drawn over them](doc/images/pimc_layout.png)
 
