@@ -21,7 +21,9 @@ RTL_LIST   ?= $(CURDIR)/rtl/files.f
 # DFFHQx4 has no scan twin, so it is kept out of synthesis.
 DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
-ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+# The flow's targets of one stage read each other's results, so the flow runs one target at a time even under
+# 'make -j2 signoff', whose two halves are the only work meant to run side by side.
+ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   WORK_HOME=$(FLOW_WORK) NUM_CORES=$(NUM_CORES) RTL_LIST=$(RTL_LIST) DONT_USE_CELLS='$(DONT_USE_CELLS)'
 
 RTL_FILES = $(foreach file,$(shell grep -v '^\s*\(#\|//\|$$\)' $(RTL_LIST) 2>/dev/null),$(if $(filter /%,$(file)),$(file),$(CURDIR)/$(file)))
@@ -170,18 +172,18 @@ signoff: signoff-release-1.0 signoff-release-1.1
 
 signoff-release-1.0: eco_hold
 	@rm -f $(BUILD)/signoff-1.0.status; status=passed; \
-	$(MAKE) --no-print-directory stage-record || status=failed; \
+	$(MAKE) -j1 --no-print-directory stage-record || status=failed; \
 	signoff run signoff/pimc.toml --record || status=failed; \
 	echo "release 1.0 sign-off: $$status" > $(BUILD)/signoff-1.0.status
 
 signoff-release-1.1: eco_hold
 	@rm -f $(BUILD)/signoff-1.1.status; status=passed; \
-	$(MAKE) --no-print-directory signoff-1.1 || status=failed; \
+	$(MAKE) -j1 --no-print-directory signoff-1.1 || status=failed; \
 	echo "release 1.1 sign-off and checks: $$status" > $(BUILD)/signoff-1.1.status
 
 # Release 1.0 alone, as signed off: hand-off views, sign-off and the project's checks on its database
 signoff-1.0: views
-	@status=0; signoff run signoff/pimc.toml --record || status=1; $(MAKE) --no-print-directory -k checks || status=1; exit $$status
+	@status=0; signoff run signoff/pimc.toml --record || status=1; $(MAKE) -j1 --no-print-directory -k checks || status=1; exit $$status
 
 # Stage keys and database checksums of release 1.0, which show that the ECO starts from the signed-off database
 stage-record: eco_hold

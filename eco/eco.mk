@@ -27,7 +27,7 @@ PIMC_ECO_HOLD_CELL        ?= BUFx2_ASAP7_75t_L
 ECO_SETTINGS = PIMC_ECO_SETUP_MARGIN=$(PIMC_ECO_SETUP_MARGIN) PIMC_ECO_HOLD_MARGIN=$(PIMC_ECO_HOLD_MARGIN) \
   PIMC_ECO_PORT_HOLD_MARGIN=$(PIMC_ECO_PORT_HOLD_MARGIN) PIMC_ECO_HOLD_CELL=$(PIMC_ECO_HOLD_CELL)
 
-ECO_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(ECO_WORK) \
+ECO_ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(ECO_WORK) \
   DONT_USE_CELLS='$(DONT_USE_CELLS)'
 ECO_LIBERTY_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 ECO_LEF_DIR     = $(FLOW_HOME)/platforms/asap7/lef
