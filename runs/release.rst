@@ -129,24 +129,24 @@ The repository was cloned at commit 781aea6 into an empty folder, ``build/`` was
 ran every stage from the committed files on 8 threads, from 19:55 to 22:20. The RTL is that of commit 9feddc9,
 with the table read word unreset, so synthesis and every stage after it are new.
 
-============== ========== =====================================================================
-Stage          Time (s)   Result
-============== ========== =====================================================================
-synth          264        88,300 cells
-floorplan      107
-global_place   321
-place          215        setup -71.2 ps after detailed placement
-cts            624
-route          2,823      0 overflow, setup +9.0 ps at global route, 0 violations after 5 passes
-final          287        setup +10.09 ps at SS in the final report
-eco            1,524      slow pass: 5 clock leaves split, 15 setup endpoints under 20 ps repaired by
-                          29 resizes, 37 cells changed, 1,107 nets routed again; setup +13.90 ps
-eco_hold       1,455      fast pass: 1 clock leaf split, 3 hold buffers, 5 cells changed, 203 nets
-                          routed again
-views, sign-off 1,032     views, ``signoff run --record`` and ``make -k checks``
+=============== ========== =====================================================================
+Stage           Time (s)   Result
+=============== ========== =====================================================================
+synth           264        88,300 cells
+floorplan       107
+global_place    321
+place           215        setup -71.2 ps after detailed placement
+cts             624
+route           2,823      0 overflow, setup +9.0 ps at global route, 0 violations after 5 passes
+final           287        setup +10.09 ps at SS in the final report
+eco             1,524      slow pass: 5 clock leaves split, 15 setup endpoints under 20 ps repaired by
+                           29 resizes, 37 cells changed, 1,107 nets routed again; setup +13.90 ps
+eco_hold        1,455      fast pass: 1 clock leaf split, 3 hold buffers, 5 cells changed, 203 nets
+                           routed again
+views, sign-off 1,032      views, ``signoff run --record`` and ``make -k checks``
 and checks
-total          8,652
-============== ========== =====================================================================
+total           8,652
+=============== ========== =====================================================================
 
 Sign-off ended
 
