@@ -43,14 +43,14 @@ gate is also enabled while its domain is in reset, so that the reset reaches tho
 In shift mode ``test_mode`` drives the test enable of every ICG, which bypasses the dividers, and selects clk_dp for
 the clk_cfg tree, so every flip-flop shifts on the clk_dp pin at 100 MHz.
 
-============================== ========================= ============================
+============================== ========================= =====================================================
 Tree                           Insertion delay limit     Plan
-============================== ========================= ============================
+============================== ========================= =====================================================
 clk_dp                         350 ps from the pin       260 to 320 ps
 clk_d2, clk_d4, gated branches 420 ps from the pin       clk_dp plus one ICG
-Skew                           80 ps within each domain and between launch and capture at every crossing of
-                               clk_dp, clk_d2 and clk_d4
-============================== ========================= ============================
+Skew                           80 ps                     within each domain, and between launch and capture at
+                                                         every crossing of clk_dp, clk_d2 and clk_d4
+============================== ========================= =====================================================
 
 Pipeline
 --------
