@@ -160,7 +160,8 @@ the requirements in the same way before the patch was written. The change and it
      - Release 1.0's files stay as they are. The RTL, bench, model and documents of release 1.1 are one patch in
        ``eco/`` that make applies to a copy, and ``make signoff`` rebuilds and signs off release 1.0 before the
        ECO, recording every stage key and database checksum.
-     - ``make stage-record`` in the release run, sign-off of ``signoff/pimc.toml`` in the same run
+     - ``make stage-record`` in the release run, sign-off of ``signoff/pimc.toml`` in the same run (run clean-3:
+       every key and stage database equal to release 1.0's run clean-2, ``SIGNOFF PASS pimc``)
    * - R11-3
      - The flow's own ECO passes (``flow/eco.tcl``) split clock leaves, legalize with every cell free and route
        neighbours again. Run against a frozen placement and clock tree they move start cells and add clock
@@ -169,7 +170,7 @@ the requirements in the same way before the patch was written. The change and it
      - The release 1.1 ECO has its own scripts. Every start cell is locked while the new cells are legalized, new
        flip-flops hang on existing leaves of their clock, no leaf is split, and repair touches only new cells and
        the nets that the patch changed.
-     - sign-off ``frozen`` of ``signoff/pimc-eco.toml`` (cells_moved goal 0)
+     - sign-off ``frozen`` of ``signoff/pimc-eco.toml`` (cells_moved goal 0; run clean-3: 0 moved, 0 resized)
    * - R11-4
      - A shift-mode hold repair of the ring inputs timed with the stock clock-gate view, with no correlation at SS
        and no margin. With the test enable held at 1 that view passes no clock edge through a gate, so paths into
@@ -179,7 +180,8 @@ the requirements in the same way before the patch was written. The change and it
      - The ECO times shift mode with run-time Liberty copies whose clock-gate arcs have no ``when`` condition, as
        sign-off does. Shift mode at SS and FF was correlated with sign-off, and the port paths are repaired to a
        margin of 5 ps taken from that record.
-     - ``runs/correlation.rst`` (Shift mode at SS and FF), sign-off ``slack`` in shift mode
+     - ``runs/correlation.rst`` (Shift mode at SS and FF), sign-off ``slack`` in shift mode (run clean-3: ring
+       inputs +5.5 ps at FF and +12.6 ps at SS)
    * - R11-5
      - The reset sweep keeps its own copy of the settings type. With four new bits its hierarchical reads of the
        applied set would be truncated or shifted, so the sweep would silently drop the bypass bits or misread

@@ -60,16 +60,16 @@ Drive clk_dp from the radio's sample PLL at 1,105.92 MHz (904.2 ps). The block d
 clock gates behind a phase counter, so clk_d2 and clk_d4 need no pins. clk_cfg, the 100 MHz ring clock, is
 asynchronous to clk_dp, and every crossing from it is synchronized inside.
 
-The insertion delays below are measured from the clock pin to the register clock pins of the final layout of run
-clean-1 (``make check-clocks``). Their caps, 350 ps for clk_dp and 420 ps for clk_d2 and clk_d4 from the pin
+The insertion delays below are measured from the clock pin to the register clock pins of release 1.1's final
+layout, run clean-3 (``make checks-1.1``). Release 1.0's, from run clean-1, were within 2.2 ps of them. Their caps, 350 ps for clk_dp and 420 ps for clk_d2 and clk_d4 from the pin
 through the dividers, are those of the other blocks on the same PLL. Balance the clk_dp pin with those blocks' pins to the mean of the block's registers.
 
 ========== ================== ================== ===========
 Tree       SS, min to max     FF, min to max     Cap
 ========== ================== ================== ===========
-clk_dp     241.7 to 309.4 ps  145.4 to 196.9 ps  350 ps
-clk_d2     241.7 to 280.2 ps  146.2 to 176.5 ps  420 ps
-clk_d4     253.0 to 309.4 ps  148.9 to 196.9 ps  420 ps
+clk_dp     241.9 to 311.6 ps  145.6 to 198.4 ps  350 ps
+clk_d2     241.9 to 280.4 ps  146.3 to 176.3 ps  420 ps
+clk_d4     251.1 to 311.6 ps  147.9 to 198.4 ps  420 ps
 ========== ================== ================== ===========
 
 Port budgets
@@ -137,7 +137,7 @@ Chain  Length Polarity     First and last flip-flop in
 7      930    true         FIR multiply-accumulate units, clock generator
 ====== ====== ============ ================================================================
 
-The lengths are release 1.1's (``make check-scan``, run release-1.1-finish). The ECO put each of its 24 new
+The lengths are release 1.1's (``make check-scan``, run clean-3). The ECO put each of its 24 new
 flip-flops into the chain of its own clock tree, 0, 4 or 8 to a chain, so every chain keeps release 1.0's polarity.
 Release 1.0's chains 0, 1, 4 and 7 are 588, 666, 789 and 926 long.
 
@@ -150,9 +150,8 @@ Caveats
   by macro master and the live and master tables share that master. The specification gives 1 mW per master
   table. The power figure above is therefore 12 mW high for the six master tables, and the IR-drop figure bounds
   the drop at the specified power.
-- Hold at the top was not checked with these views. Release 1.1's worst hold slack is 3.9 ps (shift mode at FF,
-  ring_in_data[11]), so balance the top's clk_dp arrival as given above and leave no extra latency on it.
-- Release 1.1 is not signed off: its setup misses by 20.2 ps at SS on two RX-path registers and 30 pins exceed the
-  slew limit at SS (:doc:`release_notes`). Its views are written from that database.
+- Hold at the top was not checked with these views. Release 1.1's worst hold slack is 4.9 ps (func and shift
+  mode at FF, on register paths inside the block), and the ring inputs hold by 5.5 ps at FF in shift mode, so
+  balance the top's clk_dp arrival as given above and leave no extra latency on it.
 - The kit has no antenna rules and no LVS device deck. Sign-off traces the GDS's metal and vias to the cells'
   pins and checks DRC on a sample of windows.

@@ -5,9 +5,12 @@ Release 1.1
 -----------
 
 Release 1.1 adds a canceller bypass for each receive branch, made as an ECO on release 1.0's signed-off database.
-It is not signed off yet. Release 1.0's RTL, flow scripts, Makefile stages and ``signoff/pimc.toml`` are
-unchanged, so ``make`` still rebuilds release 1.0 exactly, and in the same run that made the ECO release 1.0
-signed off again (``SIGNOFF PASS pimc: 27 passed``, run release-1.1 at commit 22e8d1a). The records are in
+It is commit cd24fde, signed off: ``make -j2 signoff NUM_CORES=8`` from a clean checkout with an empty build folder
+(run clean-3) rebuilt release 1.0 from RTL to GDS and signed it off again (``SIGNOFF PASS pimc: 27 passed``), made
+the ECO and signed it off with its own configuration (``SIGNOFF PASS pimc-eco: 28 passed``), and ``signoff run
+signoff/pimc-eco.toml --release`` on the ECO's database (run release-1.1b) ended ``SIGNOFF PASS pimc-eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults``. Release
+1.0's RTL, flow scripts, Makefile stages and ``signoff/pimc.toml`` are unchanged, so ``make`` still rebuilds release
+1.0 exactly: run clean-3's stage keys and stage databases equal run clean-2's. The records are in
 ``runs/release.rst``.
 
 The change
@@ -29,16 +32,17 @@ What the ECO changed
 The patched RTL is synthesized with the flow's settings, and ``eco/netlist_diff.py`` compares it with release
 1.0's synthesis register by register. Every start net that the patch reuses is proved equal to its patched net (an
 ABC sweep, then Yosys SAT), so only logic that differs is copied. Sign-off's frozen check on the ECO's routed
-database (run release-1.1-finish) passed with these figures:
+database (run clean-3) passed with these figures:
 
 =============== ======= =====================================================================================
 Figure          Value   Cells
 =============== ======= =====================================================================================
-cells_added     255     24 flip-flops and 225 gates of the patch, 2 ring input and 4 other hold buffers
+cells_added     260     24 flip-flops and 225 gates of the patch, 2 buffers on the new select of the rank 4 sum
+                        bits, 5 buffers ahead of ring inputs and 4 other hold buffers
 cells_removed   143     136 start gates left without loads and 7 repair buffers on their nets
 cells_resized   0
 cells_moved     0
-nets_rerouted   2,986   the patch's nets, the clock leaves with new sinks, and the nets of neighbouring cells
+nets_rerouted   3,035   the patch's nets, the clock leaves with new sinks, and the nets of neighbouring cells
 =============== ======= =====================================================================================
 
 The new flip-flops hold the bypass bits of the register file, held set, copy, applied set and snapshot in the ring
@@ -50,25 +54,34 @@ new gate that rebuilds a removed one takes its site (96 of 225).
 Timing before and after
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-Worst slack in ps from sign-off (release 1.0, run clean-2; release 1.1, run release-1.1-finish):
+Worst slack in ps from sign-off in run clean-3, release 1.0 from ``signoff/pimc.toml`` and release 1.1 from
+``signoff/pimc-eco.toml`` (release 1.0's figures equal run clean-2's):
 
 ======================== ============ ==================
 Check                    release 1.0  release 1.1 (ECO)
 ======================== ============ ==================
-setup, func, SS          +13.9        -20.2 (2 endpoints)
-setup, func, FF          +285.6       +286.2
-hold, func, SS           +25.7        +24.7
-hold, func, TT           +13.2        +12.5
+setup, func, SS          +13.9        +4.7
+setup, func, TT          +233.9       +231.3
+setup, func, FF          +285.6       +286.4
+hold, func, SS           +25.7        +24.6
+hold, func, TT           +13.2        +12.4
 hold, func, FF           +5.4         +4.9
-setup, shift, SS         +6,363.9     +6,363.1
-hold, shift, SS          +1.5         +11.3
-hold, shift, TT          +1.6         +6.8
-hold, shift, FF          +3.1         +3.9
+setup, shift, SS         +6,363.9     +6,364.2
+setup, shift, TT         +6,455.8     +6,456.2
+setup, shift, FF         +6,504.7     +6,505.6
+hold, shift, SS          +1.5         +12.6
+hold, shift, TT          +1.6         +7.2
+hold, shift, FF          +3.1         +4.9
 ======================== ============ ==================
 
-The setup miss is on ``u_rx_path.i3[1]`` to ``u_rx_path.i4[15]``, release 1.0's subtraction followed by the
-patch's select and sum gates (+27.2 ps in release 1.0). The worst shift-mode hold is now on ``ring_in_data[11]``,
-whose buffer was placed before routing, and it is under the stated margin of 5 ps at FF.
+Setup at SS is now on ``u_rx_path.i3[1]`` to ``u_rx_path.i4[16]``, release 1.0's subtraction followed by the
+patch's select and sum gates (+27.2 ps in release 1.0). In the first, unrouted pass of the ECO that path read -20.2 ps once routed; the second pass buffered the new
+36-pin select net for slew (2 buffers) and swapped three cells to a faster threshold voltage, and read +10.6 ps
+before routing its changes. The shift-mode hold at the ring inputs is +5.5 ps at FF and +12.6 ps at SS (worst on
+``ring_in_data[12]``), over the stated margin of 5 ps (``runs/correlation.rst``); release 1.0 had +3.1 ps and +1.5
+ps. The worst hold at FF in both modes, +4.9 ps, is on ``u_fir.g_mac[2].u_mac.imag_low_carry[18]`` to
+``real_sum[20]`` (+5.4 ps in release 1.0) and on ``u_ring.tbl_wdata[6]`` into a dither table (+5.8 ps in release
+1.0). Neither path has a cell of the ECO; the cause of the 0.5 to 0.9 ps was not traced.
 
 What was run
 ~~~~~~~~~~~~
@@ -82,18 +95,31 @@ release-1.1        ``make -j2 signoff NUM_CORES=8`` at 22e8d1a, clean   release 
                    checkout, clean-2's build folder                     stopped in its routed pass (repair_timing, signal 11)
 release-1.1-finish the first pass's routed database through the final   SIGNOFF FAIL pimc-eco: 26 passed; failed: slack,
                    report, GDS, views, ``signoff run`` and the checks   electrical, record; every project check passed
-``make ci``        ``.ci/run`` at 22e8d1a, empty build and HOME         5 passed, 0 failed, 26.6 min
+eco-tail           the routed passes of commit cd24fde's ECO scripts on setup +4.7 ps, slew and frozen pass; only the
+                   that database, route, ``signoff run --only``         pending rows of release 1.1 failed
+clean-3            ``make -j2 signoff NUM_CORES=8`` at cd24fde, clean   release 1.0: SIGNOFF PASS, 27 passed; release 1.1:
+                   checkout, empty build folder                         SIGNOFF PASS, 28 passed; every project check passed
+release-1.1b       ``signoff run signoff/pimc-eco.toml --release`` on   SIGNOFF PASS pimc-eco: 29 passed
+                   the ECO database of clean-3
+``make ci``        ``.ci/run`` at cd24fde, empty build and HOME         5 passed, 0 failed, 21.2 min
 ================== ==================================================== =====================================================
 
 What was not run
 ~~~~~~~~~~~~~~~~
 
-- The second, routed pass of the ECO to its end, and the release run of release 1.1.
-- An empty-build ``make signoff`` at a release 1.1 commit. The run reused release 1.0's stages from the empty-build
-  run clean-2, whose keys and checksums it recorded.
+- Release 1.0's project checks in run clean-3, which signs release 1.0 off with ``signoff/pimc.toml`` and runs the
+  project checks on release 1.1's database only. Its release 1.0 databases equal clean-2's, where they passed.
 - Flat timing of the block in a top level, and any TAPS other than 3.
 - ATPG. The scan chains are checked by a shift simulation through every chain.
 - An LVS with device extraction and antenna checks, which the kit does not provide.
+
+Open items
+~~~~~~~~~~
+
+- ``master_table_power`` in ``signoff/pending``, as in release 1.0: the six master tables are analysed at 3 mW
+  each, so the analysed 75.68 mW is 12 mW over the specified power.
+- The other known gaps are listed in the README, among them that the ECO's stage keys depend on the checkout's
+  folder, so a checkout elsewhere runs the ECO again (with the same result).
 
 Release 1.0
 -----------

@@ -255,8 +255,10 @@ clean-2 measured the repeatability of one flow on one thread count, not on anoth
 Release 1.1
 ===========
 
-Release 1.1 is the per-branch bypass, made as an ECO on release 1.0's final database (``eco/``). Three attempts
-came before the release run. Each is kept here with what it showed.
+Release 1.1 is the per-branch bypass, made as an ECO on release 1.0's final database (``eco/``). It is commit
+cd24fde: run clean-3 is ``make -j2 signoff`` from a clean checkout with an empty build folder at that commit, and
+run release-1.1b is ``signoff run signoff/pimc-eco.toml --release`` on its ECO database; both are at the end of this
+part. The attempts that came before them are kept here with what each showed.
 
 Trial on a development database
 -------------------------------
@@ -405,3 +407,165 @@ The three misses stand in ``signoff/pending``. After the run the routed slow pas
 ECO's own nets ahead of setup repair. In one session on this database it put 2 buffers on the select net
 (``Inserted 2 buffers in 1 nets``) and read ``worst slack max 10.60`` after three threshold-voltage swaps, with the
 two new nets unwired. The next run is ``make -j2 signoff`` with both changes, then the release run.
+
+Run eco-tail
+------------
+
+Commits cd1f4bf and 748e7b2 change only code that runs in the routed passes of the ECO stage (with
+``PIMC_ECO_FIX`` set), so the first pass's routed database of run release-1.1 stands for the first pass of later
+commits. To see the routed passes before an empty-build run, the clone of run release-1.1 was brought to commit
+d8066d8, whose ECO scripts are those of cd24fde, and the stage's commands from ``setup and hold, func at slow,
+routed`` to the final report and GDS were run on that database, then the ECO's four timing sessions, then
+``signoff run signoff/pimc-eco.toml --only slack,electrical,frozen``, from 13:12 to 13:49. The routed slow pass
+read:
+
+.. code-block:: text
+
+   ECO before:
+   worst slack max -20.23
+   [INFO RSZ-0038] Inserted 2 buffers in 1 nets.
+   [INFO RSZ-0051] Resized 3 instances: 0 up, 0 up match, 0 down, 3 VT
+   ECO: 2 cells added at slow in func mode
+   ECO after:
+   worst slack max 10.60
+
+The fast func and slow shift passes added nothing, and the fast shift pass added 3 buffers ahead of the ring
+inputs under the port margin (``ring_in_data[11]`` read 3.89 ps). The route took up 205 nets of the ECO and of 90
+neighbours, and every net routed again had wires. The ECO's timing sessions on the result:
+
+.. code-block:: text
+
+   func fast setup 286.38 hold 4.85 setup_misses 0 hold_misses 0
+   func slow setup 4.67 hold 24.62 setup_misses 0 hold_misses 0
+   shift fast setup 6505.56 hold 4.85 setup_misses 0 hold_misses 0 port_hold 5.48 ring_in_data[12]
+   shift slow setup 6364.20 hold 12.59 setup_misses 0 hold_misses 0 port_hold 12.59 ring_in_data[12]
+
+Sign-off agreed: ``setup_slack_ns=0.004665 hold_slack_ns=0.00485``, the ring input hold in shift mode 5.5 ps at
+FF and 12.6 ps at SS on ``ring_in_data[12]``, no slew over its limit, and ``frozen`` passed 7 of 7 with
+``cells_added=260 cells_removed=143 cells_resized=0 cells_moved=0 nets_rerouted=3035``. Slack and electrical failed
+only on their pending rows (``nothing fails under the pending row ... remove the row``), so commit cd24fde removes
+the rows of release 1.1, and that commit is the one of the empty-build run.
+
+Run clean-3
+-----------
+
+The repository was cloned at commit cd24fde into an empty folder, ``build/`` was linked to an empty folder, and
+
+.. code-block:: text
+
+   make -j2 signoff NUM_CORES=8 RUN_NAME=clean-3
+
+ran from 13:50:53 to 17:40:17 (13,764 s) with sign-off 1.6d and returned 0. An earlier start at commit d8066d8
+stopped at once: under ``-j2`` the flow's own make ran ORFS's canonicalization and synthesis side by side, and
+synthesis found no input. Commit f2ba6eb runs the flow's targets one at a time; the two halves of ``make signoff``
+still run side by side.
+
+Each release 1.0 stage printed the key of run clean-2 and ran anew:
+
+=============== ========== =========================================================================
+Stage           Time (s)   Result
+=============== ========== =========================================================================
+synth           298        88,300 cells
+floorplan       122
+global_place    366
+place           240
+cts             685
+route           3,186
+final           334
+eco             1,571
+eco_hold        1,498      key 4efd818b4127854b, ``eco_hold/6_final.odb`` bc700f113462802b1df82c933ee6aa5a
+=============== ========== =========================================================================
+
+``make stage-record`` wrote every key and the MD5 of every stage database. All equal run clean-2's except the
+global route's intermediate ``base/5_1_grt.odb`` (5b602bed0cfa6ad27edbbeab6badc9cf here, a6a3cf6f4f13e176b11442f4ac12d400
+in clean-2); the detailed route made from it, ``base/5_2_route.odb``, is byte-identical, as is every later
+database. The cause of the difference in the intermediate database was not traced. Release 1.0's half then ended,
+at 16:20:
+
+.. code-block:: text
+
+   figures: bench_rx_msps=491.63 bench_rx_latency=6 bench_tx_latency=20 synth_cells=88300 die_area_um2=33001
+            core_area_um2=31332 cell_area_um2=11161 wire_length_um=4.387e+05 power_mw=75.653 period_ns=0.9042
+            setup_slack_ns=0.0139 hold_slack_ns=0.001461 timed_endpoints=25970 exceptions=24
+            excepted_endpoints=2126 max_delays_ns=16.329
+   SIGNOFF PASS pimc: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+Release 1.1's half synthesized the patched copy (236 s), proved its difference in 42 s (``patch: 249 cells (225
+gates, 24 registers), 38 pins rewired, 0 registers removed``) and ran the ECO stage in 3,519 s. Its first pass and
+its routed passes wrote databases equal by MD5 to those of run eco-tail (``eco_1_apply``, ``eco_5_route``,
+``eco_6_func_slow``, ``eco_9_shift_fast`` and ``6_final.odb``), so the figures of eco-tail above are this run's
+too. The views took 5 min, the ECO's timing sessions and netlist proof 286 s:
+
+.. code-block:: text
+
+   func fast setup 286.38 hold 4.85 setup_misses 0 hold_misses 0
+   func slow setup 4.67 hold 24.62 setup_misses 0 hold_misses 0
+   shift fast setup 6505.56 hold 4.85 setup_misses 0 hold_misses 0 port_hold 5.48 ring_in_data[12]
+   shift slow setup 6364.20 hold 12.59 setup_misses 0 hold_misses 0 port_hold 12.59 ring_in_data[12]
+
+``signoff run signoff/pimc-eco.toml --record`` ran from 17:23 to 17:37:
+
+.. code-block:: text
+
+   PASS  frozen       7 of 7 items passed, 272 s
+           note: placement: frozen.except allows 143 changes
+           note: clock_tree: frozen.except allows 24 changes
+   PASS  goals        4 of 4 items passed, 0 s
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   figures: bench_rx_msps=491.63 bench_rx_latency=6 bench_tx_latency=20 synth_cells=87745 die_area_um2=33001
+            core_area_um2=31332 cell_area_um2=11178 wire_length_um=4.4138e+05 power_mw=75.683 period_ns=0.9042
+            setup_slack_ns=0.004665 hold_slack_ns=0.00485 timed_endpoints=26066 exceptions=24
+            excepted_endpoints=2158 max_delays_ns=16.329
+   SIGNOFF PASS pimc-eco: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+
+The frozen check's figures in ``report.json`` are ``cells_added=260 cells_removed=143 cells_resized=0
+cells_moved=0 nets_rerouted=3035``. The 260 cells are the patch's 225 gates and 24 flip-flops, 2 buffers that the
+routed pass put on the new select net for slew, 5 buffers ahead of ring inputs and 4 other hold buffers. The lock
+check is not applicable in a clone outside the project's folder. ``make -k checks`` with release 1.1's variables
+then passed every project check:
+
+.. code-block:: text
+
+   reset_x: 4 passed, 0 failed
+   reset_sweep: 703 cases, 703 passed, 0 failed (seed 20261225)
+   check_floorplan: all passed
+   worst register crossing skew 64.0 ps (1,589 register endpoints)
+   PASS: clock trees and crossings
+   SLVT 13556 of 88657 standard-cell instances, 15.29% (limit 28%)
+   scan_flush: pass (8 chains, 6,161 flops: 596, 670, 665, 789, 797, 788, 926, 930)
+   check_latency: pass
+   PASS: views read back at the top
+
+and the run ended
+
+.. code-block:: text
+
+   release 1.0 sign-off: passed
+   release 1.1 sign-off and checks: passed
+
+The layout pictures in ``doc/images`` were drawn from this run's ECO database with the commands of ``make picture``.
+
+Run release-1.1b
+----------------
+
+In the same clone, ``signoff run signoff/pimc-eco.toml --release --out build/signoff/release-1.1`` ran every check
+on the ECO database of clean-3, from 17:37:05 to 17:50:44, while ``make -k checks`` of clean-3 finished:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 195 s
+   PASS  slack        36 of 36 items passed, 206 s
+   PASS  frozen       7 of 7 items passed, 264 s
+   PASS  rtl          7 of 7 items passed, 807 s
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   figures: bench_rx_msps=491.63 bench_rx_latency=6 bench_tx_latency=20 synth_cells=87745 die_area_um2=33001
+            core_area_um2=31332 cell_area_um2=11178 wire_length_um=4.4138e+05 power_mw=75.683 period_ns=0.9042
+            setup_slack_ns=0.004665 hold_slack_ns=0.00485 timed_endpoints=26066 exceptions=24
+            excepted_endpoints=2158 max_delays_ns=16.329
+   SIGNOFF PASS pimc-eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
+The record check compared the figures with ``runs/signoff.csv`` as clean-3 had written it. The pending row
+``master_table_power``, whose reason starts with ``tool:``, stood in the release. The lock check is not applicable in
+a clone outside the project's folder; ``signoff run signoff/pimc-eco.toml --only lock`` in the project's own
+checkout passed 1 of 1.

@@ -22,3 +22,5 @@ clean-2,RTL of commit 9feddc9 with the flow of commit 1eb08fd,clean-checkout mak
 signoff-1.0.1,the database of clean-2 at commit 95818ba,make signoff with every stage reused (SIGNOFF PASS),13.9,0,1.5,0,0,11161,release.rst
 release-1.1,RTL of release 1.0 and the release 1.1 patch at commit 22e8d1a,make -j2 signoff on clean-2's stages (release 1.0 SIGNOFF PASS; ECO stopped in its routed pass),-20.2,-31.4,3.9,0,0,11178,release.rst
 release-1.1-finish,the routed first ECO pass of run release-1.1,final report GDS views sign-off and checks by hand (SIGNOFF FAIL: slack electrical record),-20.2,-31.4,3.9,0,0,11178,release.rst
+eco-tail,the routed first ECO pass of run release-1.1 with the ECO scripts of commit cd24fde,routed ECO passes route and sign-off of slack electrical frozen (only pending rows failed),4.7,0,4.9,0,0,11178,release.rst
+clean-3,RTL of release 1.0 and the release 1.1 patch at commit cd24fde,make -j2 signoff from an empty build (release 1.0 and release 1.1 SIGNOFF PASS),4.7,0,4.9,0,0,11178,release.rst

@@ -5,12 +5,12 @@ basis terms from both downlink carriers, moves them to the uplink offset, filter
 by branch and envelope bin, and subtracts the estimate from every uplink sample at 491.52 MS/s. A narrowband power
 meter and an SPSA engine tune the coefficients in the idle windows of the uplink frame. The block is `pimc`, one
 flat ASAP7 block with 14 SRAM macros, clocked at 1,105.92 MHz (clk_dp) with on-block divide-by-2 and divide-by-4
-clocks and a 100 MHz register ring. Release 1.0 is signed off. Release 1.1 adds a canceller bypass for each receive
-branch as an ECO on release 1.0's layout, and is not signed off yet (see Status).
+clocks and a 100 MHz register ring. Release 1.1, which adds a canceller bypass for each receive branch as an ECO on
+release 1.0's layout, is signed off (commit cd24fde), and so is release 1.0 (see Status).
 
 ![pimc layout: SRAM rows north and south, standard cells coloured by unit, clock trunks drawn over them](doc/images/pimc_layout.png)
 
-The picture is drawn from release 1.1's routed ECO database of run release-1.1-finish by `make picture`
+The picture is drawn from release 1.1's routed ECO database of run clean-3 by `make picture`
 (`scripts/layout_picture.tcl` and `scripts/layout_picture.py`, with `FINAL_RESULTS` set to the ECO's results).
 Standard cells are coloured by unit, and each cell with a generated name takes the unit of its nearest registers by
 net distance. The 14 SRAMs are outlined in white in the north and south rows, and the routed clock trunks of clk_dp
@@ -19,55 +19,50 @@ net distance. The 14 SRAMs are outlined in white in the north and south rows, an
 
 ## Status
 
-Release 1.0 is commit 1eb08fd, signed off. At that commit `make signoff NUM_CORES=8` from a clean checkout with an
-empty build folder (run clean-2) rebuilt the block from RTL to GDS in 2 h 35 min and ended `SIGNOFF PASS pimc: 27
-passed`, every project check passed, and `signoff run signoff/pimc.toml --release` on its database (run
-release-1.0b) ended `SIGNOFF PASS pimc: 28 passed`. Every stage database of clean-2 is byte-identical to that of
-run clean-1, so the flow repeats exactly on 8 threads. The records are `runs/release.rst` and `runs/signoff.csv`.
+Release 1.1 is commit cd24fde, signed off. At that commit `make -j2 signoff NUM_CORES=8` from a clean checkout with
+an empty build folder (run clean-3, 3 h 49 min) rebuilt release 1.0 from RTL to GDS, signed it off again (`SIGNOFF
+PASS pimc: 27 passed`), applied release 1.1's ECO to its final database and signed that off with the ECO's own
+configuration (`SIGNOFF PASS pimc-eco: 28 passed`), and every project check passed on the ECO's database. `signoff
+run signoff/pimc-eco.toml --release` on the ECO's database (run release-1.1b) ended `SIGNOFF PASS pimc-eco: 29
+passed; not applicable: lock, antenna, rebuilt, levels, faults`. The lock check, not applicable in a clone outside
+the project's folder, passes 1 of 1 in the project's own checkout (`signoff run signoff/pimc-eco.toml --only lock`).
+Later commits change documents only. The records are `runs/release.rst` and `runs/signoff.csv`.
 
 Release 1.1 adds a canceller bypass for each receive branch (`ctrl` bits 5:2), made as an ECO on release 1.0's
-final database. It is not signed off. Release 1.0's RTL, flow, Makefile stages and `signoff/pimc.toml` are
-unchanged, and release 1.1's specification, interface, model, bench, RTL and reset sweep are the patch
-`eco/release-1.1.patch`, which `make eco-source` applies to a copy in `build/release-1.1/source`.
+final database. Release 1.0's RTL, flow, Makefile stages and `signoff/pimc.toml` are unchanged, and run clean-3's
+stage keys and stage databases equal those of run clean-2, which made release 1.0, by MD5 (the global route's
+intermediate database aside, whose detailed route is byte-identical). Release 1.1's specification, interface, model,
+bench, RTL and reset sweep are the patch `eco/release-1.1.patch`, which `make eco-source` applies to a copy in
+`build/release-1.1/source`. The ECO added 260 cells (the patch's 249, 2 slew buffers on a new select net and 9 hold
+buffers), removed 143, resized none and moved none, and routed 3,035 nets again; sign-off's `frozen` check kept
+ports, pins, pin order, outline, placement and clock tree with every exception named. Setup at SS is +4.7 ps in
+func (release 1.0: +13.9 ps), and the shift-mode ring input hold is +5.5 ps at FF and +12.6 ps at SS, over the
+stated margin of 5 ps (release 1.0: +3.1 ps and +1.5 ps).
 
-At commit 22e8d1a, `make -j2 signoff NUM_CORES=8` in a clean checkout, with the build folder of run clean-2 copied
-in (run release-1.1), reused every release 1.0 stage, whose keys and database checksums equal clean-2's, and signed
-off release 1.0 again: `SIGNOFF PASS pimc: 27 passed`. Its ECO placed and routed the patch with every start cell in
-place, but the stage stopped in its second, routed pass, where `repair_timing` crashed in OpenROAD's global router
-(signal 11). The first pass's routed database was then taken by hand through the final report, GDS, the ECO's own
-timing sessions, the views, `signoff run signoff/pimc-eco.toml` and the project checks (run release-1.1-finish).
-Sign-off passed frozen (cells_moved 0), equivalence, LVS, routing and the benches, and failed on two items, now in
-`signoff/pending`:
+Release 1.0 is commit 1eb08fd, signed off by run clean-2 (`make signoff` from an empty build, `SIGNOFF PASS pimc:
+27 passed`) and run release-1.0b (`--release`, `SIGNOFF PASS pimc: 28 passed`).
 
-- setup in func at SS, -20.2 ps on `u_rx_path.i3[1]` to `u_rx_path.i4[15]` (2 endpoints), and
-- slew at SS, 30 pins over 0.32 ns (worst 0.356 ns) on the new select net of the rank 4 sum bits.
-
-The shift-mode ring input hold is +11.3 ps at SS (from +1.5 ps in release 1.0) and +3.9 ps at FF, under the stated
-margin of 5 ps (`runs/correlation.rst`). Commit cd1f4bf makes the routed repair pass build the router's grid
-first, and the commit after it adds a slew repair of the ECO's own nets to that pass. In one session on the finish
-database the two together put 2 buffers on the select net and read +10.6 ps at SS after three threshold-voltage
-swaps, with the two new nets unwired. Neither has been taken through a whole ECO stage, routing and sign-off. The
-next work is a new `make -j2 signoff` (about 1 h 40 min on release 1.0's stages), then the release run.
-
-Open (`signoff/pending`): the two sign-off items of release 1.1 above, the shift-mode port hold margin, and
-`master_table_power`, a limit of the sign-off command: `power.macro_mw` is keyed by macro master, and the live and
-master tables share fakeram7_256x32, so all twelve are analysed at the live table's 3 mW instead of 1 mW for each
-of the six master tables. Sign-off reads 75.65 mW for release 1.0 (runs clean-1 and clean-2). At the specified
-figures the power is 63.65 mW, derived by taking 2 mW off each master table, not analysed. Static IR drop rises
-with every sink's current, so the pass at 3 mW per master table bounds the drop at the specified 1 mW.
+Open (`signoff/pending`): `master_table_power`, a limit of the sign-off command: `power.macro_mw` is keyed by macro
+master, and the live and master tables share fakeram7_256x32, so all twelve are analysed at the live table's 3 mW
+instead of 1 mW for each of the six master tables. Sign-off reads 75.65 mW for release 1.0 and 75.68 mW for
+release 1.1. At the specified figures the power is 12 mW lower, derived by taking 2 mW off each master table, not
+analysed. Static IR drop rises with every sink's current, so the pass at 3 mW per master table bounds the drop at
+the specified 1 mW. The known gaps below stay open too.
 
 Closed for release 1.0: the specification with the core and die outline, the bit-exact model, the RTL at TAPS = 3,
 the self-checking bench, coverage, mutants, the reset sweep, the constraints for `func` and `shift`, the flow from
 RTL to GDS on the planned floorplan, the timer correlation that sets the ECO margins (`runs/correlation.rst`), the
 hand-off views with their read-back, the crossing report and the integration notes (`doc/integration.rst`).
 Closed for release 1.1: the specification, interface, model, bench, RTL and reset sweep of the change, the shift
-mode's correlation at SS and FF, the ECO stage through routing with its frozen check, and CI on the patched copy.
+mode's correlation at SS and FF with the 5 ps margin at the ring inputs, the ECO stage with its frozen check, its
+sign-off and release runs, the views, crossing report and project checks on its database, the reissued integration
+notes, and CI on the patched copy.
 
 ## Targets and results
 
-Release 1.0 figures come from run clean-1 (commit 781aea6), which run clean-2 rebuilt byte for byte, unless the row
-names another run. Release 1.1 figures come from sign-off and the project checks of run release-1.1-finish on the
-ECO's first routed pass (commit 22e8d1a), and are not signed off.
+Release 1.0 figures come from run clean-1 (commit 781aea6), which runs clean-2 and clean-3 rebuilt byte for byte,
+unless the row names another run. Release 1.1 figures come from run clean-3 (commit cd24fde): its sign-off of
+`signoff/pimc-eco.toml` and the project checks on the ECO's database.
 
 | target | limit | release 1.1 (ECO) | release 1.0 | from |
 |---|---|---|---|---|
@@ -78,19 +73,19 @@ ECO's first routed pass (commit 22e8d1a), and are not signed off.
 | coverage | 90% lines and branches | pass | pass | sign-off `coverage` |
 | mutants | 26 of 30, 14 of 20 | pass, 2 survivors | pass, 2 survivors | sign-off `mutants` |
 | equivalence with synthesis | every register | pass | pass | sign-off `equiv` |
-| setup, every mode and corner | 0 ps | **-20.2 ps** (func at SS, 2 endpoints) | +13.9 ps (func at SS) | sign-off `slack` |
-| hold, every mode and corner | 0 ps | +3.9 ps (shift at FF) | +1.5 ps (shift at SS) | sign-off `slack` |
-| shift-mode ring input hold margin | 5 ps (`runs/correlation.rst`) | **+3.9 ps** at FF, +11.3 ps at SS | +3.1 ps at FF, +1.5 ps at SS | sign-off `slack` |
-| slew at SS | Liberty and SDC limits | **30 pins over**, worst 0.356 ns of 0.32 | pass | sign-off `electrical` |
+| setup, every mode and corner | 0 ps | +4.7 ps (func at SS) | +13.9 ps (func at SS) | sign-off `slack` |
+| hold, every mode and corner | 0 ps | +4.9 ps (func and shift at FF) | +1.5 ps (shift at SS) | sign-off `slack` |
+| shift-mode ring input hold margin | 5 ps (`runs/correlation.rst`) | +5.5 ps at FF, +12.6 ps at SS | +3.1 ps at FF, +1.5 ps at SS | sign-off `slack` |
+| slew at SS | Liberty and SDC limits | pass | pass | sign-off `electrical` |
 | clock-pin slew at TT | 60 ps | pass | pass | sign-off `clocks` |
 | registers on port paths | 5% of the period or 30 ps of the mean | pass | pass | sign-off `clocks` |
-| insertion delay and skew | 350 and 420 ps, 80 ps | pass | 309.4 ps at SS, skew 67.7 ps | `make check-clocks` |
-| skew at crossings | 80 ps | 64.3 ps over 1,589 endpoints | 62.0 ps over 1,581 endpoints | `make check-clocks`, crossing report |
+| insertion delay and skew | 350 and 420 ps, 80 ps | 311.6 ps at SS, skew 69.8 ps (clk_dp) | 309.4 ps at SS, skew 67.7 ps | `make check-clocks` |
+| skew at crossings | 80 ps | 64.0 ps over 1,589 endpoints | 62.0 ps over 1,581 endpoints | `make check-clocks`, crossing report |
 | SLVT share | 28% | 15.29% | 15.31% | `make check-slvt` |
 | starting utilization | 54% | 53.73% (release 1.0's floorplan) | 53.73% | `make check-floorplan` |
 | outline | 2.2:1, die at most 33,001 um2 | unchanged | core 262.548 x 119.340 um, die 266.868 x 123.660 um | sign-off `goals`, `frozen` |
-| frozen layout | ports, pins, pin order, outline, placement, clock tree | pass, cells_moved 0 | - | sign-off `frozen` |
-| ECO cells added | at most 270 (249 from the patch's synthesis) | 255 | - | sign-off `goals` |
+| frozen layout | ports, pins, pin order, outline, placement, clock tree | pass: 260 added, 143 removed, 0 resized, 0 moved, 3,035 nets rerouted | - | sign-off `frozen` |
+| ECO cells added | at most 270 (249 from the patch's synthesis) | 260 | - | sign-off `goals` |
 | scan chains | 8, each within one tree | 8 chains, 6,161 flops, flush passes | 8 chains, 6,137 flops | `make check-scan` |
 | four-state reset | no unknown control output | 4 of 4 pass | 4 of 4 pass | `make check-reset` |
 | reset sweep | every case passes | 703 of 703 (seed 20261225) | 703 of 703 | `make check-reset-sweep` |
@@ -98,18 +93,22 @@ ECO's first routed pass (commit 22e8d1a), and are not signed off.
 | static IR drop | 2% | pass, 1.12% | pass, 1.12% | sign-off `ir` |
 | power (func, workload) | - | 75.68 mW analysed | 75.65 mW analysed, 63.65 mW derived | sign-off `power` |
 | DRC, LVS, routing | clean | pass | pass | sign-off `drc`, `lvs`, `routing` |
-| cell count | about 50,000 planned | 87,745 in the patch's synthesis, 88,652 placed | 88,300 after synthesis | sign-off `size` |
+| cell count | about 50,000 planned | 87,745 in the patch's synthesis, 88,657 placed | 88,300 after synthesis | sign-off `size` |
 | standard-cell area | - | 11,178 um2 | 11,161 um2 | sign-off figures |
-| CI (`make ci`) | all steps pass | 5 passed, 0 failed, 26.6 min (commit 22e8d1a, under load) | 4 of 4 at 7a4eac0 | `.ci/run` in a clone with an empty build and HOME |
-| sign-off | SIGNOFF PASS | **SIGNOFF FAIL**, 26 passed; failed: slack, electrical, record | SIGNOFF PASS, 27 passed (run release-1.1, commit 22e8d1a) | `make -j2 signoff` |
-| release | SIGNOFF PASS with `--release` | not run | SIGNOFF PASS, 28 passed (run release-1.0b) | `signoff run --release` |
+| CI (`make ci`) | all steps pass | 5 passed, 0 failed, 21.2 min (commit cd24fde, beside run clean-3) | 4 of 4 at 7a4eac0 | `.ci/run` in a clone with an empty build and HOME |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 passed (run clean-3) | SIGNOFF PASS, 27 passed (runs clean-2 and clean-3) | `make -j2 signoff` |
+| release | SIGNOFF PASS with `--release` | SIGNOFF PASS, 29 passed (run release-1.1b) | SIGNOFF PASS, 28 passed (run release-1.0b) | `signoff run --release` |
 
 ## Known gaps
 
-- Run release-1.1 started from the build folder of run clean-2, which rebuilt release 1.0 from an empty folder at
-  commit 1eb08fd. Release 1.0's stage keys at commit 22e8d1a equal clean-2's, so `make` reused every release 1.0
-  stage, and the run recorded each key and database checksum (`runs/release.rst`). No empty-build `make signoff`
-  has run at a release 1.1 commit.
+- Run clean-3 rebuilt every release 1.0 stage database byte for byte (MD5 equal to clean-2's), except the global
+  route's intermediate `5_1_grt.odb`; the detailed route made from it is byte-identical. The cause of that
+  difference was not traced.
+- The ECO's keys depend on the checkout's folder: the list of patched sources, the source attributes of both
+  netlists and the header of the patch file (`release-1.1.eco`) hold absolute paths. A checkout in another folder
+  therefore runs the ECO's synthesis, difference and stage again (about 65 min), though it gets the same result:
+  clean-3's patch file differs from that of run release-1.1's clone only in its header, and its final database
+  equals that of run eco-tail by MD5.
 - The sign-off bench allows 12 runs, and release 1.0 used all of them, so three of release 1.1's runs hold two tests
   each (`bypass,branch_bypass`, `cfg_reset_odd,bypass_resets`, `model,model_bypass`), the second starting after
   both resets. The bench takes the point where a bypass change lands from a `cancel` change in the same run (3
