@@ -95,7 +95,7 @@ unless the row names another run. Release 1.1 figures come from run clean-3 (com
 | DRC, LVS, routing | clean | pass | pass | sign-off `drc`, `lvs`, `routing` |
 | cell count | about 50,000 planned | 87,745 in the patch's synthesis, 88,657 placed | 88,300 after synthesis | sign-off `size` |
 | standard-cell area | - | 11,178 um2 | 11,161 um2 | sign-off figures |
-| CI (`make ci`) | all steps pass | 5 passed, 0 failed, 21.2 min (commit cd24fde, beside run clean-3) | 4 of 4 at 7a4eac0 | `.ci/run` in a clone with an empty build and HOME |
+| CI (`make ci`) | all steps pass | 5 passed, 0 failed, 21.2 min (commit cd24fde, beside run clean-3); 5 passed, 20.3 min (commit 8fe431d) | 4 of 4 at 7a4eac0 | `.ci/run` in a clone with an empty build and HOME |
 | sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 passed (run clean-3) | SIGNOFF PASS, 27 passed (runs clean-2 and clean-3) | `make -j2 signoff` |
 | release | SIGNOFF PASS with `--release` | SIGNOFF PASS, 29 passed (run release-1.1b) | SIGNOFF PASS, 28 passed (run release-1.0b) | `signoff run --release` |
 
