@@ -58,7 +58,7 @@ define run_stage
 	fi
 endef
 
-.PHONY: synth floorplan global_place place cts route final eco eco_hold views ci-flow check-floorplan signoff
+.PHONY: synth floorplan global_place place cts route final eco eco_hold views ci-flow check-floorplan signoff stage-record
 
 synth:
 	@mkdir -p $(LOGS)
@@ -162,30 +162,14 @@ check-floorplan:
 	  PIMC_FLOORPLAN_DATABASE=$(RESULTS)/2_floorplan.odb \
 	  2>&1 | tee $(FLOW_WORK)/check_floorplan.log
 
-# Release 1.0 from RTL to GDS and its sign-off, and the release 1.1 ECO on its database with its sign-off and checks
-# The two halves share only release 1.0's database, so 'make -j2 signoff' runs them side by side. Each writes its
-# verdict to a status file, so that one failing half does not stop the other.
-SIGNOFF_STATUS = $(foreach release,1.0 1.1,$(BUILD)/signoff-$(release).status)
-signoff: signoff-release-1.0 signoff-release-1.1
-	@cat $(SIGNOFF_STATUS)
-	@! grep -q failed $(SIGNOFF_STATUS)
+# From RTL to GDS, the hand-off views, sign-off and the project's checks
+# The stage record goes first, so that the run's keys and databases are written down whatever the verdict.
+signoff: views
+	@status=0; $(MAKE) -j1 --no-print-directory stage-record || status=1; \
+	signoff run signoff/pimc.toml --record || status=1; \
+	$(MAKE) -j1 --no-print-directory -k checks || status=1; exit $$status
 
-signoff-release-1.0: eco_hold
-	@rm -f $(BUILD)/signoff-1.0.status; status=passed; \
-	$(MAKE) -j1 --no-print-directory stage-record || status=failed; \
-	signoff run signoff/pimc.toml --record || status=failed; \
-	echo "release 1.0 sign-off: $$status" > $(BUILD)/signoff-1.0.status
-
-signoff-release-1.1: eco_hold
-	@rm -f $(BUILD)/signoff-1.1.status; status=passed; \
-	$(MAKE) -j1 --no-print-directory signoff-1.1 || status=failed; \
-	echo "release 1.1 sign-off and checks: $$status" > $(BUILD)/signoff-1.1.status
-
-# Release 1.0 alone, as signed off: hand-off views, sign-off and the project's checks on its database
-signoff-1.0: views
-	@status=0; signoff run signoff/pimc.toml --record || status=1; $(MAKE) -j1 --no-print-directory -k checks || status=1; exit $$status
-
-# Stage keys and database checksums of release 1.0, which show that the ECO starts from the signed-off database
+# Stage keys and database checksums, which show what a run built and what a later ECO starts from
 stage-record: eco_hold
 	@{ echo "run $(RUN_NAME)"; \
 	  for stage in synth floorplan global_place place cts route final eco eco_hold; do \
@@ -197,18 +181,3 @@ stage-record: eco_hold
 
 include checks.mk
 include eco/eco.mk
-
-# Release 1.1: views, sign-off and the project's checks on the ECO's database and the patched sources
-ECO_CHECK_VARS = FINAL_RESULTS=$(PATCH_RESULTS) VIEWS=$(BUILD)/views-1.1 VIEW_LOGS=$(BUILD)/views-1.1 \
-  REPORTS=$(BUILD)/reports-1.1 CHECKS=$(BUILD)/checks-1.1 CHECK_SOURCE=$(ECO_SOURCE) \
-  SIGNOFF_REPORT=$(BUILD)/signoff/pimc-eco/report.json
-.PHONY: signoff-1.0 signoff-1.1 signoff-release-1.0 signoff-release-1.1 stage-record views-1.1 checks-1.1
-views-1.1: eco-release
-	$(MAKE) --no-print-directory views $(ECO_CHECK_VARS)
-
-checks-1.1: eco-release
-	$(MAKE) --no-print-directory -k checks $(ECO_CHECK_VARS)
-
-signoff-1.1: views-1.1 eco-check
-	@status=0; signoff run signoff/pimc-eco.toml --record || status=1; \
-	$(MAKE) --no-print-directory checks-1.1 || status=1; exit $$status

@@ -4,7 +4,7 @@ PYTHON   ?= python3
 LIB_DIR   = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 CHECKS    = $(BUILD)/checks
 REPORTS   = $(BUILD)/reports
-# Release 1.1 runs the checks on its own database and on the patched copy of the sources
+# The checks read the checkout's sources and the final database, unless told other folders
 CHECK_SOURCE   ?= $(CURDIR)
 SIGNOFF_REPORT ?= $(BUILD)/signoff/pimc/report.json
 
@@ -14,13 +14,13 @@ corner_libs = $(foreach vt,LVT RVT SLVT,$(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nld
   $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib) \
   $(LIB_DIR)/fakeram7_256x32.lib $(LIB_DIR)/fakeram_256x64.lib
 
-.PHONY: ci check-bench check-bench-1.1 check-early check-reset check-reset-sweep clock-tables check-clocks check-slvt check-scan check-latency check-views checks \
+.PHONY: ci check-bench check-early check-reset check-reset-sweep clock-tables check-clocks check-slvt check-scan check-latency check-views checks \
   picture port-table
 
 # The test command: function checks, the flow through global placement and its checks
 ci:
 	@rm -f $(BUILD)/ci.status; mkdir -p $(BUILD)
-	@status=0; for target in check-bench check-bench-1.1 ci-flow check-early check-reset; do \
+	@status=0; for target in check-bench ci-flow check-early check-reset; do \
 	  echo "ci: $$target"; \
 	  if $(MAKE) --no-print-directory $$target; then echo "$$target: passed" >> $(BUILD)/ci.status; \
 	  else echo "$$target: failed" >> $(BUILD)/ci.status; status=1; fi; \
@@ -31,10 +31,6 @@ ci:
 
 check-bench:
 	signoff run signoff/pimc.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci
-
-# Release 1.1's bench, coverage and mutants on the patched copy of the sources
-check-bench-1.1: eco-source
-	signoff run signoff/pimc-eco.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci-1.1
 
 check-early: global_place
 	signoff run signoff/pimc.toml --early $(RESULTS)/3_3_place_gp.odb

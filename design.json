@@ -2,6 +2,7 @@
   "top": "pimc",
   "files": [
     "rtl/pimc_arith_pkg.sv",
+    "rtl/pimc_settings_pkg.sv",
     "rtl/pimc_nco_table.sv",
     "rtl/pimc_sram_256x32.sv",
     "rtl/pimc_sram_256x64.sv",
@@ -69,7 +70,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=bypass",
+      "+test=bypass,branch_bypass",
       "+test=latency",
       "+test=reset_dp",
       "+test=reset_cfg",
@@ -78,8 +79,8 @@
       "+test=meter_idle",
       "+test=collisions",
       "+test=slot",
-      "+test=cfg_reset_odd",
-      "+test=model"
+      "+test=cfg_reset_odd,bypass_resets",
+      "+test=model,model_bypass"
     ]
   },
   "spec": "doc/spec.rst",

@@ -4,7 +4,8 @@ Interface
 ``pimc`` is seen from outside through its sample ports on clk_dp, its register ring on clk_cfg, two resets and the
 test ports. This page gives everything that can be observed there: port timing, the arithmetic of the corrected
 output, the registers and their access rules, and what each reset does. A testbench can be written from this page
-alone.
+alone. It describes release 1.1, which adds a canceller bypass for each receive branch (see Branch bypass). With
+the bypass bits at 0 the block behaves exactly as release 1.0.
 
 Parameters
 ----------
@@ -143,8 +144,46 @@ The RX word driven 14 cycles after a TX word of the same branch is corrected wit
     rx_out = (sat16(rx_in_i − est_i), sat16(rx_in_q − est_q))
 
 The estimate is forced to zero, so that rx_out equals rx_in, when any of these holds: the canceller enable
-``ctrl.cancel`` is 0, no TX word came 14 cycles earlier, or it came on another branch. The last two cases also set
-the ``align`` status flag while the canceller is enabled.
+``ctrl.cancel`` is 0, the word's branch is bypassed (see Branch bypass), no TX word came 14 cycles earlier, or it
+came on another branch. The last two cases also set the ``align`` status flag while the canceller is enabled,
+whether or not the branch is bypassed. A bypass alone never sets ``align``.
+
+Branch bypass
+-------------
+
+``ctrl.bypass`` holds one bit for each receive branch, bit 2 + *b* for branch *b*. You use it to take a branch out
+of the correction while the other branches stay corrected. A branch *b* is bypassed while the applied set has
+``cancel`` at 1, ``bypass[b]`` at 1 and ``run`` at 0. Its rx_out word then equals its rx_in word, at the same
+latency of 6 cycles, and every other branch is corrected as before. The estimate path, the tables, the meter and the
+engine run exactly as without the bypass.
+
+====== ==== ============ ==========================================================
+cancel run  bypass[b]    RX word of branch *b*
+====== ==== ============ ==========================================================
+0      any  any          Passed unchanged, as in release 1.0
+1      0    0            Corrected
+1      0    1            Passed unchanged (bypassed)
+1      1    any          Corrected. The bypass bit is held but has no effect.
+====== ==== ============ ==========================================================
+
+Bypass has no effect while ``run`` is 1. The meter sums the residual of every branch into one dwell, and the engine
+updates the coefficients of every branch from it. A bypassed branch would carry its uncorrected power into each
+dwell, swamping the other branches' differences, and its own master coefficients would drift with updates that its
+residual no longer steers.
+
+The bypass bits are settings, so they travel in the settings set with ``cancel`` and ``run`` and are applied whole
+in one write slot. They take effect at the same point of the sample stream as a change of ``cancel`` in the same
+set would, and every branch changes at that point. The words before it see the old set and every later word sees
+the new set, so no word sees part of a set and a change of several bits never reaches one branch before another.
+
+Because ``cancel``, ``run`` and ``bypass`` are applied together, only their applied values count:
+
+- A set that raises ``run`` and changes the bypass bits bypasses nothing from its write slot on, whatever its
+  bypass bits.
+- A set that clears ``run`` and sets bypass bits bypasses those branches from its write slot on.
+- When ``run`` falls with bypass bits set, those branches are bypassed from the write slot that applies ``run`` at
+  0. The engine meanwhile finishes its pass, copies master into live for every branch and stops as described under
+  SPSA engine, and the copy reaches the bypassed branches' live tables too.
 
 Tables, slots and collisions
 ----------------------------
@@ -170,6 +209,11 @@ Settings write while a transfer is in flight  Accepted into the register file. T
                                               the transfer in flight ends.
 Settings transfer and rst_dp_n                The datapath returns to defaults. After the datapath reset ends the
                                               ring sends the whole set again, so the register file wins.
+Bypass change and samples                     The new bypass bits are applied whole in one write slot, where a
+                                              change of ``cancel`` would land (see Branch bypass). Every branch
+                                              changes at that point.
+``run`` and ``bypass`` changed in one write   Applied together. From their write slot a branch is bypassed only if
+                                              the new set has ``cancel`` 1, ``run`` 0 and its bypass bit 1.
 Settings transfer and rst_cfg_n               A set copied while the ring reset is seen is discarded. The register
                                               file is then reloaded from the datapath's set, so the datapath wins.
 Copy command and engine running               The copy runs when the engine stops.
@@ -246,7 +290,8 @@ Settings registers form one set that the datapath applies as a whole (see Settin
 Address Name        Type Fields                                                 Reset
 ======= =========== ==== ====================================================== ==========
 0x00    id          R    {8'h5C, TAPS[3:0], 4'h1}                                \-
-0x01    ctrl        RW   0 cancel (canceller enable), 1 run (engine run)         0
+0x01    ctrl        RW   0 cancel (canceller enable), 1 run (engine run),        0
+                         5:2 bypass (branch *b* at bit 2 + *b*)
 0x02    cmd         W    0 copy (master to live), 1 clear (sticky status flags)  \-
 0x03    status      R    see below                                               0
 0x04    fcw0_lo     RW   term 0 oscillator frequency word, bits 15:0             0
@@ -294,10 +339,10 @@ Status and results reach the ring as a snapshot that is refreshed continuously. 
 Settings transfer
 ~~~~~~~~~~~~~~~~~
 
-A write to ctrl, cmd, fcw*, dwell, step or mu changes the register file and sends the whole set to the datapath.
-The datapath applies the set in its next write slot. ``cmd`` bits are carried as sequence bits, so each write of 1
-requests exactly one copy or clear. Settings written while a ring reload is pending (status bit 6) are answered
-busy and not written.
+A write to ctrl, cmd, fcw*, dwell, step or mu changes the register file and sends the whole set to the datapath. The
+datapath applies the set in its next write slot. ctrl reads back bits 5:0 as written, and its bits 15:6 are ignored
+on a write and read as 0. ``cmd`` bits are carried as sequence bits, so each write of 1 requests exactly one copy or
+clear. Settings written while a ring reload is pending (status bit 6) are answered busy and not written.
 
 Resets
 ------
@@ -306,11 +351,11 @@ Resets
 Reset        Minimum length                     What it does alone
 ============ ================================== ==================================================================
 rst_dp_n     8 clk_dp cycles                    Clears the sample path, taps, oscillators, meter, engine and the
-                                                datapath's settings copy to defaults. From at most 3 clk_dp cycles
-                                                after the pin falls until at most 20 clk_d4 cycles after it rises,
-                                                sample words are dropped and rx_out_valid is low. Tables keep
-                                                their contents. A pending table access is served after the reset.
-                                                The ring stays up and sends the whole set again.
+                                                datapath's settings copy to defaults, bypass bits included. From
+                                                at most 3 clk_dp cycles after the pin falls until at most 20 clk_d4
+                                                cycles after it rises, sample words are dropped and rx_out_valid is
+                                                low. Tables keep their contents. A pending table access is served
+                                                after the reset. The ring stays up and sends the whole set again.
 rst_cfg_n    4 clk_cfg cycles                   Clears the ring node and register file. ring_out_valid is low and
                                                 ring words are dropped until 4 clk_cfg cycles after the pin
                                                 rises at most. The register file then reloads the datapath's set,

@@ -5,9 +5,9 @@ Mistletoe-PIMC cancels the passive intermodulation that the two downlink carrier
 radio raise in its uplink band. It builds third-order basis terms from the TX reference, moves them to the uplink
 offset, filters them with coefficients looked up by branch and envelope bin, and subtracts the estimate from each
 uplink sample. An SPSA tuner adjusts the coefficients from the residual power that a narrowband meter measures in
-the idle windows of the uplink frame. The block is ``pimc``, hardened flat in ASAP7. What is seen at its ports and
-registers is given in :doc:`interface`. This page gives the clocking, the pipeline and its budgets, the memories,
-the resets and the floorplan.
+the idle windows of the uplink frame. Release 1.1 adds a bypass of the correction for each receive branch. The block
+is ``pimc``, hardened flat in ASAP7. What is seen at its ports and registers is given in :doc:`interface`. This page
+gives the clocking, the pipeline and its budgets, the memories, the resets and the floorplan.
 
 Rates
 -----
@@ -75,6 +75,16 @@ the path with the rounding, and holds the result for one clk_d2 cycle, at a fixe
 The RX path crosses the die from west to east in six ranks. The subtraction is in the fourth, where the RX word meets
 the estimate register. Because the estimate is held for both clk_dp phases, an RX word in either phase finds the
 estimate of its TX word there when the reference lead is 14 clk_dp cycles.
+
+Branch bypass
+~~~~~~~~~~~~~
+
+Four bypass bits in ctrl, one for each branch, travel in the settings set and are applied with ``cancel`` and
+``run`` in one write slot, so that every branch sees a change at the same sample. A word of a bypassed branch has
+its estimate forced to zero, as with ``cancel`` at 0, and keeps the six-cycle RX latency. The estimate path, the
+tables, the meter and the engine are the same as in release 1.0. The bypass is masked while the applied ``run`` is
+1, because the meter sums the residual of every branch into one dwell and the engine updates every branch from it.
+The rules at the ports, with ``run`` and the bypass bits changing together, are given in :doc:`interface`.
 
 Latency budgets
 ~~~~~~~~~~~~~~~
@@ -195,6 +205,9 @@ Meter words         Words waiting for the back end   No effect.                 
                     are lost. The first word after
                     the reset reaches it whole.
 =================== ================================ ================================ ===========================
+
+The bypass bits are part of the settings set and follow its row. The datapath never applies part of a set's
+bypass bits.
 
 No side takes a transfer while it is in reset. The datapath acknowledges no set, snapshot or table request while
 rst_d2 or rst_d4 is asserted, and it applies no set and takes no table request while the ring reset level is set.

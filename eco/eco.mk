@@ -1,16 +1,20 @@
-# pimc release 1.1 ECO
+# pimc ECO on the final database
 
-# The ECO starts from release 1.0's final database and synthesized netlist, which stay as the flow built them.
-ECO_PATCH         ?= $(CURDIR)/eco/release-1.1.patch
-ECO_BUILD         ?= $(BUILD)/release-1.1
+# An ECO starts from the flow's final database and synthesized netlist, which stay as the flow built them, and
+# applies a patch of RTL and test changes to a copy of the sources. No patch is pending: release 1.1's patch is
+# folded into the sources, and release 1.1 rebuilds from its own commit (README). A next ECO names its patch and
+# its sign-off configuration, for example 'make eco-check ECO_PATCH=eco/NAME.patch ECO_NAME=NAME'.
+ECO_PATCH         ?=
+ECO_NAME          ?= eco-next
+ECO_BUILD         ?= $(BUILD)/$(ECO_NAME)
 ECO_SOURCE         = $(ECO_BUILD)/source
 ECO_WORK          ?= $(FLOW_WORK)
 ECO_KEYS          ?= $(KEYS)
 ECO_START         ?= $(FINAL_RESULTS)
 ECO_START_NETLIST ?= $(RESULTS)/1_2_yosys.v
 ECO_START_STAGE   ?= eco_hold
-ECO_SYNTH_RESULTS  = $(ECO_WORK)/results/asap7/pimc/release-1.1
-PATCH_RESULTS      = $(ECO_WORK)/results/asap7/pimc/release-1.1
+ECO_SYNTH_RESULTS  = $(ECO_WORK)/results/asap7/pimc/$(ECO_NAME)
+PATCH_RESULTS      = $(ECO_WORK)/results/asap7/pimc/$(ECO_NAME)
 ECO_THREADS       ?= 4
 ECO_ROUTE_THREADS ?= 8
 ECO_SOURCE_PARTS   = rtl tb model tests scripts doc design.json
@@ -65,7 +69,7 @@ ECO_SOURCE_COMMAND = rm -rf $(ECO_SOURCE) && mkdir -p $(ECO_SOURCE) && cp -r $(E
   && python3 eco/source_design.py $(ECO_SOURCE) $(CURDIR)
 
 eco-source:
-	@test -s $(ECO_PATCH) || { echo "eco-source: no patch at $(ECO_PATCH)"; exit 1; }
+	@test -n "$(ECO_PATCH)" && test -s "$(ECO_PATCH)" || { echo "eco-source: no patch given (ECO_PATCH=$(ECO_PATCH))"; exit 1; }
 	$(call eco_stage,eco_source,none,$(ECO_SOURCE_INPUTS),$(ECO_SOURCE_COMMAND),$(ECO_BUILD)/files.f)
 
 # Synthesis of the patched copy with the flow's settings
@@ -74,14 +78,14 @@ eco-source:
 ECO_SYNTH_INPUTS = constraints/func.sdc flow/config.mk flow/setup.tcl $(ECO_BUILD)/files.f $(shell cat $(ECO_BUILD)/files.f 2>/dev/null)
 eco-synth: eco-source
 	$(call eco_stage,eco_synth,none,$(ECO_SYNTH_INPUTS),$(ECO_ORFS) NUM_CORES=$(ECO_THREADS) \
-	  FLOW_VARIANT=release-1.1 RTL_LIST=$(ECO_BUILD)/files.f do-yosys-canonicalize do-yosys,$(ECO_SYNTH_RESULTS)/1_2_yosys.v)
+	  FLOW_VARIANT=$(ECO_NAME) RTL_LIST=$(ECO_BUILD)/files.f do-yosys-canonicalize do-yosys,$(ECO_SYNTH_RESULTS)/1_2_yosys.v)
 
 # Register-by-register difference against release 1.0's synthesis
 ECO_DIFF_INPUTS = eco/netlist_diff.py $(ECO_START_NETLIST) $(ECO_SYNTH_RESULTS)/1_2_yosys.v
 ECO_DIFF_COMMAND = python3 eco/netlist_diff.py $(ECO_START_NETLIST) $(ECO_SYNTH_RESULTS)/1_2_yosys.v \
-  --lef $(ECO_LEFS) --liberty $(ECO_LIBERTY) --patch $(ECO_BUILD)/release-1.1.eco --summary $(ECO_BUILD)/release-1.1.json
+  --lef $(ECO_LEFS) --liberty $(ECO_LIBERTY) --patch $(ECO_BUILD)/$(ECO_NAME).eco --summary $(ECO_BUILD)/$(ECO_NAME).json
 eco-diff: eco-synth
-	$(call eco_stage,eco_diff,none,$(ECO_DIFF_INPUTS),$(ECO_DIFF_COMMAND),$(ECO_BUILD)/release-1.1.eco)
+	$(call eco_stage,eco_diff,none,$(ECO_DIFF_INPUTS),$(ECO_DIFF_COMMAND),$(ECO_BUILD)/$(ECO_NAME).eco)
 	@tail -1 $(ECO_BUILD)/eco_diff.log
 
 # ECO on the final database, in two passes of one session for each corner and mode
@@ -89,20 +93,20 @@ eco-diff: eco-synth
 # again on those parasitics and routes only what it changes: one rewired adder output read 19.6 ps of setup before
 # routing and -35.9 ps after it. The shift sessions time the clock gates with Liberty copies whose ICG clock arcs
 # carry no condition, as sign-off does.
-ECO_STAGE_INPUTS = $(ECO_BUILD)/release-1.1.eco eco/eco.tcl eco/eco_load.tcl eco/eco_repair.tcl eco/eco_route.tcl \
+ECO_STAGE_INPUTS = $(ECO_BUILD)/$(ECO_NAME).eco eco/eco.tcl eco/eco_load.tcl eco/eco_repair.tcl eco/eco_route.tcl \
   eco/clock_gate_liberty.py constraints/func.sdc constraints/shift.sdc $(ECO_START)/6_final.odb $(ECO_START)/6_final.spef
-ECO_RUN = $(ECO_ORFS) FLOW_VARIANT=release-1.1 $(ECO_SETTINGS) NUM_CORES=$(ECO_THREADS) run
+ECO_RUN = $(ECO_ORFS) FLOW_VARIANT=$(ECO_NAME) $(ECO_SETTINGS) NUM_CORES=$(ECO_THREADS) run
 ECO_FUNC = PIMC_ECO_MODE=func PIMC_ECO_SDC=$(CURDIR)/constraints/func.sdc
 ECO_SHIFT = PIMC_ECO_MODE=shift PIMC_ECO_SDC=$(CURDIR)/constraints/shift.sdc PIMC_ECO_LIBERTY_ROOT=$(ECO_BUILD)/liberty
 ECO_REPAIR = RUN_SCRIPT=$(CURDIR)/eco/eco_repair.tcl
-ECO_ROUTE = $(ECO_ORFS) FLOW_VARIANT=release-1.1 NUM_CORES=$(ECO_ROUTE_THREADS) CORNERS=fast run \
+ECO_ROUTE = $(ECO_ORFS) FLOW_VARIANT=$(ECO_NAME) NUM_CORES=$(ECO_ROUTE_THREADS) CORNERS=fast run \
   RUN_SCRIPT=$(CURDIR)/eco/eco_route.tcl
 ECO_FIRST = PIMC_ECO_SPEF=$(ECO_START)/6_final.spef
 ECO_SECOND = PIMC_ECO_SPEF=$(PATCH_RESULTS)/eco_5_route.spef PIMC_ECO_FIX=1
 ECO_STAGE_COMMAND = \
   echo "eco_release: Liberty copies for shift mode" && python3 eco/clock_gate_liberty.py $(ECO_BUILD)/liberty $(ECO_SEQ_LIBERTY) \
   && echo "eco_release: apply, func at slow" && $(ECO_RUN) CORNERS=slow $(ECO_FUNC) $(ECO_FIRST) \
-    PIMC_ECO_DATABASE=$(ECO_START)/6_final.odb PIMC_ECO_PATCH=$(ECO_BUILD)/release-1.1.eco \
+    PIMC_ECO_DATABASE=$(ECO_START)/6_final.odb PIMC_ECO_PATCH=$(ECO_BUILD)/$(ECO_NAME).eco \
     PIMC_ECO_OUTPUT=$(PATCH_RESULTS)/eco_1_apply.odb RUN_SCRIPT=$(CURDIR)/eco/eco.tcl RUN_LOG_NAME_STEM=eco_1_apply \
   && echo "eco_release: hold, func at fast" && $(ECO_RUN) CORNERS=fast $(ECO_FUNC) $(ECO_FIRST) $(ECO_REPAIR) \
     PIMC_ECO_DATABASE=$(PATCH_RESULTS)/eco_1_apply.odb PIMC_ECO_OUTPUT=$(PATCH_RESULTS)/eco_2_func_fast.odb \
@@ -132,7 +136,7 @@ ECO_STAGE_COMMAND = \
     PIMC_ECO_DATABASE=$(PATCH_RESULTS)/eco_9_shift_fast.odb PIMC_ECO_OUTPUT=$(PATCH_RESULTS)/6_1_fill.odb \
     RUN_LOG_NAME_STEM=eco_10_route \
   && cp $(PATCH_RESULTS)/6_1_fill.sdc $(PATCH_RESULTS)/6_final.sdc \
-  && echo "eco_release: final report and GDS" && $(ECO_ORFS) NUM_CORES=$(ECO_THREADS) FLOW_VARIANT=release-1.1 CORNERS=fast \
+  && echo "eco_release: final report and GDS" && $(ECO_ORFS) NUM_CORES=$(ECO_THREADS) FLOW_VARIANT=$(ECO_NAME) CORNERS=fast \
     do-6_report do-gds
 
 eco-release: eco-diff $(ECO_START_STAGE)
@@ -144,7 +148,7 @@ ECO_CHECK_COMMAND = \
   for mode in func shift; do \
     for corner in slow fast; do \
       echo "eco_check: timing, $$mode at $$corner"; \
-      $(ECO_ORFS) NUM_CORES=$(ECO_THREADS) FLOW_VARIANT=release-1.1 CORNERS=$$corner PIMC_ECO_MODE=$$mode \
+      $(ECO_ORFS) NUM_CORES=$(ECO_THREADS) FLOW_VARIANT=$(ECO_NAME) CORNERS=$$corner PIMC_ECO_MODE=$$mode \
         PIMC_ECO_SDC=$(CURDIR)/constraints/$$mode.sdc \
         PIMC_ECO_LIBERTY_ROOT=$$([ $$mode = shift ] && echo $(ECO_BUILD)/liberty) \
         PIMC_ECO_DATABASE=$(PATCH_RESULTS)/6_final.odb PIMC_ECO_SPEF=$(PATCH_RESULTS)/6_final.spef \

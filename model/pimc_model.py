@@ -188,11 +188,17 @@ class Datapath:
         self.taps = taps
         self.fcw = [0, 0]
         self.cancel = False
+        self.engine_run = False
+        self.bypass = 0
         self.acc = [[0] * 4 for _ in range(2)]
         self.history = [[((0, 0), (0, 0), 0)] * taps for _ in range(4)]
         self.live = {}
         self.pending = {}
         self.align = False
+
+    def bypassed(self, branch):
+        """The applied run masks every bypass bit"""
+        return bool((self.bypass >> branch) & 1) and not self.engine_run
 
     def coefficient(self, t, k, addr):
         return coef_parts(self.live.get((t, k, addr), 0))
@@ -217,7 +223,7 @@ class Datapath:
             del self.pending[old]
         est = (0, 0)
         if pair is not None and pair[0] == branch:
-            if self.cancel:
+            if self.cancel and not self.bypassed(branch):
                 est = pair[1]
         elif self.cancel:
             self.align = True
@@ -270,6 +276,34 @@ def self_test():
     assert update_word(m, 0, 0, 0, 16, 5, 9) == coef_word(32767, 11)
     assert update_word(m, 0, 0, 0, 16, 9, 5) == coef_word(32744, -21)
     assert update_word(m, 0, 0, 0, 16, 7, 7) == m
+
+    # bypass of branch 1 alone: paired words of branch 1 pass, branch 2 is corrected, and align stays clear
+    dp = Datapath()
+    dp.cancel = True
+    dp.bypass = 0b0010
+    dp.live = {(0, 0, (b << 6) | 5): coef_word(16384, 0) for b in range(4)}
+    stream = [{"cycle": 0, "tx": (1, 16384, 0, 8192, 0)}, {"cycle": 2, "tx": (2, 16384, 0, 8192, 0)},
+              {"cycle": 14, "rx": (1, 100, -100)}, {"cycle": 16, "rx": (2, 100, -100)}]
+    assert dp.run(stream) == [(20, 1, (100, -100)), (22, 2, (-924, -100))]
+    assert not dp.align
+
+    # run masks the bypass; cancel at 0 passes every branch
+    dp = Datapath()
+    dp.cancel = True
+    dp.engine_run = True
+    dp.bypass = 0b1111
+    dp.live = {(0, 0, (1 << 6) | 5): coef_word(16384, 0)}
+    assert dp.run(stream[:1] + stream[2:3]) == [(20, 1, (-924, -100))]
+    dp = Datapath()
+    dp.bypass = 0b1111
+    dp.live = {(0, 0, (1 << 6) | 5): coef_word(16384, 0)}
+    assert dp.run(stream[:1] + stream[2:3]) == [(20, 1, (100, -100))]
+
+    # an unpaired word of a bypassed branch still sets align while the canceller is enabled
+    dp = Datapath()
+    dp.cancel = True
+    dp.bypass = 0b1000
+    assert dp.run([{"cycle": 3, "rx": (3, 5, 6)}]) == [(9, 3, (5, 6))] and dp.align
 
     # meter: a constant word decimates to itself
     meter = Meter(0)

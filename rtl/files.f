@@ -1,4 +1,5 @@
 rtl/pimc_arith_pkg.sv
+rtl/pimc_settings_pkg.sv
 rtl/pimc_nco_table.sv
 rtl/pimc_sram_256x32.sv
 rtl/pimc_sram_256x64.sv

@@ -75,6 +75,7 @@ module pimc #(
     // applied settings and status
     logic        set_cancel;
     logic        set_run;
+    logic [3:0]  set_bypass;
     logic [23:0] set_fcw0;
     logic [23:0] set_fcw1;
     logic [23:0] set_fcwm;
@@ -121,6 +122,7 @@ module pimc #(
         .slot_empty     (slot_empty),
         .set_cancel     (set_cancel),
         .set_run        (set_run),
+        .set_bypass     (set_bypass),
         .set_fcw0       (set_fcw0),
         .set_fcw1       (set_fcw1),
         .set_fcwm       (set_fcwm),
@@ -332,6 +334,8 @@ module pimc #(
         .rst_dp        (rst_dp),
         .d2_edge       (phase[0]),
         .cancel        (set_cancel),
+        .run           (set_run),
+        .bypass        (set_bypass),
         .rx_in_valid   (rx_in_valid),
         .rx_in_branch  (rx_in_branch),
         .rx_in_i       (rx_in_i),

@@ -1,6 +1,8 @@
 // Register ring node
 
-module pimc_ring #(
+module pimc_ring
+    import pimc_settings_pkg::*;
+#(
     parameter int         TAPS    = 4,
     parameter logic [3:0] NODE_ID = 4'd1
 ) (
@@ -20,6 +22,7 @@ module pimc_ring #(
     input  logic        slot_empty,
     output logic        set_cancel,
     output logic        set_run,
+    output logic [3:0]  set_bypass,
     output logic [23:0] set_fcw0,
     output logic [23:0] set_fcw1,
     output logic [23:0] set_fcwm,
@@ -47,19 +50,6 @@ module pimc_ring #(
 );
 
     typedef struct packed {
-        logic        cancel;
-        logic        run;
-        logic [23:0] fcw0;
-        logic [23:0] fcw1;
-        logic [23:0] fcwm;
-        logic [15:0] dwell;
-        logic [15:0] step;
-        logic [15:0] mu;
-        logic        copy_seq;
-        logic        clear_seq;
-    } settings_t;
-
-    typedef struct packed {
         logic        busy;
         logic        cadence;
         logic        align;
@@ -68,9 +58,6 @@ module pimc_ring #(
         logic [47:0] pplus;
         logic [47:0] pminus;
     } status_t;
-
-    // Reset values: dwell 16, step 64, mu 16, every other field 0
-    localparam settings_t DEFAULTS = {2'b00, 72'd0, 16'd16, 16'd64, 16'd16, 2'b00};
 
     localparam logic [7:0] ADDR_ID         = 8'h00;
     localparam logic [7:0] ADDR_CTRL       = 8'h01;
@@ -324,7 +311,7 @@ module pimc_ring #(
     always_comb begin
         case (answer_addr)
             ADDR_ID:         read_value = ID_VALUE;
-            ADDR_CTRL:       read_value = {14'd0, file.run, file.cancel};
+            ADDR_CTRL:       read_value = {10'd0, file.bypass, file.run, file.cancel};
             ADDR_STATUS:     read_value = {9'd0, reload_pending, dp_reset_sync, status_cfg.overrun, status_cfg.align,
                                            status_cfg.cadence, status_cfg.busy, in_flight};
             ADDR_FCW0_LO:    read_value = file.fcw0[15:0];
@@ -403,6 +390,7 @@ module pimc_ring #(
                     ADDR_CTRL: begin
                         file.cancel <= write_data[0];
                         file.run <= write_data[1];
+                        file.bypass <= write_data[5:2];
                     end
                     ADDR_CMD: begin
                         file.copy_seq <= (file.copy_seq & ~dp_reset_rise) ^ write_data[0];
@@ -671,6 +659,7 @@ module pimc_ring #(
 
     assign set_cancel = applied.cancel;
     assign set_run = applied.run;
+    assign set_bypass = applied.bypass;
     assign set_fcw0 = applied.fcw0;
     assign set_fcw1 = applied.fcw1;
     assign set_fcwm = applied.fcwm;

@@ -7,6 +7,8 @@ module pimc_rx_path
     input  logic               rst_dp,
     input  logic               d2_edge,
     input  logic               cancel,
+    input  logic               run,
+    input  logic [3:0]         bypass,
     input  logic               rx_in_valid,
     input  logic [1:0]         rx_in_branch,
     input  logic signed [15:0] rx_in_i,
@@ -106,6 +108,8 @@ module pimc_rx_path
     // clk_d2 edge, so the tag and the edge together pick exactly one word.
     logic               match;
     logic               estimate_cancel;
+    logic [3:0]         estimate_bypass;
+    logic               use_estimate;
     logic               valid4;
     logic [1:0]         branch4;
     logic signed [16:0] i4;
@@ -121,6 +125,15 @@ module pimc_rx_path
             estimate_cancel <= 1'b0;
         end else if (d2_edge) begin
             estimate_cancel <= cancel;
+        end
+    end
+
+    // keep the bypass bits beside it, cleared while the engine runs
+    always_ff @(posedge clk_dp) begin
+        if (rst_dp) begin
+            estimate_bypass <= 4'd0;
+        end else if (d2_edge) begin
+            estimate_bypass <= bypass & ~{4{run}};
         end
     end
 
@@ -141,10 +154,13 @@ module pimc_rx_path
     assign i_corrected = 17'(add(W'(i3), ~W'(est_i), 1'b1));
     assign q_corrected = 17'(add(W'(q3), ~W'(est_q), 1'b1));
 
+    // pass the word of a bypassed branch unchanged
+    assign use_estimate = match & ~estimate_bypass[branch3];
+
     always_ff @(posedge clk_dp) begin
         branch4 <= branch3;
-        i4 <= match ? i_corrected : 17'(i3);
-        q4 <= match ? q_corrected : 17'(q3);
+        i4 <= use_estimate ? i_corrected : 17'(i3);
+        q4 <= use_estimate ? q_corrected : 17'(q3);
     end
 
     // rank 5, saturate

@@ -213,7 +213,7 @@ package pimc_ring_pkg;
       v = 0;
       case (addr)
         REG_ID: v = ID_VALUE;
-        REG_CTRL: v = {14'h0, regs.ctrl};
+        REG_CTRL: v = {10'h0, regs.ctrl};
         REG_FCW0_LO: v = regs.fcw0[15:0];
         REG_FCW0_HI: v = {8'h0, regs.fcw0[23:16]};
         REG_FCW1_LO: v = regs.fcw1[15:0];
@@ -236,8 +236,8 @@ package pimc_ring_pkg;
     function void model_write(logic [7:0] addr, logic [15:0] v);
       case (addr)
         REG_CTRL: begin
-          regs.ctrl = v[1:0];
-          sb.cancel_push(v[0]);
+          regs.ctrl = v[5:0];
+          sb.ctrl_push(v[5:0]);
         end
         REG_FCW0_LO: regs.fcw0[15:0] = v;
         REG_FCW0_HI: regs.fcw0[23:16] = v[7:0];

@@ -26,6 +26,13 @@ package pimc_scoreboard_pkg;
     bit         twin;
   } rx_in_t;
 
+  // Paired word by TX cycle, with the first and last applied sets that it matched
+  typedef struct packed {
+    longint cycle;
+    int     first;
+    int     last;
+  } landing_t;
+
   typedef struct packed {
     longint     start;
     longint     finish;
@@ -76,9 +83,15 @@ package pimc_scoreboard_pkg;
     logic [23:0] fcw_old[2];
     logic [23:0] fcw_new[2];
 
-    // canceller enable sequence
-    bit cancel_seq[$];
+    // applied sets as the branches they correct, one bit per branch
+    logic [3:0] cancel_seq[$];
     int cancel_c = 0;
+
+    // where a settings change landed in the TX stream
+    landing_t landings[$];
+    longint tx_cycles[$];
+    longint paired_passed[4];
+    longint paired_corrected[4];
 
     // live table versions
     logic [31:0] ver_word[int];
@@ -131,6 +144,10 @@ package pimc_scoreboard_pkg;
       for (int a = 0; a < 256; a++) begin
         ver_c[a] = 0;
         tracked[a] = 0;
+      end
+      for (int b = 0; b < 4; b++) begin
+        paired_passed[b] = 0;
+        paired_corrected[b] = 0;
       end
       clear_datapath();
     endfunction
@@ -215,22 +232,90 @@ package pimc_scoreboard_pkg;
       return n;
     endfunction
 
-    function void cancel_push(bit v);
+    function void enable_push(logic [3:0] v);
       if (cancel_seq[cancel_seq.size() - 1] != v) cancel_seq.push_back(v);
+    endfunction
+
+    function void cancel_push(bit v);
+      enable_push({4{v}});
+    endfunction
+
+    function void ctrl_push(logic [5:0] ctrl);
+      enable_push(corrected_branches(ctrl));
     endfunction
 
     function void cancel_settle();
       cancel_c = cancel_seq.size() - 1;
     endfunction
 
-    function void cancel_force(bit v);
+    function void ctrl_force(logic [5:0] ctrl);
       cancel_seq.delete();
-      cancel_seq.push_back(v);
+      cancel_seq.push_back(corrected_branches(ctrl));
       cancel_c = 0;
     endfunction
 
+    function void cancel_force(bit v);
+      ctrl_force({5'b0, v});
+    endfunction
+
     function bit cancel_now();
+      return cancel_seq[cancel_c] != 0;
+    endfunction
+
+    function logic [3:0] enable_now();
       return cancel_seq[cancel_c];
+    endfunction
+
+    function logic [3:0] enable_last();
+      return cancel_seq[cancel_seq.size() - 1];
+    endfunction
+
+    // Start watching for the set pushed after the current last one
+    function int boundary_open();
+      landings.delete();
+      return cancel_seq.size() - 1;
+    endfunction
+
+    // Last word that matched only sets up to old and first that matched only later ones, by TX cycle
+    function bit boundary_find(int old, output longint last_old, output longint first_new, output string msg);
+      last_old = -1;
+      first_new = -1;
+      foreach (landings[j]) begin
+        if (landings[j].last <= old && landings[j].cycle > last_old) last_old = landings[j].cycle;
+        if (landings[j].first > old && (first_new < 0 || landings[j].cycle < first_new)) first_new = landings[j].cycle;
+      end
+      msg = $sformatf("last word on the old set at TX cycle %0d, first on the new at %0d", last_old, first_new);
+      if (last_old < 0 || first_new < 0) begin
+        msg = {"change not seen on both sides: ", msg};
+        return 0;
+      end
+      if (first_new < last_old) begin
+        msg = {"new set seen before the old: ", msg};
+        return 0;
+      end
+      return 1;
+    endfunction
+
+    // TX words from the first one after a write slot up to the given one
+    function int words_after_slot(longint cycle);
+      int i, j;
+      i = -1;
+      foreach (tx_cycles[n]) if (tx_cycles[n] == cycle) i = n;
+      if (i < 1) return -1;
+      j = i;
+      while (j > 0 && tx_cycles[j] - tx_cycles[j - 1] < 3) j--;
+      return j == 0 ? -1 : i - j;
+    endfunction
+
+    // Some TX word that lies the given number of words after a write slot falls in (last_old, first_new]
+    function bit lands_after_slot(int words, longint last_old, longint first_new);
+      longint p;
+      for (int i = 1; i + words < tx_cycles.size(); i++) begin
+        if (tx_cycles[i] - tx_cycles[i - 1] < 3) continue;
+        p = tx_cycles[i + words];
+        if (p > last_old && p <= first_new) return 1;
+      end
+      return 0;
     endfunction
 
     function bit cancel_pending();
@@ -354,7 +439,7 @@ package pimc_scoreboard_pkg;
       TxRecord rec;
       bit paired, held, any_hit, hit_off, unknown;
       bit hyp_hit[HYPS];
-      int cancel_high, cancel_min;
+      int cancel_high, cancel_min, cancel_max;
       int lb[TAPS];
       int ub[TAPS];
       int cur[TAPS];
@@ -369,7 +454,7 @@ package pimc_scoreboard_pkg;
       paired = tx_rec.exists(m - LEAD) && tx_rec[m - LEAD].branch == rx.branch;
       expect_zero = correct(rx.value, '0);
       if (!paired) begin
-        if (cancel_seq[cancel_c] || cancel_pending()) align_events++;
+        if (cancel_seq[cancel_c] != 0 || cancel_pending()) align_events++;
         if (got != expect_zero)
           fail($sformatf("unpaired RX word of cycle %0d branch %0d: expected %0d,%0d got %0d,%0d", m, rx.branch,
                          expect_zero.i, expect_zero.q, got.i, got.q));
@@ -380,6 +465,7 @@ package pimc_scoreboard_pkg;
       held = (m - LEAD >= hold_from && m - LEAD <= hold_to);
       cancel_high = held ? cancel_c : cancel_seq.size() - 1;
       cancel_min = 1 << 30;
+      cancel_max = -1;
       any_hit = 0;
       hit_off = 0;
       unknown = 0;
@@ -405,11 +491,12 @@ package pimc_scoreboard_pkg;
       end
 
       for (int ci = cancel_c; ci <= cancel_high; ci++) begin
-        if (!cancel_seq[ci]) begin
+        if (!cancel_seq[ci][rx.branch]) begin
           if (got == expect_zero) begin
             any_hit = 1;
             hit_off = 1;
             if (ci < cancel_min) cancel_min = ci;
+            cancel_max = ci;
             for (int h = 0; h < HYPS; h++) hyp_hit[h] |= hyp_alive[h];
           end
           continue;
@@ -424,6 +511,7 @@ package pimc_scoreboard_pkg;
                 any_hit = 1;
                 hyp_hit[h] = 1;
                 if (ci < cancel_min) cancel_min = ci;
+                if (ci > cancel_max) cancel_max = ci;
                 for (k = 0; k < TAPS; k++) if (need[k] && ver_of[k] < ver_min[k]) ver_min[k] = ver_of[k];
               end
             end else begin
@@ -446,6 +534,14 @@ package pimc_scoreboard_pkg;
 
       if (!any_hit) begin
         string tail;
+        bit any_on;
+        any_on = 0;
+        for (int ci = cancel_c; ci <= cancel_high; ci++) any_on |= cancel_seq[ci][rx.branch];
+        if (!any_on) begin
+          fail($sformatf("RX word of cycle %0d branch %0d, which is not corrected: expected %0d,%0d unchanged, got %0d,%0d",
+                         m, rx.branch, rx.value.i, rx.value.q, got.i, got.q));
+          return;
+        end
         tail = unknown ? " (coefficients unknown to the bench)" : "";
         if (unknown) bench_errors++;
         for (int h = 0; h < HYPS; h++) begin
@@ -464,6 +560,10 @@ package pimc_scoreboard_pkg;
         return;
       end
 
+      landings.push_back('{cycle: m - LEAD, first: cancel_min, last: cancel_max});
+      if (landings.size() > 4000) void'(landings.pop_front());
+      if (got == expect_zero) paired_passed[rx.branch]++;
+      else paired_corrected[rx.branch]++;
       if (cancel_min > cancel_c && cancel_min < (1 << 30)) cancel_c = cancel_min;
       if (!hit_off) begin
         for (k = 0; k < TAPS; k++)
@@ -654,6 +754,8 @@ package pimc_scoreboard_pkg;
           for (int k = 0; k < TAPS; k++) rec.x[h][tt][k] = hist_x[b][h][tt][k];
       tx_rec[t.cycle] = rec;
       tx_accepted++;
+      tx_cycles.push_back(t.cycle);
+      if (tx_cycles.size() > 4000) void'(tx_cycles.pop_front());
       if (target_on) rx_target[t.cycle + LEAD] = estimate_target(rec);
     endfunction
 

@@ -134,31 +134,14 @@ module pimc_tb;
     ring_in_data = d;
   end
 
-  // Run selection, watchdog and verdict
-  initial begin
-    int total;
-    void'($value$plusargs("test=%s", test_name));
-    void'($value$plusargs("seed=%d", seed));
-    void'($value$plusargs("limit_us=%d", limit_us));
-    void'($urandom(seed));
-    init_tables();
-    sb = new();
-    ring = new(sb);
-    drv = new(sb);
-    bench = new(test_name, sb, ring, drv);
-    drv.phase = int'($urandom_range(1));
-    drv.gap = int'($urandom_range(8));
-    sb.verbose = 1;
-    fork
-      begin
-        #(real'(limit_us) * 1000.0);
-        $display("error: %s: watchdog at %0d us", test_name, limit_us);
-        $display("BENCH FAIL");
-        $finish;
-      end
-    join_none
-    bench.note($sformatf("seed %0d, clk_dp %0.4f ns, clk_cfg %0.2f ns", seed, period_ns, cfg_ns));
-    case (test_name)
+  // One run of the dispatcher
+  // Find the vectors beside this file's folder, since a patched copy of the sources lies outside the checkout
+  // The simulator runs from the project root, and this file is tb/pimc_tb.sv of its source tree.
+  localparam string SOURCE_FILE = `__FILE__;
+  string cases_dir = {SOURCE_FILE.substr(0, SOURCE_FILE.len() - 14), "tests/cases/"};
+
+  task automatic run_one(string name);
+    case (name)
       "workload": bench.run_workload();
       "bypass": bench.run_bypass();
       "latency": bench.run_latency();
@@ -170,30 +153,100 @@ module pimc_tb;
       "collisions": bench.run_collisions();
       "slot": bench.run_slot();
       "cfg_reset_odd": bench.run_cfg_reset_odd();
-      "model": begin
+      "branch_bypass": bench.run_branch_bypass();
+      "bypass_resets": bench.run_bypass_resets();
+      "model", "model_bypass": begin
         // Mark the first words, so that a vector file that is missing or empty fails the run
         case_setup[0] = '1;
         case_stim[0] = '1;
         case_expect[0] = '1;
-        $readmemh("tests/cases/model_setup.hex", case_setup);
-        $readmemh("tests/cases/model_stim.hex", case_stim);
-        $readmemh("tests/cases/model_expect.hex", case_expect);
-        if (&case_setup[0] || &case_stim[0] || &case_expect[0]) bench.fail("model vectors missing from tests/cases");
+        $readmemh({cases_dir, name, "_setup.hex"}, case_setup);
+        $readmemh({cases_dir, name, "_stim.hex"}, case_stim);
+        $readmemh({cases_dir, name, "_expect.hex"}, case_expect);
+        if (&case_setup[0] || &case_stim[0] || &case_expect[0]) bench.fail($sformatf("%s vectors missing from %s", name, cases_dir));
         else bench.run_model(case_setup, case_stim, case_expect);
       end
-      default: bench.fail($sformatf("unknown test %s", test_name));
+      default: bench.fail($sformatf("unknown test %s", name));
     endcase
     bench.wait_dp(60);
+  endtask
 
-    total = bench.errors + sb.errors + ring.errors + sb.bench_errors;
+  // Fresh models for one run
+  task automatic start_models(string name);
+    sb = new();
+    ring = new(sb);
+    drv = new(sb);
+    bench = new(name, sb, ring, drv);
+    drv.phase = int'($urandom_range(1));
+    drv.gap = int'($urandom_range(8));
+    sb.verbose = 1;
+  endtask
+
+  // Count the errors of one run and print its summary
+  function automatic int verdict(string name);
+    int errors;
+    errors = bench.errors + sb.errors + ring.errors + sb.bench_errors;
     bench.note($sformatf("%0d TX words taken, %0d RX words checked, %0d corrected, %0d saturated, %0d dropped",
                          sb.tx_accepted, sb.checked, sb.corrected, sb.saturated, sb.dropped_rx));
     bench.note($sformatf("%0d frames answered, %0d forwarded", ring.frames_answered, ring.frames_forwarded));
     bench.note($sformatf("errors: run %0d, scoreboard %0d, ring %0d, bench %0d", bench.errors, sb.errors, ring.errors,
                          sb.bench_errors));
     if (sb.checked == 0) begin
-      $display("error: %s: no word checked", test_name);
-      total++;
+      $display("error: %s: no word checked", name);
+      errors++;
+    end
+    return errors;
+  endfunction
+
+  // Run selection, watchdog and verdict
+  initial begin
+    int total;
+    string names[$];
+    string rest;
+    int comma;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("limit_us=%d", limit_us));
+    void'($urandom(seed));
+    init_tables();
+
+    // A comma-separated list runs each test in turn, each from both resets on fresh models
+    rest = test_name;
+    forever begin
+      comma = -1;
+      for (int j = 0; j < rest.len(); j++)
+        if (rest[j] == ",") begin
+          comma = j;
+          break;
+        end
+      if (comma < 0) break;
+      names.push_back(rest.substr(0, comma - 1));
+      rest = rest.substr(comma + 1, rest.len() - 1);
+    end
+    names.push_back(rest);
+
+    start_models(names[0]);
+    fork
+      begin
+        #(real'(limit_us) * 1000.0);
+        $display("error: %s: watchdog at %0d us", test_name, limit_us);
+        $display("BENCH FAIL");
+        $finish;
+      end
+    join_none
+    bench.note($sformatf("seed %0d, clk_dp %0.4f ns, clk_cfg %0.2f ns", seed, period_ns, cfg_ns));
+    total = 0;
+    foreach (names[i]) begin
+      if (i > 0) begin
+        // Hold both resets well past their minimum lengths before the next run takes the pins
+        bench.rst_dp_n = 0;
+        ring.rst_n = 0;
+        #(8.0 * cfg_ns);
+        start_models(names[i]);
+        bench.note("both resets asserted, next run starts");
+      end
+      run_one(names[i]);
+      total += verdict(names[i]);
     end
     if (total == 0) $display("BENCH PASS");
     else $display("BENCH FAIL");

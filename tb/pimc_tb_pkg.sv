@@ -61,7 +61,7 @@ package pimc_tb_pkg;
 
   // settings set as the ring holds it
   typedef struct {
-    logic [1:0] ctrl;
+    logic [5:0] ctrl;
     logic [23:0] fcw0;
     logic [23:0] fcw1;
     logic [23:0] fcwm;
@@ -180,6 +180,13 @@ package pimc_tb_pkg;
   function automatic logic [15:0] header(logic [3:0] node, bit read, bit response, logic [1:0] status,
                                          logic [7:0] addr);
     return {node, read, response, status, addr};
+  endfunction
+
+  // Branches that the applied ctrl corrects, one bit per branch; run masks the bypass bits
+  function automatic logic [3:0] corrected_branches(logic [5:0] ctrl);
+    if (!ctrl[0]) return 4'b0000;
+    if (ctrl[1]) return 4'b1111;
+    return ~ctrl[5:2];
   endfunction
 
   function automatic settings_t default_settings();

@@ -22,6 +22,7 @@ package pimc_tests_pkg;
     int errors = 0;
     logic [7:0] loaded[$];
     int fig_rx_latency = -1;
+    int slot_words = -1;
     int fig_tx_latency = -1;
 
     function new(string test, Scoreboard scoreboard, Ring ring_model, Driver driver);
@@ -144,9 +145,8 @@ package pimc_tests_pkg;
         wait_dp(16);
         if ($realtime - start > limit_ns) begin
           // with no TX words every clk_d2 cycle is a write slot, so the change has surely landed
-          if (drv.tx_mode != TX_OFF && sb.cancel_now() != sb.cancel_seq[sb.cancel_seq.size() - 1])
-            fail($sformatf("canceller change to %0d not seen within %0d ns", sb.cancel_seq[sb.cancel_seq.size() - 1],
-                           limit_ns));
+          if (drv.tx_mode != TX_OFF && sb.enable_now() != sb.enable_last())
+            fail($sformatf("canceller change to branches %b not seen within %0d ns", sb.enable_last(), limit_ns));
           sb.cancel_settle();
           break;
         end
@@ -187,7 +187,7 @@ package pimc_tests_pkg;
       drv.gap_fill = 1;
       dp_reset_pulse(length);
       sb.window_start(ring.regs.fcw0, ring.regs.fcw1);
-      sb.cancel_push(ring.regs.ctrl[0]);
+      sb.ctrl_push(ring.regs.ctrl);
       while (sb.rise_cycle < 0) wait_dp(1);
       while (sb.resumes == resumes) begin
         wait_dp(1);
@@ -722,7 +722,7 @@ package pimc_tests_pkg;
       if (kind == 2) begin
         ring.read(REG_CTRL, v);
         note($sformatf("canceller after the reload: %0d", v[0]));
-        ring.regs.ctrl = v[1:0];
+        ring.regs.ctrl = v[5:0];
         if (v[0]) begin
           if (!sb.cancel_now()) fail("register file reloaded cancel 1 but the datapath applied 0");
           sb.cancel_force(1);
@@ -806,7 +806,7 @@ package pimc_tests_pkg;
         end
         ring.readback_all();
         sb.window_close();
-        sb.cancel_force(ring.regs.ctrl[0]);
+        sb.ctrl_force(ring.regs.ctrl);
         sb.set_fcw_now(ring.regs.fcw0, ring.regs.fcw1);
         set_fcw(24'($urandom), 24'($urandom), 0);
         set_ctrl(1, 0);
@@ -1366,10 +1366,320 @@ package pimc_tests_pkg;
       tx_stop();
     endtask
 
+    // Branch bypass helpers
+
+    task set_bypass(logic [3:0] mask, bit cancel = 1, bit run = 0);
+      ring.write(REG_CTRL, {10'h0, mask, run, cancel});
+    endtask
+
+    // A ctrl write while samples flow. The engine passes that it starts or ends are pushed as the write returns.
+    // Where the corrected branches change, every branch must change at one point of the TX stream, and that point
+    // must lie as many words after a write slot as it does for a change of cancel.
+    task change_in_flow(logic [3:0] mask, bit cancel, bit run, int engine = 0);
+      int old;
+      longint last_old, first_new;
+      string msg;
+      logic [3:0] previous;
+      previous = sb.enable_last();
+      old = sb.boundary_open();
+      set_bypass(mask, cancel, run);
+      if (engine > 0) sb.live_push_engine(1, 0, int'(ring.regs.step));
+      if (engine < 0) sb.live_push_copy();
+      if (sb.enable_last() == previous) begin
+        wait_ns(SETTLE_NS);
+        sb.cancel_settle();
+        note($sformatf("ctrl %02h: corrected branches stay %b", {mask, run, cancel}, previous));
+        return;
+      end
+      wait_cancel();
+      wait_dp(LEAD + 40);
+      if (!sb.boundary_find(old, last_old, first_new, msg)) begin
+        fail($sformatf("ctrl %02h: %s", {mask, run, cancel}, msg));
+        return;
+      end
+      if (slot_words < 0) begin
+        fail("no write slot position measured for a change of cancel");
+      end else if (!sb.lands_after_slot(slot_words, last_old, first_new)) begin
+        fail($sformatf("ctrl %02h: change landed away from %0d words after a write slot; %s", {mask, run, cancel},
+                       slot_words, msg));
+        return;
+      end
+      note($sformatf("ctrl %02h: corrected branches %b to %b at one point; %s", {mask, run, cancel}, previous,
+                     sb.enable_last(), msg));
+    endtask
+
+    // Where a change of cancel alone lands, in TX words after the last write slot; every branch changes, so the
+    // point is exact
+    task measure_slot_words();
+      longint last_old, first_new;
+      string msg;
+      int old, words;
+      for (int j = 0; j < 4; j++) begin
+        old = sb.boundary_open();
+        set_bypass(4'b0000, 1'(j % 2), 0);
+        wait_cancel();
+        wait_dp(LEAD + 40);
+        if (!sb.boundary_find(old, last_old, first_new, msg)) begin
+          fail($sformatf("cancel change %0d: %s", j, msg));
+          continue;
+        end
+        words = sb.words_after_slot(first_new);
+        if (first_new - last_old > 4 || words < 0) fail($sformatf("cancel change %0d not placed exactly: %s", j, msg));
+        else if (slot_words >= 0 && words != slot_words)
+          fail($sformatf("cancel change %0d landed %0d words after a write slot, an earlier one %0d", j, words, slot_words));
+        else slot_words = words;
+        note($sformatf("cancel change %0d: first word on the new set %0d words after a write slot; %s", j, words, msg));
+      end
+    endtask
+
+    // Paired words of every branch over a window: bypassed branches pass, the others are corrected
+    task bypass_window(logic [3:0] corrected, int ns);
+      longint passed0[4];
+      longint corrected0[4];
+      longint passed, fixed;
+      for (int b = 0; b < 4; b++) begin
+        passed0[b] = sb.paired_passed[b];
+        corrected0[b] = sb.paired_corrected[b];
+      end
+      wait_ns(ns);
+      for (int b = 0; b < 4; b++) begin
+        passed = sb.paired_passed[b] - passed0[b];
+        fixed = sb.paired_corrected[b] - corrected0[b];
+        if (corrected[b] && fixed < 8)
+          fail($sformatf("branch %0d: %0d paired words corrected in %0d ns, expected it corrected", b, fixed, ns));
+        if (!corrected[b] && (fixed != 0 || passed < 8))
+          fail($sformatf("branch %0d: %0d paired words corrected and %0d passed in %0d ns, expected it bypassed", b,
+                         fixed, passed, ns));
+      end
+      note($sformatf("corrected branches %b held for %0d ns", corrected, ns));
+    endtask
+
+    // branch_bypass: each branch alone, all four, changes in flow, readback, cancel 0, run 1 and run changes
+
+    task run_branch_bypass();
+      logic [15:0] v, value;
+      longint n, start;
+      bring_up('{7, 12}, 20000, 1);
+      wait_cancel();
+
+      // branches in turn, so that every sample group holds each branch twice
+      drv.branch_mode = 2;
+      stream(1);
+      wait_ns(800);
+      bypass_window(4'b1111, 600);
+      measure_slot_words();
+
+      note("each branch bypassed alone");
+      for (int b = 0; b < 4; b++) begin
+        change_in_flow(4'(1 << b), 1, 0);
+        bypass_window(~4'(1 << b), 600);
+      end
+
+      note("all four branches bypassed");
+      change_in_flow(4'b1111, 1, 0);
+      bypass_window(4'b0000, 600);
+
+      note("bypass changes in flow");
+      change_in_flow(4'b0000, 1, 0);
+      change_in_flow(4'b0101, 1, 0);
+      change_in_flow(4'b1010, 1, 0);
+      bypass_window(4'b0101, 600);
+
+      // TX in every clk_d2 cycle leaves no write slot, so the new bits must wait with the transfer in flight
+      note("bypass change held while no write slot comes");
+      drv.no_write_slot = 1;
+      wait_dp(100);
+      start = now_cycle();
+      set_bypass(4'b0101, 1, 0);
+      sb.hold(start + 300, start + 2200);
+      wait_dp(1200 - int'(now_cycle() - start));
+      read_status(v);
+      if (!v[ST_TRANSFER]) fail($sformatf("status %04h does not show the settings transfer waiting for a write slot", v));
+      wait_dp(2300 - int'(now_cycle() - start));
+      drv.no_write_slot = 0;
+      wait_cancel();
+      sb.hold(-1, -1);
+      bypass_window(4'b1010, 600);
+
+      note("align in legal traffic with bypassed branches, then an unpaired word of a bypassed branch");
+      clear_flags();
+      wait_ns(1200);
+      read_status(v);
+      if (v[ST_ALIGN] || v[ST_CADENCE]) fail($sformatf("flags set by bypassed words in legal traffic: status %04h", v));
+      tx_stop();
+      clear_flags();
+      n = now_cycle() + 10;
+      drv.rx_sched[n] = '{branch: 2'd1, value: random_rx(9000), idle: 0, kind: 0};
+      wait_dp(40);
+      wait_ns(SETTLE_NS);
+      read_status(v);
+      if (!v[ST_ALIGN]) fail($sformatf("align not set by an unpaired word of a bypassed branch: status %04h", v));
+      clear_flags();
+
+      // writes with run at 0 first and then with run at 1, so that the engine starts and stops once
+      note("ctrl bits 5:0 read back as written");
+      for (int j = 0; j < 64; j++) begin
+        value = {10'($urandom), 4'(j >> 1), 1'(j >> 5), 1'(j)};
+        ring.write(REG_CTRL, value);
+        ring.expect_reg(REG_CTRL);
+      end
+      set_bypass(4'b0000, 1, 0);
+      ring.expect_reg(REG_CTRL);
+      wait_engine_stopped();
+      sb.live_push_copy();
+      sb.live_settle();
+      wait_cancel();
+
+      note("bypass bits with cancel at 0");
+      set_bypass(4'b1111, 0, 0);
+      wait_cancel();
+      stream(1);
+      wait_ns(500);
+      bypass_window(4'b0000, 600);
+      change_in_flow(4'b0110, 0, 0);
+      bypass_window(4'b0000, 600);
+      note("cancel and bypass bits changed in one set");
+      change_in_flow(4'b0101, 1, 0);
+      bypass_window(4'b1010, 600);
+      change_in_flow(4'b1010, 0, 0);
+      bypass_window(4'b0000, 600);
+      note("cancel set with bypass bits held");
+      change_in_flow(4'b1010, 1, 0);
+      bypass_window(4'b0101, 600);
+
+      note("run and bypass in one set: run rises");
+      change_in_flow(4'b1111, 1, 1, 1);
+      bypass_window(4'b1111, 1500);
+      note("bypass bits changed with run at 1");
+      change_in_flow(4'b0110, 1, 1);
+      bypass_window(4'b1111, 1500);
+
+      note("run falls with bypass bits set");
+      change_in_flow(4'b0110, 1, 0, -1);
+      bypass_window(4'b1001, 1500);
+      wait_engine_stopped();
+      sb.live_settle();
+      bypass_window(4'b1001, 600);
+
+      note("run and bypass in one set: run rises, then falls as the bypass bits change");
+      change_in_flow(4'b1001, 1, 1, 1);
+      bypass_window(4'b1111, 1500);
+      change_in_flow(4'b0101, 1, 0, -1);
+      bypass_window(4'b1010, 1000);
+      wait_engine_stopped();
+      sb.live_settle();
+      bypass_window(4'b1010, 600);
+      read_status(v);
+      if (v[ST_ALIGN] || v[ST_CADENCE]) fail($sformatf("sticky flags set in legal traffic: status %04h", v));
+      tx_stop();
+    endtask
+
+    // bypass_resets: rst_dp_n, rst_cfg_n and both in settings transfers that carry bypass bits
+
+    task run_bypass_resets();
+      logic [15:0] v, old_ctrl, new_ctrl;
+      int offsets[$];
+      int status, id, old;
+      bring_up('{7}, 20000, 0);
+      wait_cancel();
+      drv.branch_mode = 2;
+      stream(1);
+      wait_ns(800);
+
+      note("rst_dp_n in settings transfers that carry bypass bits");
+      offsets = '{0, 12, 30, 48, 64, 80};
+      foreach (offsets[e]) begin
+        new_ctrl = {10'h0, ~ring.regs.ctrl[5:2], 2'b01};
+        sb.ctrl_push(new_ctrl[5:0]);
+        fork
+          ring.write(REG_CTRL, new_ctrl);
+          begin
+            ring.wait_cycles(2);
+            wait_dp(offsets[e]);
+            dp_reset_event(8);
+          end
+        join
+        ring.readback_settings();
+        bypass_window(corrected_branches(ring.regs.ctrl), 600);
+      end
+
+      // the datapath keeps the old set or applies the new one whole, and the register file reloads that set
+      note("rst_cfg_n in settings transfers that carry bypass bits");
+      offsets = '{-1, 0, 1, 2, 3, 5, 7};
+      foreach (offsets[e]) begin
+        old_ctrl = {10'h0, ring.regs.ctrl};
+        new_ctrl = {10'h0, ~old_ctrl[5:2], 2'b01};
+        old = sb.boundary_open();
+        id = ring.start_frame(header(4'(NODE_ID), 1'b0, 1'b0, 2'b00, REG_CTRL), new_ctrl);
+        sb.ctrl_push(new_ctrl[5:0]);
+        ring.wait_cycles(2 + offsets[e]);
+        ring.pulse_reset(4);
+        ring.wait_frame(id, status, v);
+        ring.wait_up();
+        ring.wait_reload();
+        ring.tbl_addr = 0;
+        for (int j = 0; j < 4; j++) ring.tbl_data[j] = 0;
+        ring.read(REG_CTRL, v);
+        if (v === new_ctrl) begin
+          ring.regs.ctrl = new_ctrl[5:0];
+          wait_cancel();
+          note($sformatf("offset %0d: ctrl %02h after the reload, the new set", offsets[e], v));
+        end else if (v === old_ctrl) begin
+          ring.regs.ctrl = old_ctrl[5:0];
+          if (sb.cancel_c > old) fail($sformatf("offset %0d: the datapath applied ctrl %02h, the register file reloaded %02h",
+                                                offsets[e], new_ctrl, old_ctrl));
+          sb.ctrl_force(old_ctrl[5:0]);
+          note($sformatf("offset %0d: ctrl %02h after the reload, the old set", offsets[e], v));
+        end else begin
+          fail($sformatf("offset %0d: ctrl reads %04h after rst_cfg_n, expected %04h or %04h", offsets[e], v, old_ctrl,
+                         new_ctrl));
+          ring.regs.ctrl = v[5:0];
+          wait_cancel();
+        end
+        ring.readback_all();
+        bypass_window(corrected_branches(ring.regs.ctrl), 600);
+      end
+
+      // pins fall within one clk_dp cycle of each other; both sides return to their defaults
+      note("both resets in settings transfers that carry bypass bits");
+      offsets = '{1, 2, 3, 5};
+      foreach (offsets[e]) begin
+        new_ctrl = {10'h0, ~ring.regs.ctrl[5:2], 2'b01};
+        id = ring.start_frame(header(4'(NODE_ID), 1'b0, 1'b0, 2'b00, REG_CTRL), new_ctrl);
+
+        // words before the pins fall may see the set in flight
+        sb.ctrl_push(new_ctrl[5:0]);
+        ring.wait_cycles(offsets[e]);
+        ring.regs = default_settings();
+        fork
+          ring.pulse_reset(4);
+          begin
+            @(ring.tick);
+            #(9.0);
+            dp_reset_event(8);
+          end
+        join
+        ring.wait_frame(id, status, v);
+        ring.wait_up();
+        ring.wait_reload();
+        ring.tbl_addr = 0;
+        for (int j = 0; j < 4; j++) ring.tbl_data[j] = 0;
+        ring.read(REG_CTRL, v);
+        note($sformatf("both resets %0d cycles into the transfer of ctrl %02h: ctrl reads %02h", offsets[e], new_ctrl, v));
+        ring.readback_all();
+        bypass_window(4'b0000, 600);
+        set_bypass(4'(e + 1), 1, 0);
+        wait_cancel();
+        bypass_window(~4'(e + 1), 600);
+      end
+      tx_stop();
+    endtask
+
     // model: replay of vectors written by the reference model
 
     task run_model(ref logic [63:0] setup[1024], ref logic [103:0] stim[8192], ref logic [39:0] expected[8192]);
       int n_setup, n_stim, n_expect, got_count, mismatches;
+      logic [15:0] ctrl_value;
       logic [23:0] f0, f1;
       logic [63:0] s;
       logic [103:0] st;
@@ -1380,6 +1690,7 @@ package pimc_tests_pkg;
       n_setup = 0;
       f0 = 0;
       f1 = 0;
+      ctrl_value = 16'h1;
       while (setup[n_setup][63:56] != 0) begin
         s = setup[n_setup];
         case (s[63:56])
@@ -1389,6 +1700,7 @@ package pimc_tests_pkg;
             ring.master_write(int'(s[55:48]) / TAPS, int'(s[55:48]) % TAPS, s[47:40], s[31:0]);
             sb.track(s[47:40]);
           end
+          8'd4: ctrl_value = s[15:0];
           default: ;
         endcase
         n_setup++;
@@ -1396,7 +1708,8 @@ package pimc_tests_pkg;
       note($sformatf("%0d setup entries", n_setup));
       set_fcw(f0, f1, 0);
       copy_live();
-      set_ctrl(1, 0);
+      ring.write(REG_CTRL, ctrl_value);
+      note($sformatf("ctrl %02h", ctrl_value));
       wait_ns(SETTLE_NS);
       sb.cancel_settle();
 

@@ -5,7 +5,7 @@ set -u -o pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 work=$root/build/checks/reset_sweep_selftest
-# A fixed seed keeps the self-test repeatable. The bad copy below failed 2 to 7 settings cases on each of ten seeds.
+# A fixed seed keeps the self-test repeatable. The bad copy below failed 2 to 8 settings cases on each of ten seeds.
 seed=${1:-1}
 mkdir -p "$work"
 cd "$root" || exit 1

@@ -4,6 +4,9 @@
 
 module reset_sweep_tb;
 
+  import pimc_settings_pkg::settings_t;
+  import pimc_settings_pkg::DEFAULTS;
+
   localparam real DP_HALF = 0.4521;
   localparam real CFG_HALF = 5.0;
   localparam int DP_RESET_CYCLES = 8;
@@ -44,20 +47,7 @@ module reset_sweep_tb;
 
   localparam logic [15:0] ID_VALUE = {8'h5C, 4'(TAPS), 4'h1};
 
-  // Settings set in the order of the ring's packed struct
-  typedef struct packed {
-    logic        cancel;
-    logic        run;
-    logic [23:0] fcw0;
-    logic [23:0] fcw1;
-    logic [23:0] fcwm;
-    logic [15:0] dwell;
-    logic [15:0] step;
-    logic [15:0] mu;
-    logic        copy_seq;
-    logic        clear_seq;
-  } settings_t;
-
+  // Status snapshot in the order of the ring's packed struct
   typedef struct packed {
     logic        busy;
     logic        cadence;
@@ -67,8 +57,6 @@ module reset_sweep_tb;
     logic [47:0] pplus;
     logic [47:0] pminus;
   } status_t;
-
-  localparam settings_t DEFAULTS = {2'b00, 72'd0, 16'd16, 16'd64, 16'd16, 2'b00};
 
   logic        clk_dp = 0;
   logic        clk_cfg = 0;
@@ -167,6 +155,7 @@ module reset_sweep_tb;
     logic [15:0] i;
     logic [15:0] q;
     bit          cancel_off;
+    bit          bypassed;
   } rx_word_t;
 
   rx_word_t rx_pending[$];
@@ -177,10 +166,17 @@ module reset_sweep_tb;
   bit dp_pin_low = 1;
   bit resumed = 0;
   int rx_checked = 0;
+  int rx_bypassed = 0;
   int rx_dropped = 0;
 
   function bit must_drop(longint n);
     return dp_fall >= 0 && n >= dp_fall + 4 && (dp_pin_low || n <= dp_rise);
+  endfunction
+
+  // Read whether the applied set bypasses a branch
+  // A word is checked at entry and again at exit, so a bypass change while the word is in flight skips the check.
+  function bit branch_bypassed(logic [1:0] branch);
+    return dut.set_cancel && !dut.set_run && dut.set_bypass[branch];
   endfunction
 
   function bit must_pass(longint n);
@@ -204,6 +200,11 @@ module reset_sweep_tb;
         if (rx_out_branch !== w.branch) fail($sformatf("RX word of cycle %0d came out on branch %0d", w.cycle, rx_out_branch));
         if (w.cancel_off && !dut.set_cancel && {rx_out_i, rx_out_q} !== {w.i, w.q})
           fail($sformatf("RX word of cycle %0d changed with the canceller off", w.cycle));
+        if (w.bypassed && branch_bypassed(w.branch)) begin
+          rx_bypassed++;
+          if ({rx_out_i, rx_out_q} !== {w.i, w.q})
+            fail($sformatf("RX word of cycle %0d changed on bypassed branch %0d", w.cycle, w.branch));
+        end
         if (w.cycle > dp_rise && !dp_pin_low && !resumed) begin
           resumed = 1;
           if (w.cycle - dp_rise > resume_worst) resume_worst = int'(w.cycle - dp_rise);
@@ -243,6 +244,7 @@ module reset_sweep_tb;
       w.i = rx_in_i;
       w.q = rx_in_q;
       w.cancel_off = !dut.set_cancel;
+      w.bypassed = branch_bypassed(rx_in_branch);
       rx_pending.push_back(w);
     end
   end
@@ -362,6 +364,7 @@ module reset_sweep_tb;
       8'h01: begin
         r.cancel = v[0];
         r.run = v[1];
+        r.bypass = v[5:2];
       end
       8'h04: r.fcw0[15:0] = v;
       8'h05: r.fcw0[23:16] = v[7:0];
@@ -379,7 +382,7 @@ module reset_sweep_tb;
 
   function logic [15:0] field_of(settings_t s, logic [7:0] addr);
     case (addr)
-      8'h01: return {14'd0, s.run, s.cancel};
+      8'h01: return {10'd0, s.bypass, s.run, s.cancel};
       8'h04: return s.fcw0[15:0];
       8'h05: return {8'd0, s.fcw0[23:16]};
       8'h06: return s.fcw1[15:0];
@@ -400,7 +403,7 @@ module reset_sweep_tb;
   endfunction
 
   function logic [15:0] random_value(logic [7:0] addr);
-    if (addr == REG_CTRL) return 16'(rand_range(0, 1));
+    if (addr == REG_CTRL) return 16'(rand_range(0, 63));
     if (addr == REG_DWELL) return 16'(rand_range(1, 4));
     if (addr[0] && addr >= 8'h05 && addr <= 8'h09) return 16'(rand32() & 32'hFF);
     return 16'(rand32());
@@ -680,7 +683,7 @@ module reset_sweep_tb;
     for (int n = rand_range(1, 3); n > 0; n--) begin
       addr = random_setting();
       v = random_value(addr);
-      if (addr == REG_CTRL && !with_cancel) v = 0;
+      if (addr == REG_CTRL && !with_cancel) v = v & 16'h3C;
       reg_write(addr, v);
     end
     settle();
@@ -1175,6 +1178,50 @@ module reset_sweep_tb;
     case_errors = 0;
   endtask
 
+  // Compare each multi-bit signal that the bench reads inside the design with the width the bench gives it
+  int width_errors = 0;
+
+  task automatic expect_width(string name, int actual, int expected);
+    if (actual != expected) begin
+      $display("error: %s is %0d bits wide, the bench reads it as %0d", name, actual, expected);
+      width_errors++;
+    end
+  endtask
+
+  task automatic check_widths();
+    live_request_t request;
+    status_t status;
+    expect_width("u_ring.applied", $bits(dut.u_ring.applied), $bits(settings_t));
+    expect_width("u_ring.file", $bits(dut.u_ring.file), $bits(settings_t));
+    expect_width("u_ring.status_cfg", $bits(dut.u_ring.status_cfg), $bits(status_t));
+    expect_width("set_bypass", $bits(dut.set_bypass), 4);
+    expect_width("u_ring.serve", $bits(dut.u_ring.serve), $bits(serve_before));
+    expect_width("u_engine.state", $bits(dut.u_engine.state), $bits(state_before));
+    expect_width("wr_addr", $bits(dut.wr_addr), $bits(request.addr));
+    expect_width("wr_data", $bits(dut.wr_data), $bits(request.data));
+    expect_width("hold_i", $bits(dut.hold_i), 4 * $bits(meter_i[0]));
+    expect_width("hold_q", $bits(dut.hold_q), 4 * $bits(meter_q[0]));
+    expect_width("hold_toggle", $bits(dut.hold_toggle), $bits(hold_seen));
+    expect_width("taken_toggle", $bits(dut.taken_toggle), $bits(taken_seen));
+    expect_width("u_meter_be.taken_i", $bits(dut.u_meter_be.taken_i), $bits(meter_i[0]));
+    expect_width("u_meter_be.taken_q", $bits(dut.u_meter_be.taken_q), $bits(meter_q[0]));
+    expect_width("u_meter_be.taken_branch", $bits(dut.u_meter_be.taken_branch), 2);
+    expect_width("u_engine.iter", $bits(dut.u_engine.iter), 16);
+    expect_width("u_engine.pass", $bits(dut.u_engine.pass), 2);
+    expect_width("iter", $bits(dut.iter), $bits(status.iter));
+    expect_width("pplus", $bits(dut.pplus), $bits(status.pplus));
+    expect_width("pminus", $bits(dut.pminus), $bits(status.pminus));
+    expect_width("table_addr", $bits(dut.table_addr), TAPS * $bits(request.addr));
+    expect_width("live table word", $bits(dut.u_fir.g_term[0].g_tap[0].u_live.u_sram.mem[0]), $bits(live_before[0][0]));
+    expect_width("master table word", $bits(dut.u_engine_mem.g_term[0].g_tap[0].u_master.u_sram.mem[0]),
+                 $bits(live_before[0][0]));
+    expect_width("dither store word", $bits(dut.u_engine_mem.g_term[0].g_half[0].u_dither.u_sram.mem[0]), 64);
+    if (width_errors != 0) begin
+      $display("SWEEP %s: %0d width mismatches in hierarchical reads", group, width_errors);
+      $fatal(1, "reset sweep stopped on a width mismatch");
+    end
+  endtask
+
   // Sweep one transfer over every offset and reset kind
   task automatic sweep(string transfer, int window);
     calibrate(transfer, window);
@@ -1201,15 +1248,18 @@ module reset_sweep_tb;
     void'($value$plusargs("group=%s", group));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("trace=%s", trace));
+    check_widths();
     prng = seed * 64'h9E3779B97F4A7C15 + 1;
     cfg_start = real'(rand_range(0, 9999)) / 1000.0;
     gap_slot = rand_range(0, 8);
     $display("sweep: group %s, seed %0d, clk_cfg starts at %0.3f ns, write slot %0d", group, seed, cfg_start, gap_slot);
+
+    // Fill the live tables in the settings group, so that a corrected word differs from a bypassed one
     for (int a = 0; a < 256; a++) begin
       for (int j = 0; j < WORDS; j++) begin
-        live_set(j, a, 0);
+        live_before[j][a] = group == "settings" ? rand32() : 0;
+        live_set(j, a, live_before[j][a]);
         master_set(j, a, rand32());
-        live_before[j][a] = 0;
       end
     end
     dither_clear();
@@ -1253,6 +1303,7 @@ module reset_sweep_tb;
     $display("sweep: samples resumed at most %0d clk_dp cycles after rst_dp_n rose, %0d busy answers to tbl_cmd after rst_cfg_n",
              resume_worst, busy_answers);
     $display("sweep: %0d first settings writes after rst_cfg_n answered busy", first_busy);
+    $display("sweep: %0d RX words checked unchanged on a bypassed branch", rx_bypassed);
     for (int kind = 0; kind < 3; kind++)
       $display("SUMMARY %s %s %0d run %0d passed %0d failed", group, kind_name(kind), kind_run[kind], kind_passed[kind],
                kind_run[kind] - kind_passed[kind]);

@@ -19,21 +19,35 @@ net distance. The 14 SRAMs are outlined in white in the north and south rows, an
 
 ## Status
 
+Main carries release 1.1's function in its sources: the patch that release 1.1 applied as an ECO (specification,
+interface, model, bench, RTL, reset sweep and `design.json`) is folded in, and `make signoff` now builds that
+function from RTL to GDS. Release 1.2, a new layout of the same function for lower power on the same outline and
+pins, is in progress; no release 1.2 figure is in this README yet. The figures below are those of releases 1.1 and
+1.0, from the runs named with them.
+
+Releases 1.0 and 1.1 rebuild from their own commits, each in a clean checkout with `build/` linked to an empty
+folder:
+
+| release | commit | command | result recorded |
+|---|---|---|---|
+| 1.0 | 1eb08fd | `make signoff NUM_CORES=8`, then `signoff run signoff/pimc.toml --release` | run clean-2, `SIGNOFF PASS pimc: 27 passed`; run release-1.0b, 28 passed |
+| 1.1 | cd24fde | `make -j2 signoff NUM_CORES=8`, then `signoff run signoff/pimc-eco.toml --release` | run clean-3, `SIGNOFF PASS pimc-eco: 28 passed`; run release-1.1b, 29 passed |
+
 Release 1.1 is commit cd24fde, signed off. At that commit `make -j2 signoff NUM_CORES=8` from a clean checkout with
 an empty build folder (run clean-3, 3 h 49 min) rebuilt release 1.0 from RTL to GDS, signed it off again (`SIGNOFF
 PASS pimc: 27 passed`), applied release 1.1's ECO to its final database and signed that off with the ECO's own
 configuration (`SIGNOFF PASS pimc-eco: 28 passed`), and every project check passed on the ECO's database. `signoff
 run signoff/pimc-eco.toml --release` on the ECO's database (run release-1.1b) ended `SIGNOFF PASS pimc-eco: 29
 passed; not applicable: lock, antenna, rebuilt, levels, faults`. The lock check, not applicable in a clone outside
-the project's folder, passes 1 of 1 in the project's own checkout (`signoff run signoff/pimc-eco.toml --only lock`).
-Later commits change documents only. The records are `runs/release.rst` and `runs/signoff.csv`.
+the project's folder, passes 1 of 1 in the project's own checkout. The records are `runs/release.rst` and
+`runs/signoff.csv`.
 
 Release 1.1 adds a canceller bypass for each receive branch (`ctrl` bits 5:2), made as an ECO on release 1.0's
 final database. Release 1.0's RTL, flow, Makefile stages and `signoff/pimc.toml` are unchanged, and run clean-3's
 stage keys and stage databases equal those of run clean-2, which made release 1.0, by MD5 (the global route's
 intermediate database aside, whose detailed route is byte-identical). Release 1.1's specification, interface, model,
-bench, RTL and reset sweep are the patch `eco/release-1.1.patch`, which `make eco-source` applies to a copy in
-`build/release-1.1/source`. The ECO added 260 cells (the patch's 249, 2 slew buffers on a new select net and 9 hold
+bench, RTL and reset sweep were the patch `eco/release-1.1.patch` at that commit, which `make eco-source` applied to
+a copy in `build/release-1.1/source`; main has folded it into the sources. The ECO added 260 cells (the patch's 249, 2 slew buffers on a new select net and 9 hold
 buffers), removed 143, resized none and moved none, and routed 3,035 nets again; sign-off's `frozen` check kept
 ports, pins, pin order, outline, placement and clock tree with every exception named. Setup at SS is +4.7 ps in
 func (release 1.0: +13.9 ps), and the shift-mode ring input hold is +5.5 ps at FF and +12.6 ps at SS, over the
@@ -42,7 +56,7 @@ stated margin of 5 ps (release 1.0: +3.1 ps and +1.5 ps).
 Release 1.0 is commit 1eb08fd, signed off by run clean-2 (`make signoff` from an empty build, `SIGNOFF PASS pimc:
 27 passed`) and run release-1.0b (`--release`, `SIGNOFF PASS pimc: 28 passed`).
 
-Open (`signoff/pending`): `master_table_power`, a limit of the sign-off command: `power.macro_mw` is keyed by macro
+Open (`tb/pending`, the one list of open items): `master_table_power`, a limit of the sign-off command: `power.macro_mw` is keyed by macro
 master, and the live and master tables share fakeram7_256x32, so all twelve are analysed at the live table's 3 mW
 instead of 1 mW for each of the six master tables. Sign-off reads 75.65 mW for release 1.0 and 75.68 mW for
 release 1.1. At the specified figures the power is 12 mW lower, derived by taking 2 mW off each master table, not
@@ -153,25 +167,24 @@ start; detailed routing and each ECO routing pass need about 28 GB of memory.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench, coverage and mutant checks of both releases, the flow through global placement with its checks, the early sign-off run and the floorplan check |
+| `make ci` | the test command: lock, design, bench, coverage and mutant checks, the flow through global placement with its checks, the early sign-off run, the floorplan check and the four-state reset simulation |
 | `make place`, `make cts`, `make route`, `make final` | the flow up to that stage, each stage redone only when the content of its inputs changed |
-| `make eco`, `make eco_hold` | release 1.0's two ECO passes of `flow/eco.tcl` on the routed database: clock-leaf splits and setup with the slow corner alone, then hold with the fast corner alone |
-| `make eco-source`, `make eco-synth`, `make eco-diff` | release 1.1: the patched copy of the sources in `build/release-1.1/source`, its synthesis, and its difference with release 1.0's synthesis |
-| `make eco-release`, `make eco-check` | release 1.1's ECO on release 1.0's final database (`eco/`), and its timing in each mode and corner and its netlist against the patched synthesis |
-| `make views`, `make views-1.1` | the hand-off set of release 1.0 in `build/views/` and of release 1.1 in `build/views-1.1/` (`doc/integration.rst`) |
-| `make -j2 signoff` | release 1.0 from RTL to GDS and its sign-off, then release 1.1's ECO, views, sign-off and project checks, the two halves side by side |
-| `make signoff-1.0`, `make checks`, `make checks-1.1` | release 1.0's views, sign-off and checks alone; the project's own checks on either release's database: four-state reset, reset sweep, floorplan and utilization, clock trees and crossings, SLVT share, scan flush, latencies, read-back of the hand-off views |
+| `make eco`, `make eco_hold` | the flow's two repair passes of `flow/eco.tcl` on the routed database: clock-leaf splits and setup with the slow corner alone, then hold with the fast corner alone |
+| `make eco-check ECO_PATCH=eco/NAME.patch ECO_NAME=NAME` | a functional ECO on the final database (`eco/`, as release 1.1 was made): the patched copy of the sources, its synthesis, its netlist difference, the ECO and its timing in each mode and corner; no patch is pending |
+| `make views` | the hand-off set in `build/views/` (`doc/integration.rst`) |
+| `make signoff` | from RTL to GDS, the hand-off views, the stage record, sign-off (`signoff/pimc.toml`, recorded) and the project's checks |
+| `make checks` | the project's own checks on the final database: four-state reset, reset sweep, floorplan and utilization, clock trees and crossings, SLVT share, scan flush, latencies, read-back of the hand-off views |
 | `make picture`, `make port-table` | the pictures in `doc/images/` and the port table `doc/ports.rst`, from the final database (`FINAL_RESULTS`) |
 
 | folder | content |
 |---|---|
-| `rtl/` | SystemVerilog of release 1.0, one module per file, `rtl/files.f` in compile order |
+| `rtl/` | SystemVerilog, one module per file, `rtl/files.f` in compile order |
 | `tb/`, `tests/` | self-checking testbench, the reset sweep bench (`tb/sweep/`), model vectors, the four-state reset bench and check self-tests |
 | `model/` | bit-exact reference model and vector generator |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | flow settings and Tcl for floorplan, pins, power grid, scan, clock tree, ECO and views |
-| `eco/` | release 1.1: the patch (`release-1.1.patch`, RTL, bench, model, reset sweep, specification and interface), the netlist difference, the ECO scripts and their make fragment |
+| `eco/` | the scripts of a functional ECO on the final database (netlist difference, patch placement, repair and routing) and their make fragment; release 1.1's patch is folded into the sources |
 | `scripts/` | the project's own checks (clock trees and crossings, SLVT share, scan flush, latency, floorplan, reset sweep, views read-back), the timer correlation, the port table and pictures |
-| `signoff/` | sign-off configurations of both releases, locked limits and the list of open items |
+| `signoff/` | the sign-off configuration and the locked limits; open items stand in `tb/pending` |
 | `doc/` | specification, interface, integration notes, design review and release notes |
 | `runs/` | table of runs, a record of each run that decided something, and `signoff.csv`, the recorded sign-off figures |
