@@ -8,14 +8,14 @@ create_clock -name clk_dp -period $dp_period [get_ports clk_dp]
 set_clock_uncertainty -setup 27 [get_clocks clk_dp]
 set_clock_uncertainty -hold 8 [get_clocks clk_dp]
 
-# clk_d2, on the divider and the meter front-end gate
-set d2_gates [get_pins {u_clock_gen.u_gate_d2.u_icg/GCLK u_clock_gen.u_gate_meter_fe.u_icg/GCLK}]
+# clk_d2, on the divider and every gate named for clk_d2
+set d2_gates [get_pins u_clock_gen.u_gate_d2*.u_icg/GCLK]
 create_generated_clock -name clk_d2 -source [get_ports clk_dp] -master_clock clk_dp -edges {1 2 5} $d2_gates
 set_clock_uncertainty -setup 54 [get_clocks clk_d2]
 set_clock_uncertainty -hold 8 [get_clocks clk_d2]
 
-# clk_d4, on the divider, the meter back-end and the engine gates
-set d4_gates [get_pins {u_clock_gen.u_gate_d4.u_icg/GCLK u_clock_gen.u_gate_meter_be.u_icg/GCLK u_clock_gen.u_gate_engine.u_icg/GCLK}]
+# clk_d4, on the divider and every gate named for clk_d4
+set d4_gates [get_pins u_clock_gen.u_gate_d4*.u_icg/GCLK]
 create_generated_clock -name clk_d4 -source [get_ports clk_dp] -master_clock clk_dp -edges {1 2 9} $d4_gates
 set_clock_uncertainty -setup 108 [get_clocks clk_d4]
 set_clock_uncertainty -hold 8 [get_clocks clk_d4]

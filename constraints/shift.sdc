@@ -17,9 +17,9 @@ set_disable_timing -from B1 -to Y [get_cells u_clock_gen.u_mux_cfg.u_ao]
 
 # Carry clk_dp through the clock gates
 # OpenSTA passes no edge through an ICG whose test enable is held at 1, so each gate output gets clk_dp again.
-set d2_gates [get_pins {u_clock_gen.u_gate_d2.u_icg/GCLK u_clock_gen.u_gate_meter_fe.u_icg/GCLK}]
+set d2_gates [get_pins u_clock_gen.u_gate_d2*.u_icg/GCLK]
 create_generated_clock -name clk_d2 -source [get_ports clk_dp] -master_clock clk_dp -divide_by 1 $d2_gates
-set d4_gates [get_pins {u_clock_gen.u_gate_d4.u_icg/GCLK u_clock_gen.u_gate_meter_be.u_icg/GCLK u_clock_gen.u_gate_engine.u_icg/GCLK}]
+set d4_gates [get_pins u_clock_gen.u_gate_d4*.u_icg/GCLK]
 create_generated_clock -name clk_d4 -source [get_ports clk_dp] -master_clock clk_dp -divide_by 1 $d4_gates
 
 # Uncertainty

@@ -40,6 +40,26 @@ The meter front end, meter back end and engine have gated clocks of their own. E
 clk_dp trunk, enabled by the phase and by the unit's enable, and belongs to clk_d2 or clk_d4 in the SDC. Each unit
 gate is also enabled while its domain is in reset, so that the reset reaches those flip-flops.
 
+Seven more gates stop the clock of registers that load on few edges of their clock. They are built like the unit
+gates, and each is enabled by the phase of its domain and by the load of its registers, which a clk_d2 or clk_d4
+register of the unit drives. The gates carry their domain in their names (``u_gate_d2_*`` and ``u_gate_d4_*``, the
+unit gates included), and the SDC, the clock tree script and the scan stitcher find them by name.
+
+========================== ======== ============================================= ========== ===========================
+Gate                       Domain   Registers                                     Flip-flops Enabled
+========================== ======== ============================================= ========== ===========================
+u_gate_d2_history0 to 3    clk_d2   term history of one branch in the tap delay   128 each   2 clk_d2 cycles of 9
+u_gate_d2_copy             clk_d2   settings copy in the ring                     128        once a settings write
+u_gate_d2_applied          clk_d2   applied settings                              128        once a settings write
+u_gate_d4_snapshot         clk_d4   status and settings snapshot                  244        once a status read
+========================== ======== ============================================= ========== ===========================
+
+These registers are 884 of the 6,161 flip-flops. In release 1.1 their clock pins and clock leaves drew about
+0.8 mW of the 19.0 mW that the standard cells draw at TT on the workload, while their data changed on under 3% of
+their clock edges (``runs/power.rst``). The clk_dp registers of the MAC units, from operand to sum, get no gate:
+an ICGx4 takes 38 to 57 ps at SS against their 4.7 ps of setup slack, and balancing the rest of clk_dp to it would
+take the tree past its 350 ps insertion limit.
+
 In shift mode ``test_mode`` drives the test enable of every ICG, which bypasses the dividers, and selects clk_dp for
 the clk_cfg tree, so every flip-flop shifts on the clk_dp pin at 100 MHz.
 

@@ -84,16 +84,18 @@ foreach inst [$block getInsts] {
   }
 }
 if {$taps_placed} {
-  set clock_cells {}
-  foreach gate {u_gate_d2 u_gate_d4 u_gate_meter_fe u_gate_meter_be u_gate_engine} {
-    lappend clock_cells [$block findInst u_clock_gen.$gate.u_icg]
+  set gates {}
+  foreach inst [$block getInsts] {
+    if {[string match u_clock_gen.u_gate_*.u_icg [$inst getName]]} { lappend gates $inst }
   }
-  lappend clock_cells [$block findInst u_clock_gen.u_mux_cfg.u_inv] [$block findInst u_clock_gen.u_mux_cfg.u_ao]
+  set gates [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $gates]
+  set clock_cells [concat $gates [list [$block findInst u_clock_gen.u_mux_cfg.u_inv] [$block findInst u_clock_gen.u_mux_cfg.u_ao]]]
+  puts "Floorplan: [llength $gates] clock gates and the clock mux at the centre"
 
   # Upsize the clock gates, since the resizer leaves ICG cells alone
   # Each gate drives the root of a tree that spans half the die.
   set gate_master [[ord::get_db] findMaster $::env(PIMC_CLOCK_GATE_CELL)]
-  foreach inst [lrange $clock_cells 0 4] {
+  foreach inst $gates {
     $inst swapMaster $gate_master
   }
 

@@ -66,8 +66,7 @@ proc clock_tree {iterm} {
     if {![$driver isOutputSignal]} continue
     set inst [$driver getInst]
     set name [$inst getName]
-    foreach {pattern tree} {*u_gate_d2* clk_d2 *u_gate_meter_fe* clk_d2 *u_gate_d4* clk_d4 *u_gate_meter_be* clk_d4
-                             *u_gate_engine* clk_d4 *u_mux_cfg* clk_cfg} {
+    foreach {pattern tree} {*u_gate_d2* clk_d2 *u_gate_d4* clk_d4 *u_mux_cfg* clk_cfg} {
       if {[string match $pattern $name]} { return $tree }
     }
     foreach input [$inst getITerms] {

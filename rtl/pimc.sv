@@ -50,26 +50,42 @@ module pimc #(
     logic       meter_fe_on;
     logic       meter_be_on;
     logic       engine_on;
+    logic [3:0] clk_history;
+    logic       clk_copy;
+    logic       clk_applied;
+    logic       clk_snapshot;
+    logic [3:0] history_load;
+    logic       copy_load;
+    logic       apply_load;
+    logic       snapshot_load;
 
     pimc_clock_gen u_clock_gen (
-        .clk_dp       (clk_dp),
-        .clk_cfg      (clk_cfg),
-        .rst_dp_n     (rst_dp_n),
-        .test_mode    (test_mode),
-        .meter_fe_on  (meter_fe_on),
-        .meter_be_on  (meter_be_on),
-        .engine_on    (engine_on),
-        .clk_d2       (clk_d2),
-        .clk_d4       (clk_d4),
-        .clk_meter_fe (clk_meter_fe),
-        .clk_meter_be (clk_meter_be),
-        .clk_engine   (clk_engine),
-        .clk_cfg_tree (clk_cfg_tree),
-        .phase        (phase),
-        .rst_dp       (rst_dp),
-        .rst_d2       (rst_d2),
-        .rst_d4       (rst_d4),
-        .dp_in_reset  (dp_in_reset)
+        .clk_dp        (clk_dp),
+        .clk_cfg       (clk_cfg),
+        .rst_dp_n      (rst_dp_n),
+        .test_mode     (test_mode),
+        .meter_fe_on   (meter_fe_on),
+        .meter_be_on   (meter_be_on),
+        .engine_on     (engine_on),
+        .history_load  (history_load),
+        .copy_load     (copy_load),
+        .apply_load    (apply_load),
+        .snapshot_load (snapshot_load),
+        .clk_d2        (clk_d2),
+        .clk_d4        (clk_d4),
+        .clk_meter_fe  (clk_meter_fe),
+        .clk_meter_be  (clk_meter_be),
+        .clk_engine    (clk_engine),
+        .clk_history   (clk_history),
+        .clk_copy      (clk_copy),
+        .clk_applied   (clk_applied),
+        .clk_snapshot  (clk_snapshot),
+        .clk_cfg_tree  (clk_cfg_tree),
+        .phase         (phase),
+        .rst_dp        (rst_dp),
+        .rst_d2        (rst_d2),
+        .rst_d4        (rst_d4),
+        .dp_in_reset   (dp_in_reset)
     );
 
     // applied settings and status
@@ -115,6 +131,12 @@ module pimc #(
         .clk_dp         (clk_dp),
         .clk_d2         (clk_d2),
         .clk_d4         (clk_d4),
+        .clk_copy       (clk_copy),
+        .clk_applied    (clk_applied),
+        .clk_snapshot   (clk_snapshot),
+        .copy_load      (copy_load),
+        .apply_load     (apply_load),
+        .snapshot_load  (snapshot_load),
         .rst_dp         (rst_dp),
         .rst_d2         (rst_d2),
         .rst_d4         (rst_d4),
@@ -257,23 +279,25 @@ module pimc #(
     pimc_tap_delay #(
         .TAPS (TAPS)
     ) u_tap_delay (
-        .clk_d2      (clk_d2),
-        .rst_d2      (rst_d2),
-        .prod_valid  (prod_valid),
-        .prod_branch (prod_branch),
-        .prod_bin    (prod_bin),
-        .read_addr   (read_addr),
-        .mix_valid   (mix_valid),
-        .mix_branch  (mix_branch),
-        .mix_staged  (mix_staged),
-        .x0_i        (x0_i),
-        .x0_q        (x0_q),
-        .x1_i        (x1_i),
-        .x1_q        (x1_q),
-        .tap_valid   (tap_valid),
-        .tap_branch  (tap_branch),
-        .tap_staged  (tap_staged),
-        .tap_x       (tap_x)
+        .clk_d2       (clk_d2),
+        .clk_history  (clk_history),
+        .rst_d2       (rst_d2),
+        .prod_valid   (prod_valid),
+        .prod_branch  (prod_branch),
+        .prod_bin     (prod_bin),
+        .read_addr    (read_addr),
+        .mix_valid    (mix_valid),
+        .mix_branch   (mix_branch),
+        .mix_staged   (mix_staged),
+        .x0_i         (x0_i),
+        .x0_q         (x0_q),
+        .x1_i         (x1_i),
+        .x1_q         (x1_q),
+        .history_load (history_load),
+        .tap_valid    (tap_valid),
+        .tap_branch   (tap_branch),
+        .tap_staged   (tap_staged),
+        .tap_x        (tap_x)
     );
 
     logic                 wr_req;

@@ -8,11 +8,19 @@ module pimc_clock_gen (
     input  logic       meter_fe_on,
     input  logic       meter_be_on,
     input  logic       engine_on,
+    input  logic [3:0] history_load,
+    input  logic       copy_load,
+    input  logic       apply_load,
+    input  logic       snapshot_load,
     output logic       clk_d2,
     output logic       clk_d4,
     output logic       clk_meter_fe,
     output logic       clk_meter_be,
     output logic       clk_engine,
+    output logic [3:0] clk_history,
+    output logic       clk_copy,
+    output logic       clk_applied,
+    output logic       clk_snapshot,
     output logic       clk_cfg_tree,
     output logic [1:0] phase,
     output logic       rst_dp,
@@ -111,25 +119,77 @@ module pimc_clock_gen (
     );
 
     // Gate the unit clocks, also while their domain is in reset
-    pimc_clock_gate u_gate_meter_fe (
+    pimc_clock_gate u_gate_d2_meter_fe (
         .clk         (clk_dp),
         .enable      (phase_d2 & (meter_fe_on | rst_d2)),
         .test_enable (test_mode),
         .gated_clk   (clk_meter_fe)
     );
 
-    pimc_clock_gate u_gate_meter_be (
+    pimc_clock_gate u_gate_d4_meter_be (
         .clk         (clk_dp),
         .enable      (phase_d4 & (meter_be_on | rst_d4)),
         .test_enable (test_mode),
         .gated_clk   (clk_meter_be)
     );
 
-    pimc_clock_gate u_gate_engine (
+    pimc_clock_gate u_gate_d4_engine (
         .clk         (clk_dp),
         .enable      (phase_d4 & (engine_on | rst_d4)),
         .test_enable (test_mode),
         .gated_clk   (clk_engine)
+    );
+
+    // Gate registers that load on few cycles of their clock, also while their domain is in reset
+    // Each branch's term history loads on 2 clk_d2 cycles of 9, and the settings copies and the status snapshot
+    // only on a ring request.
+    pimc_clock_gate u_gate_d2_history0 (
+        .clk         (clk_dp),
+        .enable      (phase_d2 & (history_load[0] | rst_d2)),
+        .test_enable (test_mode),
+        .gated_clk   (clk_history[0])
+    );
+
+    pimc_clock_gate u_gate_d2_history1 (
+        .clk         (clk_dp),
+        .enable      (phase_d2 & (history_load[1] | rst_d2)),
+        .test_enable (test_mode),
+        .gated_clk   (clk_history[1])
+    );
+
+    pimc_clock_gate u_gate_d2_history2 (
+        .clk         (clk_dp),
+        .enable      (phase_d2 & (history_load[2] | rst_d2)),
+        .test_enable (test_mode),
+        .gated_clk   (clk_history[2])
+    );
+
+    pimc_clock_gate u_gate_d2_history3 (
+        .clk         (clk_dp),
+        .enable      (phase_d2 & (history_load[3] | rst_d2)),
+        .test_enable (test_mode),
+        .gated_clk   (clk_history[3])
+    );
+
+    pimc_clock_gate u_gate_d2_copy (
+        .clk         (clk_dp),
+        .enable      (phase_d2 & (copy_load | rst_d2)),
+        .test_enable (test_mode),
+        .gated_clk   (clk_copy)
+    );
+
+    pimc_clock_gate u_gate_d2_applied (
+        .clk         (clk_dp),
+        .enable      (phase_d2 & (apply_load | rst_d2)),
+        .test_enable (test_mode),
+        .gated_clk   (clk_applied)
+    );
+
+    pimc_clock_gate u_gate_d4_snapshot (
+        .clk         (clk_dp),
+        .enable      (phase_d4 & (snapshot_load | rst_d4)),
+        .test_enable (test_mode),
+        .gated_clk   (clk_snapshot)
     );
 
     // Select clk_dp for the ring in test mode

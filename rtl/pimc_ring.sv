@@ -15,6 +15,12 @@ module pimc_ring
     input  logic        clk_dp,
     input  logic        clk_d2,
     input  logic        clk_d4,
+    input  logic        clk_copy,
+    input  logic        clk_applied,
+    input  logic        clk_snapshot,
+    output logic        copy_load,
+    output logic        apply_load,
+    output logic        snapshot_load,
     input  logic        rst_dp,
     input  logic        rst_d2,
     input  logic        rst_d4,
@@ -641,18 +647,23 @@ module pimc_ring
         end
     end
 
-    always_ff @(posedge clk_d2) begin
+    // Load the copy and the applied set on gated clocks of their own
+    // The clock gates take these loads as their enables, so each register loads on every edge that reaches it.
+    assign copy_load = take == TAKE_IDLE && set_req_sync && armed && !ring_reset_sync;
+    assign apply_load = take == TAKE_READY && !ring_reset_sync && set_req_sync && slot_empty;
+
+    always_ff @(posedge clk_copy) begin
         if (rst_d2) begin
             copy_set <= DEFAULTS;
-        end else if (take == TAKE_IDLE && set_req_sync && armed && !ring_reset_sync) begin
+        end else begin
             copy_set <= held_set;
         end
     end
 
-    always_ff @(posedge clk_d2) begin
+    always_ff @(posedge clk_applied) begin
         if (rst_d2) begin
             applied <= DEFAULTS;
-        end else if (take == TAKE_READY && !ring_reset_sync && set_req_sync && slot_empty) begin
+        end else begin
             applied <= copy_set;
         end
     end
@@ -711,11 +722,14 @@ module pimc_ring
         end
     end
 
-    always_ff @(posedge clk_d4) begin
+    // Capture on the snapshot's gated clock, which the first cycle of a request enables
+    assign snapshot_load = snap_req_sync && !snap_ack;
+
+    always_ff @(posedge clk_snapshot) begin
         if (rst_d4) begin
             held_snapshot_status <= '0;
             held_snapshot_settings <= DEFAULTS;
-        end else if (snap_req_sync && !snap_ack) begin
+        end else begin
             held_snapshot_status.busy <= engine_busy;
             held_snapshot_status.cadence <= sticky_cadence;
             held_snapshot_status.align <= sticky_align;

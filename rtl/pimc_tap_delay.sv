@@ -4,6 +4,7 @@ module pimc_tap_delay #(
     parameter int TAPS = 4
 ) (
     input  logic                   clk_d2,
+    input  logic [3:0]             clk_history,
     input  logic                   rst_d2,
     input  logic                   prod_valid,
     input  logic [1:0]             prod_branch,
@@ -16,6 +17,7 @@ module pimc_tap_delay #(
     input  logic signed [15:0]     x0_q,
     input  logic signed [15:0]     x1_i,
     input  logic signed [15:0]     x1_q,
+    output logic [3:0]             history_load,
     output logic                   tap_valid,
     output logic [1:0]             tap_branch,
     output logic                   tap_staged,
@@ -51,7 +53,7 @@ module pimc_tap_delay #(
 
     // form the tap vector
     logic [31:0] mixed [2];
-    logic [31:0] term_history [2][4][TAPS-1];
+    wire  [3:0][TAPS-2:0][31:0] term_history [2];
 
     assign mixed[0] = {x0_i, x0_q};
     assign mixed[1] = {x1_i, x1_q};
@@ -64,21 +66,25 @@ module pimc_tap_delay #(
             end
         end
 
-        // shift the term history of the branch
-        always_ff @(posedge clk_d2) begin
-            if (rst_d2) begin
-                for (int b = 0; b < 4; b++) begin
-                    for (int j = 0; j < TAPS-1; j++) begin
-                        term_history[t][b][j] <= '0;
-                    end
-                end
-            end else if (mix_valid) begin
-                term_history[t][mix_branch][0] <= mixed[t];
-                for (int j = 1; j < TAPS-1; j++) begin
-                    term_history[t][mix_branch][j] <= term_history[t][mix_branch][j-1];
+        // shift the term history of each branch on its own gated clock
+        for (genvar b = 0; b < 4; b++) begin : g_branch
+            logic [TAPS-2:0][31:0] history;
+
+            always_ff @(posedge clk_history[b]) begin
+                if (rst_d2) begin
+                    history <= '0;
+                end else begin
+                    history <= {history[TAPS-3:0], mixed[t]};
                 end
             end
+
+            assign term_history[t][b] = history;
         end
+    end
+
+    // load the term history of the branch in the mixer rank
+    for (genvar b = 0; b < 4; b++) begin : g_load
+        assign history_load[b] = mix_valid && mix_branch == b;
     end
 
     // tap vector rank

@@ -55,13 +55,15 @@ foreach net [$block getNets] {
 }
 puts "layout picture: $nets signal nets"
 
-# Clock gates that start the divided clocks, as in constraints/func.sdc
-set gate_domains {
-    u_clock_gen.u_gate_d2.u_icg clk_d2
-    u_clock_gen.u_gate_meter_fe.u_icg clk_d2
-    u_clock_gen.u_gate_d4.u_icg clk_d4
-    u_clock_gen.u_gate_meter_be.u_icg clk_d4
-    u_clock_gen.u_gate_engine.u_icg clk_d4
+# Clock gates that start the divided clocks, named for their clock as constraints/func.sdc finds them
+set gate_domains {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[string match u_clock_gen.u_gate_d2*.u_icg $name]} {
+        lappend gate_domains $name clk_d2
+    } elseif {[string match u_clock_gen.u_gate_d4*.u_icg $name]} {
+        lappend gate_domains $name clk_d4
+    }
 }
 
 # Walk each tree from the clk_dp pin through buffers, inverters and clock gates
