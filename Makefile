@@ -12,7 +12,9 @@ KEYS       := $(FLOW_WORK)/keys
 RESULTS    := $(FLOW_WORK)/results/asap7/pimc/base
 # The ECO variants hold the final database, repaired in place from the routed one
 ECO_RESULTS   := $(FLOW_WORK)/results/asap7/pimc/eco
-FINAL_RESULTS := $(FLOW_WORK)/results/asap7/pimc/eco_hold
+HOLD_RESULTS  := $(FLOW_WORK)/results/asap7/pimc/eco_hold
+SHIFT_RESULTS := $(FLOW_WORK)/results/asap7/pimc/shift_hold
+FINAL_RESULTS := $(SHIFT_RESULTS)
 LOGS       := $(FLOW_WORK)/logs/asap7/pimc/base
 VIEWS      ?= $(BUILD)/views
 RTL_LIST   ?= $(CURDIR)/rtl/files.f
@@ -33,7 +35,7 @@ SYNTH_INPUTS        = $(RTL_LIST) $(RTL_FILES) constraints/func.sdc flow/config.
 FLOORPLAN_INPUTS    = flow/floorplan.tcl flow/pins.tcl flow/scan.tcl flow/pdn.tcl
 GLOBAL_PLACE_INPUTS = flow/scan.tcl
 PLACE_INPUTS        =
-CTS_INPUTS          = flow/clock.tcl
+CTS_INPUTS          = flow/clock.tcl flow/restitch.tcl
 ROUTE_INPUTS        =
 FINAL_INPUTS        =
 ECO_INPUTS          = flow/eco.tcl
@@ -58,7 +60,7 @@ define run_stage
 	fi
 endef
 
-.PHONY: synth floorplan global_place place cts route final eco eco_hold views ci-flow check-floorplan signoff stage-record
+.PHONY: synth floorplan global_place place cts route final eco eco_hold shift_hold views ci-flow check-floorplan signoff stage-record
 
 synth:
 	@mkdir -p $(LOGS)
@@ -102,7 +104,53 @@ eco: final
 
 eco_hold: eco
 	$(call run_stage,eco_hold,eco,$(ECO_INPUTS),FLOW_VARIANT=eco_hold $(ECO_FAST_SETTINGS) \
-	  PIMC_ECO_INPUT=$(ECO_RESULTS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl do-6_report do-gds,$(FINAL_RESULTS)/6_final.gds,$(ECO_FAST_SETTINGS))
+	  PIMC_ECO_INPUT=$(ECO_RESULTS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl do-6_report do-gds,$(HOLD_RESULTS)/6_final.gds,$(ECO_FAST_SETTINGS))
+
+# Run a stage of several commands, keyed as run_stage keys an ORFS stage
+# $(1) stage, $(2) stage before, $(3) input files, $(4) shell command, $(5) output, $(6) settings
+define run_command_stage
+	@mkdir -p $(KEYS)
+	@key=$$( { cat $(KEYS)/$(2).key 2>/dev/null; $(if $(6),echo '$(6)';) for file in $(3); do sha256sum < $$file || echo missing $$file; done; } \
+	  | sha256sum | cut -c1-16 ); \
+	if [ -f $(5) ] && [ "$$key" = "$$(cat $(KEYS)/$(1).key 2>/dev/null)" ]; then \
+	  echo "$(1): unchanged, key $$key"; \
+	else \
+	  echo "$(1): running, key $$key"; \
+	  rm -f $(KEYS)/$(1).key; \
+	  start=$$(date +%s); \
+	  { $(4); } > $(FLOW_WORK)/$(1).log 2>&1 || { tail -40 $(FLOW_WORK)/$(1).log; echo "$(1): failed, log $(FLOW_WORK)/$(1).log"; exit 1; }; \
+	  echo $$key > $(KEYS)/$(1).key; \
+	  echo "$(1): done in $$(( $$(date +%s) - start )) s"; \
+	fi
+endef
+
+# Delay the ring inputs in shift mode up to the port margin, after the last change to the clock trees and thresholds
+# Shift mode budgets ring_in_* from the mean clk_dp arrival, while their flops sit on the clk_cfg tree, and the
+# repair passes above time the func constraints only. Each session has one corner and the clock-gate Liberty copies,
+# as sign-off times shift mode. Margin 5 ps at the ports, the tester's budget there.
+SHIFT_HOLD_START    = $(HOLD_RESULTS)
+SHIFT_HOLD_SETTINGS = PIMC_ECO_SETUP_MARGIN=0 PIMC_ECO_HOLD_MARGIN=5 PIMC_ECO_PORT_HOLD_MARGIN=5 \
+  PIMC_ECO_HOLD_CELL=BUFx2_ASAP7_75t_L
+SHIFT_HOLD_INPUTS   = eco/eco_repair.tcl eco/eco_load.tcl eco/eco_route.tcl eco/clock_gate_liberty.py constraints/shift.sdc
+SHIFT_HOLD_RUN = $(ORFS) FLOW_VARIANT=shift_hold $(SHIFT_HOLD_SETTINGS) PIMC_ECO_MODE=shift PIMC_ECO_FIX=1 \
+  PIMC_ECO_SDC=$(CURDIR)/constraints/shift.sdc PIMC_ECO_LIBERTY_ROOT=$(BUILD)/liberty-shift \
+  PIMC_ECO_SPEF=$(SHIFT_HOLD_START)/6_final.spef run RUN_SCRIPT=$(CURDIR)/eco/eco_repair.tcl
+SHIFT_HOLD_COMMAND = \
+  mkdir -p $(SHIFT_RESULTS) && touch $(SHIFT_RESULTS)/eco_removed.txt \
+  && python3 eco/clock_gate_liberty.py $(BUILD)/liberty-shift $(ECO_SEQ_LIBERTY) \
+  && $(SHIFT_HOLD_RUN) CORNERS=slow PIMC_ECO_DATABASE=$(SHIFT_HOLD_START)/6_final.odb \
+    PIMC_ECO_OUTPUT=$(SHIFT_RESULTS)/shift_1_slow.odb RUN_LOG_NAME_STEM=shift_1_slow \
+  && $(SHIFT_HOLD_RUN) CORNERS=fast PIMC_ECO_DATABASE=$(SHIFT_RESULTS)/shift_1_slow.odb \
+    PIMC_ECO_OUTPUT=$(SHIFT_RESULTS)/shift_2_fast.odb RUN_LOG_NAME_STEM=shift_2_fast \
+  && $(ORFS) FLOW_VARIANT=shift_hold CORNERS=fast run RUN_SCRIPT=$(CURDIR)/eco/eco_route.tcl PIMC_ECO_ROUTE_MARK=pimc_fix \
+    PIMC_ECO_DATABASE=$(SHIFT_RESULTS)/shift_2_fast.odb PIMC_ECO_OUTPUT=$(SHIFT_RESULTS)/6_1_fill.odb \
+    RUN_LOG_NAME_STEM=shift_3_route \
+  && cp $(SHIFT_HOLD_START)/6_final.sdc $(SHIFT_RESULTS)/6_1_fill.sdc \
+  && cp $(SHIFT_HOLD_START)/6_final.sdc $(SHIFT_RESULTS)/6_final.sdc \
+  && $(ORFS) FLOW_VARIANT=shift_hold do-6_report do-gds
+
+shift_hold: eco_hold
+	$(call run_command_stage,shift_hold,eco_hold,$(SHIFT_HOLD_INPUTS),$(SHIFT_HOLD_COMMAND),$(SHIFT_RESULTS)/6_final.gds,$(SHIFT_HOLD_SETTINGS))
 
 # Hand-off views, one session for each corner and mode
 RUN_NAME   ?= unnamed
@@ -110,7 +158,7 @@ VIEW_LIBS   = $(foreach mode,func shift,$(foreach corner,slow typical fast,pimc_
 VIEW_FILES  = pimc.odb pimc.def pimc.gds pimc.lef pimc.v pimc.spef pimc_func.sdc pimc_shift.sdc $(VIEW_LIBS) \
   pimc_crossings.rpt
 VIEW_LOGS  ?= $(FLOW_WORK)
-views: eco_hold
+views: shift_hold
 	@mkdir -p $(VIEWS) $(VIEW_LOGS)
 	@rm -f $(VIEWS)/MANIFEST $(addprefix $(VIEWS)/,$(VIEW_FILES))
 	@echo "views: copying the final database from $(FINAL_RESULTS)"
@@ -170,12 +218,12 @@ signoff: views
 	$(MAKE) -j1 --no-print-directory -k checks || status=1; exit $$status
 
 # Stage keys and database checksums, which show what a run built and what a later ECO starts from
-stage-record: eco_hold
+stage-record: shift_hold
 	@{ echo "run $(RUN_NAME)"; \
-	  for stage in synth floorplan global_place place cts route final eco eco_hold; do \
+	  for stage in synth floorplan global_place place cts route final eco eco_hold shift_hold; do \
 	    echo "key $$stage $$(cat $(KEYS)/$$stage.key)"; \
 	  done; \
-	  cd $(FLOW_WORK)/results/asap7/pimc && md5sum base/*.odb eco/*.odb eco_hold/*.odb | sed 's/^/md5 /'; \
+	  cd $(FLOW_WORK)/results/asap7/pimc && md5sum base/*.odb eco/*.odb eco_hold/*.odb shift_hold/*.odb | sed 's/^/md5 /'; \
 	} > $(BUILD)/stage_record.partial && mv $(BUILD)/stage_record.partial $(BUILD)/stage_record.txt
 	cat $(BUILD)/stage_record.txt
 

@@ -14,8 +14,9 @@ if {![info exists ::pimc_held_clock_pins]} {
     lappend ::pimc_held_clock_pins [list sram [$inst getName] clk [[$iterm getNet] getName]]
     $iterm disconnect
   }
-  foreach gate {u_gate_d2 u_gate_d4 u_gate_meter_fe u_gate_meter_be u_gate_engine} {
-    set iterm [[$block findInst u_clock_gen.$gate.u_icg] findITerm CLK]
+  foreach gate [$block getInsts] {
+    if {![string match u_clock_gen.u_gate_*.u_icg [$gate getName]]} continue
+    set iterm [$gate findITerm CLK]
     lappend ::pimc_held_clock_pins [list gate [[$iterm getInst] getName] CLK [[$iterm getNet] getName]]
     $iterm disconnect
   }
@@ -23,6 +24,11 @@ if {![info exists ::pimc_held_clock_pins]} {
   lappend ::pimc_held_clock_pins [list gate [[$iterm getInst] getName] A1 [[$iterm getNet] getName]]
   $iterm disconnect
   puts "Clock: [llength $::pimc_held_clock_pins] clock pins held back from the tree"
+
+  # Build the leaves with BUFx8
+  # As BUFx12 the leaf buffers drew 1.78 mW of internal power at this stage and as BUFx8 1.28 mW, with the same
+  # insertion delays (run cts-leaf).
+  set ::env(CTS_ARGS) "$::env(CTS_ARGS) -sink_clustering_buffer BUFx8_ASAP7_75t_SL"
   return
 }
 
@@ -217,6 +223,9 @@ foreach held $::pimc_held_clock_pins {
 }
 detailed_placement
 estimate_parasitics -placement
+
+# Order the scan chains by clock leaf, now that the leaves exist, so that hold repair finds fewer scan links to pad
+source $::env(FLOW_DIR)/restitch.tcl
 
 # Time the built tree with the port budgets against it
 set ::clock_tree_built 1

@@ -6,8 +6,8 @@ patience = 4
 
 [files]
 synth = "build/flow/results/asap7/pimc/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/pimc/eco_hold/6_final.odb"
-gds = "build/flow/results/asap7/pimc/eco_hold/6_final.gds"
+odb = "build/flow/results/asap7/pimc/shift_hold/6_final.odb"
+gds = "build/flow/results/asap7/pimc/shift_hold/6_final.gds"
 
 # Modes
 [[mode]]
@@ -97,3 +97,11 @@ scheme = "qualified"
 from = ["u_ring.held_snapshot_status", "u_ring.held_snapshot_settings", "u_ring.outcome_refused_d4", "u_engine.tbl_rdata"]
 reason = "snapshot and table result, held by the datapath while its acknowledge is high"
 
+
+# Standard-cell power on the workload at TT, the SRAMs left out
+# Release 1.1 reads 18.955 mW here (run clean-3: power_mw 75.683 less macro_power_mw 56.727). The SRAM figures are
+# the fakeram views' and the table's, which no layout measure moves, so the goal is 88% of the cell share.
+[[goal]]
+figure = "cell_power_mw"
+value = "power_mw - macro_power_mw"
+max = 16.680
