@@ -86,3 +86,31 @@ picture:
 	ODB=$(FINAL_RESULTS)/6_final.odb PICTURE_DATA=$(PICTURE)/layout.txt openroad -no_init -exit scripts/layout_picture.tcl
 	$(PYTHON_KLAYOUT) scripts/layout_picture.py $(PICTURE)/layout.txt doc/images/pimc_layout.png
 	$(PYTHON_KLAYOUT) scripts/routed_picture.py $(FINAL_RESULTS)/6_final.gds doc/images/pimc_routed.png
+
+# Power breakdown of a sign-off run, on its activity, TT parasitics and port loads
+POWER_SIGNOFF ?= $(patsubst %/,%,$(dir $(SIGNOFF_REPORT)))
+POWER_OUT     ?= $(REPORTS)/power
+.PHONY: power-breakdown
+power-breakdown:
+	@mkdir -p $(POWER_OUT)
+	ODB=$(POWER_SIGNOFF)/layout/final.odb SPEF=$(POWER_SIGNOFF)/parasitics/TT.spef \
+	  ACTIVITY=$(POWER_SIGNOFF)/activity/activity.tcl SDC=$(POWER_SIGNOFF)/power/ports.sdc \
+	  LIBS="$(call corner_libs,TT)" OUT=$(POWER_OUT)/instances.tsv \
+	  openroad -no_init -threads 4 -exit scripts/power_report.tcl > $(POWER_OUT)/power_report.log 2>&1 \
+	  || { tail -20 $(POWER_OUT)/power_report.log; exit 1; }
+	@grep '^power report:' $(POWER_OUT)/power_report.log
+	$(PYTHON) scripts/power_breakdown.py $(POWER_OUT)/instances.tsv --signoff-report $(POWER_SIGNOFF)/report.json \
+	  --rst $(POWER_OUT)/power.rst --json $(POWER_OUT)/power.json
+
+# Power estimate at a placed stage, to judge a measure before routing
+# The activity is a sign-off run's, matched to registers and input ports by name. GATE_DUTY gives pairs of a gate
+# name pattern and the share of its domain's clock edges that the gate passes on the workload.
+STAGE_ODB      ?= $(RESULTS)/4_cts.odb
+STAGE_ACTIVITY ?= $(POWER_SIGNOFF)/activity/activity.tcl
+GATE_DUTY      ?=
+.PHONY: stage-power
+stage-power:
+	@mkdir -p $(REPORTS)
+	ODB=$(STAGE_ODB) ACTIVITY=$(STAGE_ACTIVITY) SDC=constraints/func.sdc LIBS="$(call corner_libs,TT)" \
+	  GATE_DUTY="$(GATE_DUTY)" openroad -no_init -threads 4 -exit scripts/stage_power.tcl 2>&1 \
+	  | tee $(REPORTS)/stage_power.log | grep -v '^\[WARNING'
