@@ -9,6 +9,8 @@ import subprocess
 import sys
 from pathlib import Path
 
+import pin_table
+
 MODES = ("func", "shift")
 CORNERS = ("slow", "typical", "fast")
 TIMED_GROUPS = {
@@ -110,6 +112,7 @@ def main():
     parser.add_argument("work", type=Path)
     parser.add_argument("--platform", type=Path,
                         default=Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/asap7")
+    parser.add_argument("--pins", type=Path, default=SCRIPT_DIR.parent / "constraints/pimc_pins.tsv")
     arguments = parser.parse_args()
     views = arguments.views.resolve()
     work = arguments.work.resolve()
@@ -122,6 +125,17 @@ def main():
     if missing:
         sys.exit(f"FAIL: views missing in {views}: {' '.join(missing)}")
     print(f"check views: {len(needed)} views in {views}")
+
+    # Hold the outline and pins of the abstract to the committed table
+    try:
+        differences, summary = pin_table.compare(views / "pimc.lef", arguments.pins)
+    except pin_table.PinTableError as error:
+        fail(f"pimc.lef: {error}")
+    else:
+        for difference in differences:
+            fail(f"pimc.lef: {difference}")
+        if not differences:
+            print(f"check views: pimc.lef matches {arguments.pins.name}, {summary}")
 
     # Write a one-instance top from the netlist's ports
     ports, buses = netlist_ports(views / "pimc.v")
