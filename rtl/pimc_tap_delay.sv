@@ -53,16 +53,17 @@ module pimc_tap_delay #(
 
     // form the tap vector
     logic [31:0] mixed [2];
-    wire  [3:0][TAPS-2:0][31:0] term_history [2];
 
     assign mixed[0] = {x0_i, x0_q};
     assign mixed[1] = {x1_i, x1_q};
 
     for (genvar t = 0; t < 2; t++) begin : g_term
+        wire [4*(TAPS-1)*32-1:0] term_history;
+
         always_ff @(posedge clk_d2) begin
             tap_x[t*TAPS*32+:32] <= mixed[t];
             for (int k = 1; k < TAPS; k++) begin
-                tap_x[(t*TAPS+k)*32+:32] <= term_history[t][mix_branch][k-1];
+                tap_x[(t*TAPS+k)*32+:32] <= term_history[(mix_branch*(TAPS-1)+k-1)*32+:32];
             end
         end
 
@@ -78,7 +79,7 @@ module pimc_tap_delay #(
                 end
             end
 
-            assign term_history[t][b] = history;
+            assign term_history[b*(TAPS-1)*32+:(TAPS-1)*32] = history;
         end
     end
 
