@@ -13,6 +13,7 @@ RESULTS    := $(FLOW_WORK)/results/asap7/pimc/base
 # The ECO variants hold the final database, repaired in place from the routed one
 ECO_RESULTS   := $(FLOW_WORK)/results/asap7/pimc/eco
 HOLD_RESULTS  := $(FLOW_WORK)/results/asap7/pimc/eco_hold
+VT_RESULTS    := $(FLOW_WORK)/results/asap7/pimc/vt_swap
 SHIFT_RESULTS := $(FLOW_WORK)/results/asap7/pimc/shift_hold
 FINAL_RESULTS := $(SHIFT_RESULTS)
 LOGS       := $(FLOW_WORK)/logs/asap7/pimc/base
@@ -60,7 +61,7 @@ define run_stage
 	fi
 endef
 
-.PHONY: synth floorplan global_place place cts route final eco eco_hold shift_hold views ci-flow check-floorplan signoff stage-record
+.PHONY: synth floorplan global_place place cts route final eco eco_hold vt_swap shift_hold views ci-flow check-floorplan signoff stage-record
 
 synth:
 	@mkdir -p $(LOGS)
@@ -124,11 +125,38 @@ define run_command_stage
 	fi
 endef
 
+# Swap cells off the critical paths to higher thresholds on the routed database, then check each mode and corner
+# The swap is chosen at SS in func with the setup margin of the slow repair pass, and each check session compares
+# the endpoints under the setup and hold margins with those of the start database, so that no endpoint under a
+# margin loses slack. Footprints are equal, so the wiring and its parasitics stay as they are.
+VT_SWAP_SETTINGS = PIMC_VT_SETUP_MARGIN=20 PIMC_VT_HOLD_MARGIN=5
+VT_SWAP_INPUTS   = flow/vt_swap.tcl eco/clock_gate_liberty.py constraints/func.sdc constraints/shift.sdc
+VT_CHECKS        = slow:func fast:func slow:shift fast:shift
+VT_ENV = $(VT_SWAP_SETTINGS) FLOW_HOME=$(FLOW_HOME) PIMC_VT_LIBERTY_ROOT=$(BUILD)/liberty-shift \
+  PIMC_VT_SPEF=$(HOLD_RESULTS)/6_final.spef
+VT_SCRIPT = -exit $(CURDIR)/flow/vt_swap.tcl
+# $(1) database, $(2) log stem, $(3) variable naming the endpoint files
+vt_checks = pids=""; for check in $(VT_CHECKS); do corner=$${check%:*}; mode=$${check\#*:}; \
+    PIMC_VT_STEP=check PIMC_VT_CORNER=$$corner PIMC_VT_MODE=$$mode PIMC_VT_DATABASE=$(1) \
+    $(3)=$(VT_RESULTS)/before_$${corner}_$$mode.tsv $(VT_ENV) openroad -no_init -threads 2 $(VT_SCRIPT) > $(VT_RESULTS)/$(2)_$${corner}_$$mode.log 2>&1 & \
+    pids="$$pids $$!"; done; status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+    grep -h 'vt_swap: \(PASS\|FAIL\)' $(VT_RESULTS)/$(2)_*.log; exit $$status
+VT_SWAP_COMMAND = \
+  mkdir -p $(VT_RESULTS) && python3 eco/clock_gate_liberty.py $(BUILD)/liberty-shift $(ECO_SEQ_LIBERTY) \
+  && ( $(call vt_checks,$(HOLD_RESULTS)/6_final.odb,before,PIMC_VT_ENDPOINTS) ) \
+  && PIMC_VT_STEP=swap PIMC_VT_DATABASE=$(HOLD_RESULTS)/6_final.odb PIMC_VT_OUTPUT=$(VT_RESULTS)/6_final.odb \
+    $(VT_ENV) openroad -no_init -threads $(NUM_CORES) $(VT_SCRIPT) \
+  && ( $(call vt_checks,$(VT_RESULTS)/6_final.odb,after,PIMC_VT_REFERENCE) ) \
+  && cp $(HOLD_RESULTS)/6_final.spef $(HOLD_RESULTS)/6_final.sdc $(VT_RESULTS)/
+
+vt_swap: eco_hold
+	$(call run_command_stage,vt_swap,eco_hold,$(VT_SWAP_INPUTS),$(VT_SWAP_COMMAND),$(VT_RESULTS)/6_final.odb,$(VT_SWAP_SETTINGS))
+
 # Delay the ring inputs in shift mode up to the port margin, after the last change to the clock trees and thresholds
 # Shift mode budgets ring_in_* from the mean clk_dp arrival, while their flops sit on the clk_cfg tree, and the
 # repair passes above time the func constraints only. Each session has one corner and the clock-gate Liberty copies,
 # as sign-off times shift mode. Margin 5 ps at the ports, the tester's budget there.
-SHIFT_HOLD_START    = $(HOLD_RESULTS)
+SHIFT_HOLD_START    = $(VT_RESULTS)
 SHIFT_HOLD_SETTINGS = PIMC_ECO_SETUP_MARGIN=0 PIMC_ECO_HOLD_MARGIN=5 PIMC_ECO_PORT_HOLD_MARGIN=5 \
   PIMC_ECO_HOLD_CELL=BUFx2_ASAP7_75t_L
 SHIFT_HOLD_INPUTS   = eco/eco_repair.tcl eco/eco_load.tcl eco/eco_route.tcl eco/clock_gate_liberty.py constraints/shift.sdc
@@ -149,8 +177,8 @@ SHIFT_HOLD_COMMAND = \
   && cp $(SHIFT_HOLD_START)/6_final.sdc $(SHIFT_RESULTS)/6_final.sdc \
   && $(ORFS) FLOW_VARIANT=shift_hold do-6_report do-gds
 
-shift_hold: eco_hold
-	$(call run_command_stage,shift_hold,eco_hold,$(SHIFT_HOLD_INPUTS),$(SHIFT_HOLD_COMMAND),$(SHIFT_RESULTS)/6_final.gds,$(SHIFT_HOLD_SETTINGS))
+shift_hold: vt_swap
+	$(call run_command_stage,shift_hold,vt_swap,$(SHIFT_HOLD_INPUTS),$(SHIFT_HOLD_COMMAND),$(SHIFT_RESULTS)/6_final.gds,$(SHIFT_HOLD_SETTINGS))
 
 # Hand-off views, one session for each corner and mode
 RUN_NAME   ?= unnamed
@@ -220,10 +248,10 @@ signoff: views
 # Stage keys and database checksums, which show what a run built and what a later ECO starts from
 stage-record: shift_hold
 	@{ echo "run $(RUN_NAME)"; \
-	  for stage in synth floorplan global_place place cts route final eco eco_hold shift_hold; do \
+	  for stage in synth floorplan global_place place cts route final eco eco_hold vt_swap shift_hold; do \
 	    echo "key $$stage $$(cat $(KEYS)/$$stage.key)"; \
 	  done; \
-	  cd $(FLOW_WORK)/results/asap7/pimc && md5sum base/*.odb eco/*.odb eco_hold/*.odb shift_hold/*.odb | sed 's/^/md5 /'; \
+	  cd $(FLOW_WORK)/results/asap7/pimc && md5sum base/*.odb eco/*.odb eco_hold/*.odb vt_swap/*.odb shift_hold/*.odb | sed 's/^/md5 /'; \
 	} > $(BUILD)/stage_record.partial && mv $(BUILD)/stage_record.partial $(BUILD)/stage_record.txt
 	cat $(BUILD)/stage_record.txt
 
