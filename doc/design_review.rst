@@ -190,3 +190,58 @@ the requirements in the same way before the patch was written. The change and it
      - The sweep imports the settings type and its defaults from the RTL package, draws ``ctrl`` writes over bits
        5:0, and fails when the width of a hierarchical read differs from the type.
      - ``make check-reset-sweep`` on the patched copy, ``tests/reset_sweep_selftest.sh``
+
+Release 1.2 review
+------------------
+
+Release 1.2 lays release 1.1's function out again for lower power on the same outline and pins. The change was
+read against the requirements and release 1.1's records before the layout work.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R12-1
+     - A power goal on sign-off's ``power_mw`` counts the SRAMs as cell power. The fakeram views add their clock
+       and leakage power, and the table figure adds 40 mW on top, so about 57 of 75.7 mW belong to the SRAMs and
+       no cell measure can reach a 12% cut of the total.
+     - high
+     - The goal ``cell_power_mw`` is ``power_mw - macro_power_mw``, at most 88% of release 1.1's 18.955 mW.
+       SRAM clock gating, if any, is reported apart as an estimate.
+     - sign-off ``goals`` (``signoff/pimc.toml``), ``runs/power.rst``
+   * - R12-2
+     - The shift-mode ring inputs hold their 5 ps margin only through release 1.1's ECO repair. A new layout from
+       RTL has no such pass, and release 1.0's flow left ring_in_data[3] at +1.5 ps at SS.
+     - high
+     - The flow gets a stage after its last clock-tree and threshold change that times shift mode at SS and
+       then FF, with the clock-gate Liberty copies, and buffers each ring input path below 5 ps.
+     - ``make shift_hold``, sign-off ``slack`` in shift mode
+   * - R12-3
+     - A new clock gate on a register group adds an ICG delay to its tree, may break setup on the enable path
+       and hold into the group, pushes the balanced trees toward the insertion limits, and is missed by SDC,
+       tree and scan scripts that list the five existing gates by name.
+     - high
+     - Gates are named for their domain (``u_gate_d2_*``, ``u_gate_d4_*``), and the SDC, the tree script, the
+       floorplan and the scan stitcher find them by that name. No gate goes on the clk_dp MAC registers. Each
+       gate's enable comes from a register of its own domain, and its registers lose their load enables, so a
+       wrong enable fails the bench.
+     - bench and mutants on the RTL, sign-off ``slack``, ``clocks``, ``crossings``, ``make check-clocks``
+   * - R12-4
+     - Ordering the chains by clock leaf before the tree exists orders them by a guess. The SRAM input hold
+       buffers come from SRAM clock pins that arrive up to 62 ps after their launching registers at SS, which no
+       chain order touches.
+     - medium
+     - The chains are stitched by location after global placement as before and ordered again by leaf after the
+       tree is built and before repair. SRAM input hold is counted apart in ``runs/power.rst``.
+     - ``make check-scan``, hold buffer counts in ``runs/power.rst``
+   * - R12-5
+     - Operand isolation on the multipliers judged by sign-off's activity. That activity counts no glitches, so
+       the saving is overstated, while the isolating gates add their own toggles and setup delay on the MAC paths.
+     - medium
+     - Dropped. No operand isolation is built.
+     - none needed
