@@ -47,25 +47,16 @@ if {[llength [$block getRows]] == 0} {
   puts [format "Floorplan: scan estimate %.0f um2 (+%.0f%%), scan replaced %.0f um2 for %d flops" \
     $estimate [expr {100 * $::env(PIMC_SCAN_AREA)}] $scan_area $flop_count]
 
-  # Solve the core for the target utilization, with taps 50 um apart in a row, shifted row by row, and end caps at the row ends and macro edges
+  # Keep the core of releases 1.0 and 1.1, so that the block stays a drop-in for its integration
+  # The core was solved at RTL freeze for 54% starting utilization at 2.2:1 (doc/spec.rst) and is fixed since, so a
+  # smaller netlist starts a little below 54%.
+  set width 262.548
+  set height 119.340
   set tap_area [master_area [$db findMaster $::env(TAP_CELL_NAME)]]
   set macro_height 42.0
-  set utilization $::env(PIMC_UTILIZATION)
-  set aspect $::env(PIMC_ASPECT_RATIO)
-  set core_area [expr {($scan_area + $macro_area) / $utilization}]
-  for {set pass 0} {$pass < 4} {incr pass} {
-    set height [expr {sqrt($core_area / $aspect)}]
-    set width [expr {$height * $aspect}]
-    set rows [expr {$height / $row_height}]
-    set macro_rows [expr {2 * ($macro_height + $halo_y) / $row_height}]
-    set taps [expr {$rows * ($width / 50.0 + 2) + 1.5 * $macro_rows * $macro_count / 2}]
-    set core_area [expr {($scan_area + $macro_area + $taps * $tap_area) / $utilization}]
-  }
-
-  # Round the core to whole rail pairs and sites
-  set pair_pitch [expr {2 * $row_height}]
-  set height [expr {$pair_pitch * round(sqrt($core_area / $aspect) / $pair_pitch)}]
-  set width [expr {$site_width * round($height * $aspect / $site_width)}]
+  set rows [expr {$height / $row_height}]
+  set macro_rows [expr {2 * ($macro_height + $halo_y) / $row_height}]
+  set taps [expr {$rows * ($width / 50.0 + 2) + 1.5 * $macro_rows * $macro_count / 2}]
   set margin [expr {$row_height * round($::env(PIMC_CORE_MARGIN) / $row_height)}]
   set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin [expr {$margin + $width}] [expr {$margin + $height}]]
   set ::env(DIE_AREA) [format "0 0 %.3f %.3f" [expr {2 * $margin + $width}] [expr {2 * $margin + $height}]]
