@@ -20,10 +20,20 @@ net distance. The 14 SRAMs are outlined in white in the north and south rows, an
 ## Status
 
 Main carries release 1.1's function in its sources: the patch that release 1.1 applied as an ECO (specification,
-interface, model, bench, RTL, reset sweep and `design.json`) is folded in, and `make signoff` now builds that
-function from RTL to GDS. Release 1.2, a new layout of the same function for lower power on the same outline and
-pins, is in progress; no release 1.2 figure is in this README yet. The figures below are those of releases 1.1 and
-1.0, from the runs named with them.
+interface, model, bench, RTL, reset sweep and `design.json`) is folded in, and `make signoff` builds that
+function from RTL to GDS. Release 1.2 lays it out again for lower standard-cell power on release 1.1's outline and
+pins. It is not signed off yet: its clean-checkout `make signoff` (run release-1.2, commit a9dcd74) was started in
+this state of the repository and has no result recorded here. The release 1.2 measures are seven clock gates for
+registers that load on few edges, BUFx8 leaf buffers, scan chains ordered by clock leaf after the tree, a
+threshold swap after routing, and a shift-mode port hold stage (`runs/power.rst`). The goal `cell_power_mw` is
+88% of release 1.1's 18.955 mW.
+
+Run baseline, the first full build of the folded sources with the flow unchanged (`make signoff` from an empty
+build at commit a001aa5), ended `SIGNOFF PASS pimc: 27 passed` with 18.863 mW of standard-cell power, setup +8.7 ps
+and hold +5.6 ps. Its project checks passed but one: `make check-clocks` read 105.7 ps of skew in clk_dp and
+clk_d4 at SS against 80 ps, from one flip-flop on a leaf that the slow repair pass split for slew. Its floorplan,
+solved from the netlist's area, came out 2.4 um narrower than release 1.1's, so the floorplan now keeps release
+1.1's core. The figures in the table below are those of releases 1.1 and 1.0, from the runs named there.
 
 Releases 1.0 and 1.1 rebuild from their own commits, each in a clean checkout with `build/` linked to an empty
 folder:
@@ -115,6 +125,13 @@ unless the row names another run. Release 1.1 figures come from run clean-3 (com
 
 ## Known gaps
 
+- Release 1.2's new clock branches raise the hold buffers that the repair after the tree inserts (8,356 against
+  the baseline's 5,831 at that stage), mostly on paths between the gated history and the tap vector, the settings
+  copies and the snapshot, whose leaves arrive up to 40 ps apart. The chains are ordered by leaf, but the leaf
+  groups follow distance, not clock arrival, so a chain that passes from an early leaf to a late one still needs
+  hold buffers there.
+- The slow repair pass splits clock leaves for slew and can leave one flip-flop well ahead of its tree: run
+  baseline's u_engine.wr_data[32] arrived 27 ps before any other sink and set 105.7 ps of skew in clk_dp and clk_d4.
 - Run clean-3 rebuilt every release 1.0 stage database byte for byte (MD5 equal to clean-2's), except the global
   route's intermediate `5_1_grt.odb`; the detailed route made from it is byte-identical. The cause of that
   difference was not traced.
@@ -170,10 +187,12 @@ start; detailed routing and each ECO routing pass need about 28 GB of memory.
 | `make ci` | the test command: lock, design, bench, coverage and mutant checks, the flow through global placement with its checks, the early sign-off run, the floorplan check and the four-state reset simulation |
 | `make place`, `make cts`, `make route`, `make final` | the flow up to that stage, each stage redone only when the content of its inputs changed |
 | `make eco`, `make eco_hold` | the flow's two repair passes of `flow/eco.tcl` on the routed database: clock-leaf splits and setup with the slow corner alone, then hold with the fast corner alone |
+| `make vt_swap`, `make shift_hold` | the threshold swap after the repair passes (`flow/vt_swap.tcl`, checked in func and shift at SS and FF), then the shift-mode hold repair of the ring inputs to 5 ps at SS and FF, whose database is the final one |
 | `make eco-check ECO_PATCH=eco/NAME.patch ECO_NAME=NAME` | a functional ECO on the final database (`eco/`, as release 1.1 was made): the patched copy of the sources, its synthesis, its netlist difference, the ECO and its timing in each mode and corner; no patch is pending |
 | `make views` | the hand-off set in `build/views/` (`doc/integration.rst`) |
 | `make signoff` | from RTL to GDS, the hand-off views, the stage record, sign-off (`signoff/pimc.toml`, recorded) and the project's checks |
 | `make checks` | the project's own checks on the final database: four-state reset, reset sweep, floorplan and utilization, clock trees and crossings, SLVT share, scan flush, latencies, read-back of the hand-off views |
+| `make power-breakdown`, `make stage-power` | the power of a sign-off run by kind, unit, clock domain and threshold (`POWER_SIGNOFF` names its folder), and an estimate at a placed stage for judging a measure (`STAGE_ODB`) |
 | `make picture`, `make port-table` | the pictures in `doc/images/` and the port table `doc/ports.rst`, from the final database (`FINAL_RESULTS`) |
 
 | folder | content |
