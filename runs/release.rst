@@ -569,3 +569,67 @@ The record check compared the figures with ``runs/signoff.csv`` as clean-3 had w
 ``master_table_power``, whose reason starts with ``tool:``, stood in the release. The lock check is not applicable in
 a clone outside the project's folder; ``signoff run signoff/pimc-eco.toml --only lock`` in the project's own
 checkout passed 1 of 1.
+
+Release 1.2
+===========
+
+Release 1.2 lays release 1.1's function out again from RTL for lower standard-cell power, on release 1.1's outline
+and pins. Commit a001aa5 folds release 1.1's patch (``eco/release-1.1.patch`` at commit cd24fde) into the sources,
+so the specification, interface, model, RTL, bench, reset sweep and ``design.json`` carry the canceller bypass. The
+patch leaves the make path with it: ``eco/eco.mk`` now takes a named patch for a next ECO and has none, and
+``signoff/pimc-eco.toml`` is gone. Releases 1.0 and 1.1 rebuild from their commits (README).
+
+Run baseline
+------------
+
+The repository was cloned at commit a001aa5, ``build/`` was linked to an empty folder, and ``make signoff
+NUM_CORES=8 RUN_NAME=baseline`` ran release 1.0's flow unchanged on the folded sources. The run was stopped once
+after its route stage and started again, so that another run could use the memory for its own routing. The
+restarted make found every finished stage by its key and ran the rest.
+
+=============== ========== =========================================================================
+stage           seconds    result
+=============== ========== =========================================================================
+synth           254        87,745 cells
+floorplan       116        core 260.172 x 118.260 um, solved from the netlist's area
+global_place    393
+place           248
+cts             921        5,795 and 36 hold buffers in the repair after the tree
+route           3,512
+final           287        run again after the stop, same key
+eco             1,604      slow pass
+eco_hold        1,634      fast pass, final database
+views, checks              hand-off views, ``signoff run --record`` and ``make -k checks``
+=============== ========== =========================================================================
+
+Sign-off ended:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 194 s
+   PASS  power        4 of 4 items passed, 595 s
+   PASS  goals        2 of 2 items passed, 0 s
+   figures: bench_rx_msps=491.63 bench_rx_latency=6 bench_tx_latency=20 synth_cells=87745 die_area_um2=32711
+            core_area_um2=31050 cell_area_um2=11172 wire_length_um=4.5105e+05 power_mw=75.592 period_ns=0.9042
+            setup_slack_ns=0.008716 hold_slack_ns=0.005551 timed_endpoints=26066 exceptions=24
+            excepted_endpoints=2158 max_delays_ns=16.329
+   SIGNOFF PASS pimc: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+The four-state reset (4 of 4), reset sweep (703 of 703), floorplan, SLVT share (11.40%), scan flush (6,161 flops on
+8 chains), latency and views checks passed. ``make check-clocks`` failed:
+
+.. code-block:: text
+
+   worst register crossing skew 69.6 ps
+   MISS SS clk_dp: skew 105.7 ps over 80 ps
+   MISS SS clk_d4: skew 105.7 ps over 80 ps
+   FAIL: 2 clock targets missed
+
+One sink, u_engine.wr_data[32], arrives at 221.6 ps at SS, 27 ps before any other of clk_dp and 34 ps before the
+next of clk_d4. It read 108 ps of slew at the tree stage, the worst of the block, and the slow repair pass split
+its leaf. The shift-mode ring inputs, timed one corner a session as sign-off times them, held +9.46 ps at FF and
++20.39 ps at SS (ring_in_data[1]). Its power breakdown opens ``runs/power.rst``.
+
+The die came out at 264.492 x 122.580 um instead of release 1.1's 266.868 x 123.660 um, because the floorplan
+solved the core from the folded netlist's area for 54% starting utilization. Commit a9dcd74 keeps release 1.1's
+core instead, so the pins and outline stay those of ``constraints/pimc_pins.tsv``.
