@@ -417,6 +417,26 @@ cts-all            gates, BUFx8 leaves and chains ordered by leaf             ow
 release-1.2        cts-all with the tap delay's history as flat vectors       own
 ================== ========================================================== ===========
 
+At the tree stage, after the repair that follows the tree (``make stage-power``, clocks at their full rate, so
+the gates' saving is not in these figures):
+
+============ ========= ============== ============ ================================= ============= ======
+run          clock mW  sequential mW  hold buffers clock buffers x12, x8, x6f, x4    clk_dp mean   delays
+============ ========= ============== ============ ================================= ============= ======
+baseline     4.01      5.46           5,831        242, 39, 0, 37                    309.1 ps      11
+cts-leaf8    3.47      5.49           5,709        23, 258, 0, 37                    310.0 ps      11
+cts-leaf6    3.37      5.51           5,811        26, 39, 216, 37                   307.6 ps      11
+cts-gates    3.68      5.05           12,962       314, 97, 0, 73                    294.3 ps      32
+cts-all      3.21      5.06           7,854        128, 283, 0, 73                   295.1 ps      32
+release-1.2  3.30      5.08           8,089        126, 291, 0, 60                   294.2 ps      30
+============ ========= ============== ============ ================================= ============= ======
+
+The delays column counts the delay buffers that balance the trees at their roots. The clock group counts the
+clock-tree buffers' internal power and the switching power of the clock nets, the sequential group the
+flip-flops. The gated trees' pins were also set to their enable duty by hand (``GATE_DUTY``), but the timer kept
+the clock's rate on the flip-flops' clock pins, and the sequential group moved by 0.05 mW only, so the gates were
+judged by the estimate below and on the routed database.
+
 Clock gates
 ~~~~~~~~~~~
 
