@@ -5,15 +5,16 @@ Integration notes
 123.660 um with its signal pins on the west, east, north and south edges and its supply pins on M9. This page
 tells you what the hand-off set contains and how to place, clock, power, reset and test the block. It is issued
 for release 1.1, which adds a canceller bypass for each receive branch as an ECO on release 1.0's layout, with the
-same ports, pins and outline. The behaviour at the ports is specified in :doc:`interface`, and release 1.1's
-version of that page is part of its patch (see :doc:`release_notes`).
+same ports, pins and outline. Release 1.2, a new layout of release 1.1's function for lower power, is not released
+yet. It keeps release 1.1's ports, pins, layers and outline, which ``constraints/pimc_pins.tsv`` lists and the
+views read-back compares. The behaviour at the ports is specified in :doc:`interface`.
 
 Hand-off set
 ------------
 
-``make views-1.1`` writes release 1.1's set into ``build/views-1.1/`` from the ECO's final database, and ``make
-signoff`` runs it before release 1.1's sign-off. ``make views`` still writes release 1.0's set into
-``build/views/``. Both sets have the files below.
+``make views`` writes the set into ``build/views/`` from the final database, and ``make signoff`` runs it before
+sign-off. Release 1.1's set comes from ``make -j2 signoff`` at its commit, cd24fde, which writes it into
+``build/views-1.1/``. The set has the files below.
 
 ====================================== =========================================================================
 File                                   Use

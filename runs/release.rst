@@ -633,3 +633,38 @@ its leaf. The shift-mode ring inputs, timed one corner a session as sign-off tim
 The die came out at 264.492 x 122.580 um instead of release 1.1's 266.868 x 123.660 um, because the floorplan
 solved the core from the folded netlist's area for 54% starting utilization. Commit a9dcd74 keeps release 1.1's
 core instead, so the pins and outline stay those of ``constraints/pimc_pins.tsv``.
+
+Run release-1.2 (not finished)
+------------------------------
+
+The repository was cloned at commit a9dcd74 and ``make signoff NUM_CORES=8 RUN_NAME=release-1.2`` was started at
+22:29:10, with ``build/`` linked to the folder in which the same sources had been synthesized before (same content
+key, so synthesis was not run again). The run had not finished when this record was written.
+
+=============== ========== =========================================================================
+stage           seconds    result
+=============== ========== =========================================================================
+synth           277        unchanged key, made in the same folder from the same sources
+floorplan       134        core 262.548 x 119.340 um, die 266.868 x 123.660 um, 52.9% starting
+global_place    346
+place           253
+cts             980        leaf changes along the chains 3,046 to 327, 8,042 and 47 hold buffers
+route           3,869
+final           393
+eco             running    slow pass: setup -4.37 to +21.07 ps before routing, 83 cells changed, 9
+                           clock leaves split; its detailed routing stopped on DRT-1231 and the pass
+                           routed every signal net again from its guide
+=============== ========== =========================================================================
+
+The stages after it (eco_hold, vt_swap, shift_hold, views, sign-off and checks) have not run. A checkout of
+a9dcd74 with the same build folder resumes at the first stage without a key.
+
+Runs at the tree stage
+----------------------
+
+These runs judged the measures before any routing (``runs/power.rst``). Runs cts-leaf8 and cts-leaf6 started from
+run baseline's placement with the baseline's scripts and only the leaf buffer changed. Runs cts-gates and cts-all
+ran from synthesis on the release 1.2 RTL before commit 77a4af1, whose term history was an unpacked array (the
+four-state simulation could not elaborate it), with the gate-query scripts alone and with every tree measure.
+Their netlist differs from release 1.2's, so they compare with each other and with the baseline at the tree stage
+only, and none was routed.

@@ -22,18 +22,21 @@ net distance. The 14 SRAMs are outlined in white in the north and south rows, an
 Main carries release 1.1's function in its sources: the patch that release 1.1 applied as an ECO (specification,
 interface, model, bench, RTL, reset sweep and `design.json`) is folded in, and `make signoff` builds that
 function from RTL to GDS. Release 1.2 lays it out again for lower standard-cell power on release 1.1's outline and
-pins. It is not signed off yet: its clean-checkout `make signoff` (run release-1.2, commit a9dcd74) was started in
-this state of the repository and has no result recorded here. The release 1.2 measures are seven clock gates for
-registers that load on few edges, BUFx8 leaf buffers, scan chains ordered by clock leaf after the tree, a
-threshold swap after routing, and a shift-mode port hold stage (`runs/power.rst`). The goal `cell_power_mw` is
-88% of release 1.1's 18.955 mW.
+pins. It is not signed off: its clean-checkout `make signoff` (run release-1.2, commit a9dcd74) ran every stage
+through the flow's final report and was in the slow repair pass when this README was written, so no release 1.2
+figure is recorded yet (`runs/release.rst`). The release 1.2 measures are seven clock gates for registers that
+load on few edges, BUFx8 leaf buffers, scan chains ordered by clock leaf after the tree, a threshold swap after
+routing, and a shift-mode port hold stage (`runs/power.rst`). At the tree stage its clock group read 3.30 mW
+against the baseline's 4.01 mW, and the threshold swap, tried on release 1.1's final database, took its standard
+cells from 18.937 to 18.349 mW. The goal `cell_power_mw` is 88% of release 1.1's 18.955 mW, 16.680 mW.
 
 Run baseline, the first full build of the folded sources with the flow unchanged (`make signoff` from an empty
 build at commit a001aa5), ended `SIGNOFF PASS pimc: 27 passed` with 18.863 mW of standard-cell power, setup +8.7 ps
 and hold +5.6 ps. Its project checks passed but one: `make check-clocks` read 105.7 ps of skew in clk_dp and
 clk_d4 at SS against 80 ps, from one flip-flop on a leaf that the slow repair pass split for slew. Its floorplan,
 solved from the netlist's area, came out 2.4 um narrower than release 1.1's, so the floorplan now keeps release
-1.1's core. The figures in the table below are those of releases 1.1 and 1.0, from the runs named there.
+1.1's core. The figures in the table below are those of releases 1.1 and 1.0, from the runs named there. CI (`make ci`,
+`.ci/run` in a clone with an empty build and HOME) passed 4 of 4 at commit a9dcd74 in 18.6 min.
 
 Releases 1.0 and 1.1 rebuild from their own commits, each in a clean checkout with `build/` linked to an empty
 folder:
@@ -66,7 +69,8 @@ stated margin of 5 ps (release 1.0: +3.1 ps and +1.5 ps).
 Release 1.0 is commit 1eb08fd, signed off by run clean-2 (`make signoff` from an empty build, `SIGNOFF PASS pimc:
 27 passed`) and run release-1.0b (`--release`, `SIGNOFF PASS pimc: 28 passed`).
 
-Open (`tb/pending`, the one list of open items): `master_table_power`, a limit of the sign-off command: `power.macro_mw` is keyed by macro
+Open (`tb/pending`, the one list of open items): release 1.2's sign-off (`release_1_2_signoff`) and its cell
+power goal (`cell_power_goal`), not judged yet, and `master_table_power`, a limit of the sign-off command: `power.macro_mw` is keyed by macro
 master, and the live and master tables share fakeram7_256x32, so all twelve are analysed at the live table's 3 mW
 instead of 1 mW for each of the six master tables. Sign-off reads 75.65 mW for release 1.0 and 75.68 mW for
 release 1.1. At the specified figures the power is 12 mW lower, derived by taking 2 mW off each master table, not
