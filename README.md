@@ -36,7 +36,8 @@ and hold +5.6 ps. Its project checks passed but one: `make check-clocks` read 10
 clk_d4 at SS against 80 ps, from one flip-flop on a leaf that the slow repair pass split for slew. Its floorplan,
 solved from the netlist's area, came out 2.4 um narrower than release 1.1's, so the floorplan now keeps release
 1.1's core. The figures in the table below are those of releases 1.1 and 1.0, from the runs named there. CI (`make ci`,
-`.ci/run` in a clone with an empty build and HOME) passed 4 of 4 at commit a9dcd74 in 18.6 min.
+`.ci/run` in a clone with an empty build and HOME) passed 4 of 4 at commit a9dcd74 in 18.6 min and at commit
+946d6f2 in 21.7 min.
 
 Releases 1.0 and 1.1 rebuild from their own commits, each in a clean checkout with `build/` linked to an empty
 folder:
