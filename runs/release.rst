@@ -651,13 +651,20 @@ place           253
 cts             980        leaf changes along the chains 3,046 to 327, 8,042 and 47 hold buffers
 route           3,869
 final           393
-eco             running    slow pass: setup -4.37 to +21.07 ps before routing, 83 cells changed, 9
+eco             5,248      slow pass: setup -4.37 to +21.07 ps before routing, 83 cells changed, 9
                            clock leaves split; its detailed routing stopped on DRT-1231 and the pass
-                           routed every signal net again from its guide
+                           routed every signal net again from its guide, after which it read setup
+                           +54.06 ps and hold -9.81 ps on global-route parasitics
+eco_hold        running    fast pass: hold -4.82 to +5.63 ps before routing, 7 cells changed; its
+                           detailed routing stopped on DRT-1231 at a pin of
+                           u_tap_delay.g_term[0].g_branch[3].history[53] and it routed every net again
 =============== ========== =========================================================================
 
-The stages after it (eco_hold, vt_swap, shift_hold, views, sign-off and checks) have not run. A checkout of
-a9dcd74 with the same build folder resumes at the first stage without a key.
+The stages after it (vt_swap, shift_hold, views, sign-off and checks) have not run. Run baseline's two
+repair passes routed their changes without DRT-1231. Each fallback to routing every net costs about 45 minutes,
+so the repair passes should first destroy and route again only the nets at the pins without access, and route
+every net only if that fails. A checkout of a9dcd74 with the same build folder resumes at the first stage without
+a key, eco_hold here, since a stopped stage writes no key.
 
 Runs at the tree stage
 ----------------------

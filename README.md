@@ -23,8 +23,9 @@ Main carries release 1.1's function in its sources: the patch that release 1.1 a
 interface, model, bench, RTL, reset sweep and `design.json`) is folded in, and `make signoff` builds that
 function from RTL to GDS. Release 1.2 lays it out again for lower standard-cell power on release 1.1's outline and
 pins. It is not signed off: its clean-checkout `make signoff` (run release-1.2, commit a9dcd74) ran every stage
-through the flow's final report and was in the slow repair pass when this README was written, so no release 1.2
-figure is recorded yet (`runs/release.rst`). The release 1.2 measures are seven clock gates for registers that
+through the slow repair pass and was in the fast one when this README was written, so no release 1.2 sign-off
+figure is recorded yet (`runs/release.rst`). Both repair passes stopped routing on DRT-1231 and routed every net
+again, about 45 minutes each. The release 1.2 measures are seven clock gates for registers that
 load on few edges, BUFx8 leaf buffers, scan chains ordered by clock leaf after the tree, a threshold swap after
 routing, and a shift-mode port hold stage (`runs/power.rst`). At the tree stage its clock group read 3.30 mW
 against the baseline's 4.01 mW, and the threshold swap, tried on release 1.1's final database, took its standard
