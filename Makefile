@@ -39,7 +39,7 @@ PLACE_INPUTS        =
 CTS_INPUTS          = flow/clock.tcl flow/restitch.tcl
 ROUTE_INPUTS        =
 FINAL_INPUTS        =
-ECO_INPUTS          = flow/eco.tcl
+ECO_INPUTS          = flow/eco.tcl flow/route_retry.tcl
 
 # Run an ORFS stage unless its key is unchanged and its database is there
 # A key hashes the contents of the stage's input files with the key of the stage before it, so neither the dates nor
@@ -159,7 +159,7 @@ vt_swap: eco_hold
 SHIFT_HOLD_START    = $(VT_RESULTS)
 SHIFT_HOLD_SETTINGS = PIMC_ECO_SETUP_MARGIN=0 PIMC_ECO_HOLD_MARGIN=5 PIMC_ECO_PORT_HOLD_MARGIN=5 \
   PIMC_ECO_HOLD_CELL=BUFx2_ASAP7_75t_L
-SHIFT_HOLD_INPUTS   = eco/eco_repair.tcl eco/eco_load.tcl eco/eco_route.tcl eco/clock_gate_liberty.py constraints/shift.sdc
+SHIFT_HOLD_INPUTS   = eco/eco_repair.tcl eco/eco_load.tcl eco/eco_route.tcl flow/route_retry.tcl eco/clock_gate_liberty.py constraints/shift.sdc
 SHIFT_HOLD_RUN = $(ORFS) FLOW_VARIANT=shift_hold $(SHIFT_HOLD_SETTINGS) PIMC_ECO_MODE=shift PIMC_ECO_FIX=1 \
   PIMC_ECO_SDC=$(CURDIR)/constraints/shift.sdc PIMC_ECO_LIBERTY_ROOT=$(BUILD)/liberty-shift \
   PIMC_ECO_SPEF=$(SHIFT_HOLD_START)/6_final.spef run RUN_SCRIPT=$(CURDIR)/eco/eco_repair.tcl

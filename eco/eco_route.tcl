@@ -77,15 +77,8 @@ if {[dict size $nets]} {
   puts "ECO: global route done, $open of the nets routed again have no guide in the database"
 
   set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
-  if {[catch {detailed_route {*}$route_args} message]} {
-    # Route every signal net again from its guide if the partial routing stops
-    puts "ECO: detailed routing stopped ($message); every signal net is routed again from its guide"
-    foreach net [$block getNets] {
-      if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
-      odb::dbWire_destroy [$net getWire]
-    }
-    detailed_route {*}$route_args
-  }
+  source $::env(FLOW_DIR)/route_retry.tcl
+  route_repaired $block $route_args
 } else {
   puts "ECO: nothing to route again"
 }

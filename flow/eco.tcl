@@ -203,14 +203,9 @@ global_route -end_incremental
 set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
 if {[info exists ::env(PIMC_ECO_NO_ROUTE)]} {
   puts "ECO: detailed routing left out (PIMC_ECO_NO_ROUTE)"
-} elseif {[catch {detailed_route {*}$route_args} message]} {
-  # Route every signal net again from its guide if the partial routing stops
-  puts "ECO: detailed routing stopped ($message); every signal net is routed again from its guide"
-  foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
-    odb::dbWire_destroy [$net getWire]
-  }
-  detailed_route {*}$route_args
+} else {
+  source $::env(FLOW_DIR)/route_retry.tcl
+  route_repaired $block $route_args
 }
 
 # Fill and supplies as the flow leaves them

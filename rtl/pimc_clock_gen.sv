@@ -140,9 +140,10 @@ module pimc_clock_gen (
         .gated_clk   (clk_engine)
     );
 
-    // Gate registers that load on few cycles of their clock, also while their domain is in reset
+    // Gate registers that load on few cycles of their clock
     // Each branch's term history loads on 2 clk_d2 cycles of 9, and the settings copies and the status snapshot
-    // only on a ring request.
+    // only on a ring request. Every gate but the snapshot's also runs while its domain is in reset, so that the
+    // resets act. The snapshot is kept through rst_d4.
     pimc_clock_gate u_gate_d2_history0 (
         .clk         (clk_dp),
         .enable      (phase_d2 & (history_load[0] | rst_d2)),
@@ -187,7 +188,7 @@ module pimc_clock_gen (
 
     pimc_clock_gate u_gate_d4_snapshot (
         .clk         (clk_dp),
-        .enable      (phase_d4 & (snapshot_load | rst_d4)),
+        .enable      (phase_d4 & snapshot_load),
         .test_enable (test_mode),
         .gated_clk   (clk_snapshot)
     );

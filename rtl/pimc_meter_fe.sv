@@ -23,6 +23,8 @@ module pimc_meter_fe (
     output logic               meter_overrun
 );
 
+    logic                      res_valid_late;
+    logic [34:0]               res_word_late;
     logic                      word_valid;
     logic [34:0]               word_data;
     logic                      word_collision;
@@ -86,6 +88,21 @@ module pimc_meter_fe (
         end
     endfunction
 
+    // Register the residual word once more in clk_dp
+    // rx_out leaves the RX path an odd number of clk_dp cycles after its port register, so without this rank the
+    // handoff would pair the second word of one clk_d2 cycle with the first word of the next, and drop one of them.
+    always_ff @(posedge clk_dp) begin
+        if (rst_dp) begin
+            res_valid_late <= 1'b0;
+        end else begin
+            res_valid_late <= res_valid;
+        end
+    end
+
+    always_ff @(posedge clk_dp) begin
+        res_word_late <= {res_idle, res_branch, res_i, res_q};
+    end
+
     // Hand the residual word to clk_d2
     pimc_handoff #(
         .W (35)
@@ -95,8 +112,8 @@ module pimc_meter_fe (
         .rst_dp    (rst_dp),
         .rst_d2    (rst_d2),
         .phase     (phase),
-        .in_valid  (res_valid),
-        .in_data   ({res_idle, res_branch, res_i, res_q}),
+        .in_valid  (res_valid_late),
+        .in_data   (res_word_late),
         .out_valid (word_valid),
         .out_data  (word_data),
         .collision (word_collision)

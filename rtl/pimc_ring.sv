@@ -723,22 +723,19 @@ module pimc_ring
     end
 
     // Capture on the snapshot's gated clock, which the first cycle of a request enables
+    // The snapshot is kept through rst_d4, because the clk_cfg side can take it after the reset has cleared snap_ack.
+    // The first request after the reset captures the reset status.
     assign snapshot_load = snap_req_sync && !snap_ack;
 
     always_ff @(posedge clk_snapshot) begin
-        if (rst_d4) begin
-            held_snapshot_status <= '0;
-            held_snapshot_settings <= DEFAULTS;
-        end else begin
-            held_snapshot_status.busy <= engine_busy;
-            held_snapshot_status.cadence <= sticky_cadence;
-            held_snapshot_status.align <= sticky_align;
-            held_snapshot_status.overrun <= sticky_overrun;
-            held_snapshot_status.iter <= iter;
-            held_snapshot_status.pplus <= pplus;
-            held_snapshot_status.pminus <= pminus;
-            held_snapshot_settings <= applied;
-        end
+        held_snapshot_status.busy <= engine_busy;
+        held_snapshot_status.cadence <= sticky_cadence;
+        held_snapshot_status.align <= sticky_align;
+        held_snapshot_status.overrun <= sticky_overrun;
+        held_snapshot_status.iter <= iter;
+        held_snapshot_status.pplus <= pplus;
+        held_snapshot_status.pminus <= pminus;
+        held_snapshot_settings <= applied;
     end
 
     pimc_sync u_sync_tbl_req (
@@ -755,7 +752,6 @@ module pimc_ring
             serve_count <= 2'd0;
             tbl_pending <= 1'b0;
             tbl_ack <= 1'b0;
-            outcome_refused_d4 <= 1'b0;
         end else begin
             case (serve)
                 SERVE_IDLE: begin
@@ -778,7 +774,6 @@ module pimc_ring
                         serve <= SERVE_DONE;
                         tbl_pending <= 1'b0;
                         tbl_ack <= 1'b1;
-                        outcome_refused_d4 <= tbl_refused;
                     end
                 end
                 default: begin
@@ -788,6 +783,15 @@ module pimc_ring
                     end
                 end
             endcase
+        end
+    end
+
+    // Keep the outcome through rst_d4
+    // The clk_cfg side reads it once its synchronizer has seen the acknowledge, which can be after the reset has
+    // cleared tbl_ack, so a reset here would turn a refused access into a done one.
+    always_ff @(posedge clk_d4) begin
+        if (serve == SERVE_PENDING && (tbl_done || tbl_refused)) begin
+            outcome_refused_d4 <= tbl_refused;
         end
     end
 
