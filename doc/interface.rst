@@ -4,8 +4,7 @@ Interface
 ``pimc`` is seen from outside through its sample ports on clk_dp, its register ring on clk_cfg, two resets and the
 test ports. This page gives everything that can be observed there: port timing, the arithmetic of the corrected
 output, the registers and their access rules, and what each reset does. A testbench can be written from this page
-alone. It describes release 1.1, which adds a canceller bypass for each receive branch (see Branch bypass). With
-the bypass bits at 0 the block behaves exactly as release 1.0.
+alone.
 
 Parameters
 ----------
@@ -82,8 +81,8 @@ TX reference to RX out     TX word driven in cycle *n* reaches rx_out, inside   
 ========================== ===================================================== ========
 
 Both latencies are exact and the same in either phase of the word. rx_out_valid
-is high for exactly one cycle per accepted RX word, and rx_out_branch repeats rx_in_branch. With no RX words,
-rx_out_valid stays low and rx_out_i and rx_out_q hold 0.
+is high for exactly one cycle per accepted RX word, and rx_out_branch repeats rx_in_branch. In every cycle in which
+rx_out_valid is low, rx_out_branch, rx_out_i and rx_out_q are 0.
 
 Arithmetic of the corrected output
 ----------------------------------
@@ -160,7 +159,7 @@ engine run exactly as without the bypass.
 ====== ==== ============ ==========================================================
 cancel run  bypass[b]    RX word of branch *b*
 ====== ==== ============ ==========================================================
-0      any  any          Passed unchanged, as in release 1.0
+0      any  any          Passed unchanged
 1      0    0            Corrected
 1      0    1            Passed unchanged (bypassed)
 1      1    any          Corrected. The bypass bit is held but has no effect.
@@ -173,17 +172,18 @@ residual no longer steers.
 
 The bypass bits are settings, so they travel in the settings set with ``cancel`` and ``run`` and are applied whole
 in one write slot. They take effect at the same point of the sample stream as a change of ``cancel`` in the same
-set would, and every branch changes at that point. The words before it see the old set and every later word sees
-the new set, so no word sees part of a set and a change of several bits never reaches one branch before another.
+set would (see Settings transfer), and every branch changes at that point. The words before it see the old
+``cancel``, ``run`` and ``bypass`` bits and every later word sees the new ones, so no word sees part of a change and
+a change of several bits never reaches one branch before another.
 
 Because ``cancel``, ``run`` and ``bypass`` are applied together, only their applied values count:
 
-- A set that raises ``run`` and changes the bypass bits bypasses nothing from its write slot on, whatever its
-  bypass bits.
-- A set that clears ``run`` and sets bypass bits bypasses those branches from its write slot on.
-- When ``run`` falls with bypass bits set, those branches are bypassed from the write slot that applies ``run`` at
-  0. The engine meanwhile finishes its pass, copies master into live for every branch and stops as described under
-  SPSA engine, and the copy reaches the bypassed branches' live tables too.
+- A set that raises ``run`` and changes the bypass bits bypasses nothing from the point where it takes effect,
+  whatever its bypass bits.
+- A set that clears ``run`` and sets bypass bits bypasses those branches from the point where it takes effect.
+- When ``run`` falls with bypass bits set, those branches are bypassed from the point where the set with ``run`` at
+  0 takes effect. The engine meanwhile finishes its pass, copies master into live for every branch and stops as
+  described under SPSA engine, and the copy reaches the bypassed branches' live tables too.
 
 Tables, slots and collisions
 ----------------------------
@@ -212,8 +212,9 @@ Settings transfer and rst_dp_n                The datapath returns to defaults. 
 Bypass change and samples                     The new bypass bits are applied whole in one write slot, where a
                                               change of ``cancel`` would land (see Branch bypass). Every branch
                                               changes at that point.
-``run`` and ``bypass`` changed in one write   Applied together. From their write slot a branch is bypassed only if
-                                              the new set has ``cancel`` 1, ``run`` 0 and its bypass bit 1.
+``run`` and ``bypass`` changed in one write   Applied together. From the point where they take effect a branch is
+                                              bypassed only if the new set has ``cancel`` 1, ``run`` 0 and its
+                                              bypass bit 1.
 Settings transfer and rst_cfg_n               A set copied while the ring reset is seen is discarded. The register
                                               file is then reloaded from the datapath's set, so the datapath wins.
 Copy command and engine running               The copy runs when the engine stops.
@@ -230,7 +231,8 @@ complex words of L(t, k); each has two real parts, so an address carries 4·TAPS
 
 Dither store *t* holds, for each address, the signs of term *t* for eight iterations. The sign of real part
 (k, c) of term *t* in iteration *i* is bit ``i·2·TAPS + 2k + c`` of the term's dither word, where a 1 means −1.
-With TAPS = 5 the word has 80 bits and is split over two stores (bits 63:0 and 79:64).
+With TAPS = 5 the word has 80 bits. Bits 63:0 are in store 2t and bits 79:64 in bits 15:0 of store 2t + 1, whose
+bits 63:16 are not used.
 
 One iteration *i* runs these passes in order:
 
@@ -241,10 +243,14 @@ One iteration *i* runs these passes in order:
 5. Update. If P+ < P−, master = sat16(master + s·mu). If P+ > P−, master = sat16(master − s·mu). If they are
    equal the masters are unchanged.
 
-The iteration index then advances modulo 8 and ``iter`` counts up by one. While ``ctrl.run`` is 1 the engine repeats
-iterations. When ``ctrl.run`` falls the engine finishes the pass in progress (a dwell is abandoned at once), skips
-the rest of the iteration, copies master into live, and stops. A copy command (``cmd.copy``) copies master into live
-without dither while the engine is stopped.
+P+ is written when the plus dwell ends and P− when the minus dwell ends. A dwell that is abandoned leaves both
+unchanged.
+
+While ``ctrl.run`` is 1 the engine repeats iterations. When ``ctrl.run`` falls the engine finishes the pass in
+progress (a dwell is abandoned at once), skips the rest of the iteration, copies master into live, and stops. An
+iteration is counted in ``iter``, and the iteration index advances modulo 8, when its update pass ends, also if
+``run`` fell during that pass. An iteration abandoned before its update is not counted, and the next run repeats its
+index. A copy command (``cmd.copy``) copies master into live without dither while the engine is stopped.
 
 Power meter
 ~~~~~~~~~~~
@@ -263,7 +269,8 @@ Frames
 ~~~~~~
 
 A frame is two consecutive valid words. The first valid word after reset, after a cycle with ring_in_valid low, or
-after a complete frame is a header.
+after a complete frame is a header. A header followed by a cycle with ring_in_valid low has no effect. It is
+forwarded with the response bit and status set if it is a request to this node, and unchanged otherwise.
 
 ======= ======================================================
 Bits    Header field
@@ -271,7 +278,7 @@ Bits    Header field
 15:12   node address
 11      1 read, 0 write
 10      1 response, 0 request
-9:8     status: 0 ok, 1 busy, 2 no such register
+9:8     status: 0 ok, 1 busy, 2 no such register (ignored in a request)
 7:0     register address
 ======= ======================================================
 
@@ -295,16 +302,17 @@ Address Name        Type Fields                                                 
 0x02    cmd         W    0 copy (master to live), 1 clear (sticky status flags)  \-
 0x03    status      R    see below                                               0
 0x04    fcw0_lo     RW   term 0 oscillator frequency word, bits 15:0             0
-0x05    fcw0_hi     RW   bits 23:16 in 7:0                                       0
+0x05    fcw0_hi     RW   bits 23:16 in 7:0, bits 15:8 ignored and read as 0      0
 0x06    fcw1_lo     RW   term 1 oscillator, bits 15:0                            0
-0x07    fcw1_hi     RW   bits 23:16 in 7:0                                       0
+0x07    fcw1_hi     RW   bits 23:16 in 7:0, bits 15:8 ignored and read as 0      0
 0x08    fcwm_lo     RW   meter oscillator, bits 15:0                             0
-0x09    fcwm_hi     RW   bits 23:16 in 7:0                                       0
+0x09    fcwm_hi     RW   bits 23:16 in 7:0, bits 15:8 ignored and read as 0      0
 0x0A    dwell       RW   counted meter outputs per dwell, 1 to 65,535 (0 reads   16
                          as 1)
-0x0B    step        RW   dither step                                             64
-0x0C    mu          RW   update step                                             16
-0x10    tbl_addr    RW   7:0 address, 11:8 index, 12 store (0 master, 1 dither)  0
+0x0B    step        RW   dither step, unsigned                                   64
+0x0C    mu          RW   update step, unsigned                                   16
+0x10    tbl_addr    RW   7:0 address, 11:8 index, 12 store (0 master, 1          0
+                         dither), bits 15:13 ignored and read as 0
 0x11    tbl_cmd     W    0 read, 1 write (write 1 to start)                      \-
 0x12    tbl_status  R    0 pending, 1 refused, 2 done                            0
 0x14    tbl_data0   RW   data bits 15:0                                          0
@@ -320,21 +328,31 @@ Address Name        Type Fields                                                 
 status    Meaning
 ========= =======================================================================
 0         settings transfer in flight
-1         engine busy
+1         engine busy: an iteration or a copy is running. A copy that waits for another copy, for a
+          table access, or for the engine's final copy after ``run`` falls is not shown, so the bit can
+          read 0 for a moment before the waiting copy starts.
 2         cadence error (sticky)
 3         align error (sticky)
 4         meter overrun (sticky): a first-decimator word of a branch was overwritten before
-          the back end took it. Traffic that keeps the cadence rule never sets it.
+          the back end took it. Traffic that keeps the cadence rule never sets it, with RX words in
+          either phase.
 5         datapath in reset
 6         register file reload pending after a ring reset
 ========= =======================================================================
 
+Bits 0, 5 and 6 are live. The other bits come from the snapshot.
+
 The master table index is t·TAPS + k. The dither index is the store number (t, or 2t and 2t + 1 with TAPS = 5).
 For a master read tbl_data1:tbl_data0 return the 32-bit word. A table access starts with a write to tbl_cmd, which
-answers busy while an earlier access is pending. It ends with ``done`` set, or ``refused`` set if the engine was busy.
+answers busy while an earlier access is pending. A write with both bits set starts a write, and one with neither
+starts nothing. The write that starts an access clears ``done`` and ``refused``, and ``pending`` is set until the
+access ends. It ends with ``done`` set, or ``refused`` set if the engine was busy, within 0.15 µs of its tbl_cmd
+frame (9 clk_cfg and 15 clk_d4 cycles). An index beyond the tables writes nothing, reads 0 and ends with ``done``,
+or ``refused`` while the engine is busy.
 
 Status and results reach the ring as a snapshot that is refreshed continuously. A value can therefore be up to
-0.5 µs old when read.
+0.5 µs old when read. Each register read takes the snapshot of its own moment, so the three words of P+ or P− can
+come from different dwells if a dwell ends between the reads.
 
 Settings transfer
 ~~~~~~~~~~~~~~~~~
@@ -343,6 +361,31 @@ A write to ctrl, cmd, fcw*, dwell, step or mu changes the register file and send
 datapath applies the set in its next write slot. ctrl reads back bits 5:0 as written, and its bits 15:6 are ignored
 on a write and read as 0. ``cmd`` bits are carried as sequence bits, so each write of 1 requests exactly one copy or
 clear. Settings written while a ring reload is pending (status bit 6) are answered busy and not written.
+
+With traffic that keeps the cadence rule, a settings write is applied within 0.16 µs of its frame (9 clk_cfg and
+36 clk_d2 cycles), and status bit 0 reads 0 again within 0.24 µs (16 clk_cfg and 40 clk_d2 cycles) if no other
+settings write follows. These counts allow three cycles for every synchronizer crossing, nine clk_d2 cycles for a
+write slot, and one transfer already in flight when the frame arrives.
+
+The table gives the first words that use each setting of a new set. They are given as clk_d2 cycles of the TX
+stream, counted from the write slot that applies the set, which is cycle 0. An RX word belongs to the cycle of the
+TX word driven 14 clk_dp cycles before it.
+
+============== ====================== ==============================================================
+Setting        Taken at               First words that use the new value
+============== ====================== ==============================================================
+fcw0, fcw1     mixer oscillators      TX words from cycle 1. Every TX word after the write slot uses
+                                      the new value and none before it does.
+cancel, bypass estimate register      RX words from cycle −5. The ``run`` bit masks the bypass bits
+                                      at the same point.
+fcw_m          meter oscillator       RX words from cycle −9
+============== ====================== ==============================================================
+
+A word uses a frequency word in the advance of its oscillator after the word, so the phase of the next word of its
+branch is the first to change.
+
+Write dwell, step and mu while the engine is stopped. A change while it runs takes effect in the pass in progress,
+so one rewrite, dwell or update can use both the old and the new value.
 
 Resets
 ------
@@ -355,17 +398,25 @@ rst_dp_n     8 clk_dp cycles                    Clears the sample path, taps, os
                                                 at most 3 clk_dp cycles after the pin falls until at most 20 clk_d4
                                                 cycles after it rises, sample words are dropped and rx_out_valid is
                                                 low. Tables keep their contents. A pending table access is served
-                                                after the reset. The ring stays up and sends the whole set again.
-rst_cfg_n    4 clk_cfg cycles                   Clears the ring node and register file. ring_out_valid is low and
-                                                ring words are dropped until 4 clk_cfg cycles after the pin
-                                                rises at most. The register file then reloads the datapath's set,
-                                                and until that is done settings writes answer busy. Samples and the
-                                                corrected output continue unchanged.
+                                                after the reset. An access that the engine has refused ends
+                                                refused with the table unchanged, unless the pin falls less than
+                                                one clk_cfg cycle after the refusal. The reset can then clear the
+                                                refusal before the ring has sampled it, and the access is served
+                                                after the reset like a pending one. The ring stays up and sends
+                                                the whole set again.
+rst_cfg_n    4 clk_cfg cycles                   Clears the ring node and register file. From at most 4 clk_cfg
+                                                cycles after the pin falls until at most 4 clk_cfg cycles after it
+                                                rises, ring_out_valid is low and ring words are dropped. The
+                                                register file then reloads the datapath's set, and until that is
+                                                done settings writes answer busy. Samples and the corrected output
+                                                continue unchanged.
 ============ ================================== ==================================================================
 
 Both pins may be asserted at any time and are synchronized inside the block. The datapath reset holds all three
 related clock domains in reset for at least 16 clk_d4 cycles and releases them together on one clk_d4 rising edge.
-The divided clocks keep running through the reset.
+The divided clocks keep running through the reset. The release edge comes 66 to 69 clk_dp cycles after the first
+clk_dp edge that samples rst_dp_n high, and TX and RX words are accepted again from the same clk_dp cycle, the one
+that begins at that edge.
 
 The first access after a reset ends is served normally. A sample word driven in the first cycle in which the block
 accepts samples again is corrected by the estimate of its TX word if that TX word was accepted too, and is passed

@@ -42,7 +42,8 @@ gate is also enabled while its domain is in reset, so that the reset reaches tho
 
 Seven more gates stop the clock of registers that load on few edges of their clock. They are built like the unit
 gates, and each is enabled by the phase of its domain and by the load of its registers, which a clk_d2 or clk_d4
-register of the unit drives. The gates carry their domain in their names (``u_gate_d2_*`` and ``u_gate_d4_*``, the
+register of the unit drives. The snapshot's gate is not enabled by rst_d4, because the snapshot is kept through
+that reset. The gates carry their domain in their names (``u_gate_d2_*`` and ``u_gate_d4_*``, the
 unit gates included), and the SDC, the clock tree script and the scan stitcher find them by name.
 
 ========================== ======== ============================================= ========== ===========================
@@ -96,13 +97,18 @@ The RX path crosses the die from west to east in six ranks. The subtraction is i
 the estimate register. Because the estimate is held for both clk_dp phases, an RX word in either phase finds the
 estimate of its TX word there when the reference lead is 14 clk_dp cycles.
 
+The meter front end registers rx_out once more on clk_dp and hands it to clk_d2 through a staging register built
+like the TX capture's. rx_out leaves the RX path five clk_dp cycles after the RX port register, and the extra rank
+makes that six, so the handoff pairs the clk_dp cycles of a clk_d2 cycle as the RX port register does. Every word
+of a stream that keeps the cadence rule then reaches the first decimator, in either phase.
+
 Branch bypass
 ~~~~~~~~~~~~~
 
 Four bypass bits in ctrl, one for each branch, travel in the settings set and are applied with ``cancel`` and
 ``run`` in one write slot, so that every branch sees a change at the same sample. A word of a bypassed branch has
 its estimate forced to zero, as with ``cancel`` at 0, and keeps the six-cycle RX latency. The estimate path, the
-tables, the meter and the engine are the same as in release 1.0. The bypass is masked while the applied ``run`` is
+tables, the meter and the engine do not depend on the bypass bits. The bypass is masked while the applied ``run`` is
 1, because the meter sums the residual of every branch into one dwell and the engine updates every branch from it.
 The rules at the ports, with ``run`` and the bypass bits changing together, are given in :doc:`interface`.
 
@@ -181,6 +187,10 @@ ring reset the register file is reloaded from the datapath's applied set, which 
 settings writes answer busy until then. Status, results and the applied set cross back as a snapshot under a second
 four-phase handshake, refreshed continuously. Table access crosses under a third one, synchronized on clk_d4.
 
+The snapshot, the outcome of a table access and the table read word have no reset on clk_d4. The ring takes them
+once its synchronizer has seen the acknowledge, which can be after rst_dp_n has already cleared the acknowledge, so
+a reset there would hand the ring cleared values. The first snapshot after the reset carries the reset status.
+
 Resets
 ------
 
@@ -228,6 +238,11 @@ Meter words         Words waiting for the back end   No effect.                 
 
 The bypass bits are part of the settings set and follow its row. The datapath never applies part of a set's
 bypass bits.
+
+A table access that the running engine has refused ends with refused and leaves the table unchanged when rst_dp_n
+meets the refusal on its way back to clk_cfg. Only if the reset clears the acknowledge before the ring's
+synchronizer has taken it does the ring keep waiting, and the access is then served after the reset and ends with
+done.
 
 No side takes a transfer while it is in reset. The datapath acknowledges no set, snapshot or table request while
 rst_d2 or rst_d4 is asserted, and it applies no set and takes no table request while the ring reset level is set.
