@@ -76,7 +76,7 @@
       "+test=reset_cfg",
       "+test=reset_both",
       "+test=engine",
-      "+test=meter_idle",
+      "+test=meter_idle,meter_phases",
       "+test=collisions",
       "+test=slot",
       "+test=cfg_reset_odd,bypass_resets",

@@ -55,7 +55,7 @@ u_gate_d2_applied          clk_d2   applied settings                            
 u_gate_d4_snapshot         clk_d4   status and settings snapshot                  244        once a status read
 ========================== ======== ============================================= ========== ===========================
 
-These registers are 884 of the 6,161 flip-flops. In release 1.1 their clock pins and clock leaves drew about
+These registers are 884 of the 6,197 flip-flops. In release 1.1 their clock pins and clock leaves drew about
 0.8 mW of the 19.0 mW that the standard cells draw at TT on the workload, while their data changed on under 3% of
 their clock edges (``runs/power.rst``). The clk_dp registers of the MAC units, from operand to sum, get no gate:
 an ICGx4 takes 38 to 57 ps at SS against their 4.7 ps of setup slack, and balancing the rest of clk_dp to it would

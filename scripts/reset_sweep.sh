@@ -12,8 +12,9 @@ mkdir -p "$work"
 cd "$root" || exit 1
 
 # Cases each group must run: offsets times three reset kinds, and the seven bench-gap cases
-declare -A expected=([settings]=192 [snapshot]=168 [table]=132 [table_read]=132 [live]=48 [meter]=24 [gaps]=7)
-groups="settings snapshot table table_read live meter gaps"
+declare -A expected=([settings]=192 [snapshot]=168 [table]=132 [table_read]=132 [refused_write]=288 [refused_read]=288
+                     [live]=48 [meter]=24 [gaps]=7)
+groups="settings snapshot table table_read refused_write refused_read live meter gaps"
 
 echo "reset_sweep: seed $seed (rerun with: scripts/reset_sweep.sh $list $work $seed)"
 echo "$seed" > "$work/seed"
@@ -64,7 +65,7 @@ wait
 failed=0
 total=0
 passed=0
-printf '%-11s %-10s %6s %6s %6s\n' transfer reset run passed failed
+printf '%-13s %-10s %6s %6s %6s\n' transfer reset run passed failed
 for group in $groups; do
     log=$work/$group.log
     rc=$(cat "$work/$group.rc" 2>/dev/null || echo missing)
@@ -76,7 +77,7 @@ for group in $groups; do
         [[ $group == gaps ]] && pattern='^CASE gaps_'
         run=$(grep -cE "$pattern" "$log" 2>/dev/null)
         pass=$(grep -E "$pattern" "$log" 2>/dev/null | grep -c ' PASS$')
-        printf '%-11s %-10s %6d %6d %6d\n' "$group" "$([[ $group == gaps ]] && echo '-' || echo $kind)" \
+        printf '%-13s %-10s %6d %6d %6d\n' "$group" "$([[ $group == gaps ]] && echo '-' || echo $kind)" \
             "$run" "$pass" $((run - pass))
         total=$((total + run))
         passed=$((passed + pass))

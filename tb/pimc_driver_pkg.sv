@@ -127,6 +127,13 @@ package pimc_driver_pkg;
     cplx_t level[4];
     int level_branch = 0;
 
+    // idle RX alone in either phase of the block's clk_d2 cycles, branches in turn
+    bit rx_both_phases = 0;
+    bit late_word = 0;
+    int both_branch = 0;
+    longint phase_words[2] = '{0, 0};
+    longint edge_pairs = 0;
+
     // stream idle windows: TX zero and RX constant and idle
     int idle_period = 0;
     int idle_len = 0;
@@ -278,6 +285,28 @@ package pimc_driver_pkg;
         r.kind = 0;
         level_branch = (level_branch + 1) % 4;
         rx_now = 1;
+      end else if (rx_both_phases && sb.blk_parity >= 0) begin
+        // Pick the phase of the word of each clk_d2 cycle as it starts. A word in phase 1 followed by one in
+        // phase 0 of the next cycle puts two words one clk_dp cycle apart across a clk_d2 edge.
+        if (int'(c & 1) == sb.blk_parity) begin
+          case ($urandom_range(4))
+            0, 1: rx_now = 1;
+            2, 3: late_word = 1;
+            default: ;
+          endcase
+        end else begin
+          rx_now = late_word;
+          late_word = 0;
+        end
+        if (rx_now) begin
+          if (c - last_rx == 1) edge_pairs++;
+          phase_words[int'(c & 1) != sb.blk_parity]++;
+          r.branch = 2'(both_branch);
+          r.value = random_rx(rx_amp);
+          r.idle = 1;
+          r.kind = 0;
+          both_branch = (both_branch + 1) % 4;
+        end
       end else if (gap_fill && int'(c & 1) == phase && c - last_rx >= 2 && !rx_sched.exists(c + 1)) begin
         r.branch = 2'($urandom_range(3));
         r.value = random_rx(rx_amp);

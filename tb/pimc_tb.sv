@@ -150,6 +150,7 @@ module pimc_tb;
       "reset_both": bench.run_reset_both();
       "engine": bench.run_engine(0);
       "meter_idle": bench.run_engine(1);
+      "meter_phases": bench.run_meter_phases();
       "collisions": bench.run_collisions();
       "slot": bench.run_slot();
       "cfg_reset_odd": bench.run_cfg_reset_odd();

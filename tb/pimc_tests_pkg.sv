@@ -1146,6 +1146,79 @@ package pimc_tests_pkg;
       wait_dp(LEAD + 30);
     endtask
 
+    // meter_phases: idle RX words in both phases of clk_d2 with the canceller off and the engine running
+
+    task run_meter_phases();
+      logic [15:0] v;
+      longint n, p_plus, p_minus, run_cycle, best;
+      realtime start;
+      int dwell;
+      bit overrun_seen;
+      dwell = 8;
+      overrun_seen = 0;
+      power_up();
+      check_defaults();
+      ring.write(REG_DWELL, 16'(dwell));
+      set_fcw(0, 0, 24'($urandom));
+
+      // Find the block's clk_d2 phase from three words in a row, then clear the cadence flag that they set
+      n = now_cycle() + 10;
+      for (int j = 0; j < 3; j++) drv.rx_sched[n + j] = '{branch: 2'(j), value: random_rx(9000), idle: 0, kind: 0};
+      wait_dp(40);
+      if (sb.blk_parity < 0) begin
+        fail("clk_d2 phase not learned from the RX words");
+        return;
+      end
+      clear_flags();
+      read_status(v);
+      if (v[ST_CADENCE] || v[ST_OVERRUN]) fail($sformatf("flags not cleared: status %04h", v));
+
+      // start the engine on words in random phases
+      drv.rx_amp = 12000;
+      drv.rx_both_phases = 1;
+      run_cycle = now_cycle();
+      set_ctrl(0, 1);
+      wait_cancel();
+      note("engine started on idle RX words in both phases");
+      start = $realtime;
+      forever begin
+        wait_ns(1000);
+        read_status(v);
+        if (v[ST_OVERRUN] && !overrun_seen) fail($sformatf("meter overrun in legal traffic: status %04h", v));
+        overrun_seen |= v[ST_OVERRUN];
+        ring.read(REG_ITER, v);
+        if (v != 0) break;
+        if ($realtime - start > 40000) begin
+          fail("no iteration completed on words in both phases");
+          break;
+        end
+      end
+
+      // stop the engine, so that P+ and P- hold still while they are read
+      set_ctrl(0, 0);
+      wait_engine_stopped();
+      ring.read(REG_ITER, v);
+      note($sformatf("engine stopped after %0d iterations", v));
+      // Match both dwells to idle spans that start after the run was written
+      ring.read_wide(REG_PPLUS0, p_plus);
+      if (!sb.meter_match(p_plus, dwell, run_cycle, now_cycle(), best))
+        fail($sformatf("P+ %0d is no sum of %0d idle spans at rx_out (first candidate %0d)", p_plus, dwell, best));
+      ring.read_wide(REG_PMINUS0, p_minus);
+      if (!sb.meter_match(p_minus, dwell, run_cycle, now_cycle(), best))
+        fail($sformatf("P- %0d is no sum of %0d idle spans at rx_out (first candidate %0d)", p_minus, dwell, best));
+      note($sformatf("P+ %0d, P- %0d", p_plus, p_minus));
+      drv.rx_both_phases = 0;
+      wait_dp(LEAD + 30);
+
+      read_status(v);
+      if (v[ST_OVERRUN] && !overrun_seen) fail($sformatf("meter overrun in legal traffic: status %04h", v));
+      if (v[ST_CADENCE] || v[ST_ALIGN]) fail($sformatf("sticky flags set in legal traffic: status %04h", v));
+      note($sformatf("%0d words in phase 0, %0d in phase 1, %0d pairs across a clk_d2 edge", drv.phase_words[0],
+                     drv.phase_words[1], drv.edge_pairs));
+      if (drv.edge_pairs < 16 || drv.phase_words[0] < 64 || drv.phase_words[1] < 64)
+        sb.bench_fail("too few words in each phase or across clk_d2 edges");
+    endtask
+
     // collisions: register map errors, forwarding, cadence, align, saturation, held writes, refused access
 
     task run_collisions();

@@ -22,6 +22,7 @@ module reset_sweep_tb;
   localparam int TABLE_WINDOW = 44;
   localparam int LIVE_WINDOW = 16;
   localparam int METER_WINDOW = 8;
+  localparam int REFUSED_WINDOW = 96;
 
   localparam int KIND_DP = 0;
   localparam int KIND_CFG = 1;
@@ -933,6 +934,151 @@ module reset_sweep_tb;
     if (word !== master_word(index, addr)) fail("master word read back differs from the table");
   endtask
 
+  // Table access refused by the running engine, clk_d4 back to clk_cfg
+  realtime answer_time = -1.0;
+  realtime dp_fall_time = 0.0;
+
+  always @(posedge dut.u_ring.tbl_ack) if (answer_time < 0.0) answer_time = $realtime;
+  always @(negedge rst_dp_n) dp_fall_time = $realtime;
+
+  task automatic table_result(output logic [15:0] v);
+    int tries;
+    tries = 0;
+    forever begin
+      reg_read(REG_TBL_STATUS, v);
+      if (!v[0] || tries > 100) break;
+      tries++;
+    end
+  endtask
+
+  task automatic master_access(input bit write_access, input int index, input int addr, input logic [31:0] data,
+                               output logic [15:0] v, output logic [31:0] word);
+    reg_write(REG_TBL_ADDR, 16'(index * 256 + addr));
+    if (write_access) begin
+      reg_write(REG_TBL_DATA0, data[15:0]);
+      reg_write(REG_TBL_DATA1, data[31:16]);
+    end
+    reg_write(REG_TBL_CMD, write_access ? 16'h2 : 16'h1);
+    table_result(v);
+    table_data(word);
+  endtask
+
+  task automatic table_data(output logic [31:0] word);
+    logic [15:0] v;
+    reg_read(REG_TBL_DATA0, v);
+    word[15:0] = v;
+    reg_read(REG_TBL_DATA1, v);
+    word[31:16] = v;
+  endtask
+
+  task automatic refused_case(int kind, int offset, bit read_access);
+    int index;
+    int addr;
+    int other;
+    int status;
+    int tries;
+    logic [31:0] old_word;
+    logic [31:0] other_word;
+    logic [31:0] new_word;
+    logic [31:0] data_before;
+    logic [31:0] word;
+    logic [15:0] v;
+    logic [15:0] rdata;
+    bit shown_done;
+    start_state(0);
+
+    // Hold the idle marks low, so that no dwell ends and no update pass rewrites the masters during the case
+    framer_idle = 0;
+    index = rand_range(0, WORDS - 1);
+    addr = rand_range(1, 255);
+    other = addr ^ rand_range(1, 255);
+    old_word = rand32();
+    other_word = master_word(index, other);
+    if (other_word == old_word) old_word = ~old_word;
+    new_word = rand32();
+    if (new_word == old_word) new_word = ~old_word;
+
+    // Write the old word and read it back, then read another address, so that the engine holds another word
+    master_access(1, index, addr, old_word, v, word);
+    if (v[2:0] !== 3'b100) fail($sformatf("write of the old word ends with tbl_status %04h", v));
+    master_access(0, index, addr, 0, v, word);
+    if (v[2:0] !== 3'b100 || word !== old_word) fail($sformatf("old word reads %08h, tbl_status %04h", word, v));
+    master_access(0, index, other, 0, v, word);
+    if (v[2:0] !== 3'b100 || word !== other_word) fail($sformatf("other word reads %08h, tbl_status %04h", word, v));
+    data_before = read_access ? other_word : new_word;
+
+    // Start the engine
+    reg_write(REG_CTRL, 16'h2);
+    tries = 0;
+    while (!dut.engine_busy && tries < 2000) begin
+      @(posedge clk_dp);
+      tries++;
+    end
+    if (!dut.engine_busy) fail("engine not busy after run was written");
+
+    // Request the access, and start the reset in the swept clk_dp cycle from the one in which the datapath takes it
+    answer_time = -1.0;
+    reg_write(REG_TBL_ADDR, 16'(index * 256 + addr));
+    if (!read_access) begin
+      reg_write(REG_TBL_DATA0, new_word[15:0]);
+      reg_write(REG_TBL_DATA1, new_word[31:16]);
+    end
+    fork
+      frame(0, REG_TBL_CMD, read_access ? 16'h1 : 16'h2, status, rdata);
+      begin
+        @(posedge dut.tbl_pending);
+        repeat (offset) @(posedge clk_dp);
+        pulse_in(kind, 1);
+      end
+    join
+    if (status != RING_OK) fail($sformatf("tbl_cmd answered status %0d", status));
+    settle();
+
+    // Expect the access refused, or served after the datapath reset. A ring reset clears the outcome.
+    table_result(v);
+    table_data(word);
+    shown_done = v[2:0] === 3'b100;
+    if (kind != KIND_DP) begin
+      outcome = "cleared";
+      if (v !== 16'h0) fail($sformatf("tbl_status reads %04h after rst_cfg_n", v));
+    end else if (v[2:0] === 3'b010) begin
+      outcome = "refused";
+      if (word !== data_before) fail($sformatf("refused access changed tbl_data from %08h to %08h", data_before, word));
+    end else if (shown_done) begin
+      outcome = "done";
+      if (read_access && word !== old_word)
+        fail($sformatf("read across rst_dp_n ends done with %08h, the table holds %08h", word, old_word));
+
+      // A refusal may be served again only if the pin fell within one clk_cfg cycle of it
+      if (answer_time >= 0.0 && answer_time < dp_fall_time && dp_fall_time - answer_time >= 2.0 * CFG_HALF)
+        fail($sformatf("access refused %0.1f ns before rst_dp_n fell ends done", dp_fall_time - answer_time));
+    end else begin
+      outcome = "other";
+      fail($sformatf("access across rst_dp_n ends with tbl_status %04h", v));
+    end
+
+    // Stop the engine, then hold the table to the outcome
+    reg_write(REG_CTRL, 16'h0);
+    wait_engine_stopped(20000);
+    settle();
+    word = master_word(index, addr);
+    if (!read_access && word === new_word) begin
+      outcome = {outcome, "_new"};
+      if (kind == KIND_DP && !shown_done) fail("write reached the table but was not shown done");
+    end else if (word === old_word) begin
+      if (!read_access) outcome = {outcome, "_old"};
+      if (kind == KIND_DP && !read_access && shown_done) fail("write shown done but the table keeps the old word");
+    end else begin
+      fail($sformatf("master word %08h is neither old %08h nor new %08h", word, old_word, new_word));
+    end
+
+    // Read the word back through the ring
+    master_access(0, index, addr, 0, v, word);
+    if (v[2:0] !== 3'b100) fail($sformatf("read back ends with tbl_status %04h", v));
+    if (word !== master_word(index, addr)) fail($sformatf("read back gives %08h, the table holds %08h", word, master_word(index, addr)));
+    framer_idle = 1;
+  endtask
+
   // Live-table rewrite, clk_d4 to clk_d2
   task automatic live_case(int kind, int offset);
     int pick;
@@ -1149,6 +1295,29 @@ module reset_sweep_tb;
           end
         join
       end
+      "refused_write", "refused_read": begin
+        framer_idle = 0;
+        reg_write(REG_CTRL, 16'h2);
+        while (!dut.engine_busy) @(posedge clk_dp);
+        reg_write(REG_TBL_ADDR, 16'h0001);
+        fork
+          frame(0, REG_TBL_CMD, 16'h1, status, rdata);
+          begin
+            @(posedge dut.tbl_pending);
+            while (!dut.u_ring.tbl_ack) begin
+              @(posedge clk_dp);
+              cycles++;
+            end
+            while (dut.u_ring.access != 0 || dut.u_ring.tbl_ack_sync) begin
+              @(posedge clk_dp);
+              cycles++;
+            end
+          end
+        join
+        reg_write(REG_CTRL, 16'h0);
+        wait_engine_stopped(20000);
+        framer_idle = 1;
+      end
       "live": begin
         reg_write(REG_CMD, 16'h1);
         repeat (10) @(dut.wr_req);
@@ -1233,6 +1402,8 @@ module reset_sweep_tb;
           "snapshot": snapshot_case(kind, offset);
           "table": table_case(kind, offset, 0);
           "table_read": table_case(kind, offset, 1);
+          "refused_write": refused_case(kind, offset, 0);
+          "refused_read": refused_case(kind, offset, 1);
           "live": live_case(kind, offset);
           default: meter_case(kind, offset);
         endcase
@@ -1281,6 +1452,7 @@ module reset_sweep_tb;
       "snapshot": window = SNAPSHOT_WINDOW;
       "table": window = TABLE_WINDOW;
       "table_read": window = TABLE_WINDOW;
+      "refused_write", "refused_read": window = REFUSED_WINDOW;
       "live": window = LIVE_WINDOW;
       "meter": window = METER_WINDOW;
       default: window = 0;
