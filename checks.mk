@@ -14,8 +14,8 @@ corner_libs = $(foreach vt,LVT RVT SLVT,$(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nld
   $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib) \
   $(LIB_DIR)/fakeram7_256x32.lib $(LIB_DIR)/fakeram_256x64.lib
 
-.PHONY: ci check-bench check-early check-reset check-reset-sweep clock-tables check-clocks check-slvt check-scan check-latency check-views checks \
-  picture port-table
+.PHONY: ci check-bench check-early check-reset check-reset-sweep check-overrun-proof clock-tables check-clocks check-slvt check-scan \
+  check-latency check-views checks picture port-table
 
 # The test command: function checks, the flow through global placement and its checks
 ci:
@@ -42,6 +42,10 @@ check-reset:
 SWEEP_SEED ?= 20261225
 check-reset-sweep:
 	cd $(CHECK_SOURCE) && scripts/reset_sweep.sh rtl/files.f $(CHECKS)/reset_sweep $(SWEEP_SEED)
+
+# Prove that no port sequence sets the meter overrun flag (abc pdr, about 20 minutes on one thread)
+check-overrun-proof:
+	cd $(CHECK_SOURCE)/formal && sby -f -d $(CHECKS)/overrun_proof pimc_overrun.sby
 
 # Clock trees and crossings at one corner, on the final layout
 CLOCK_TABLES = $(foreach corner,SS FF,$(REPORTS)/clocks/crossings_$(corner).tsv)

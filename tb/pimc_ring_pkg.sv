@@ -61,6 +61,14 @@ package pimc_ring_pkg;
       return h[15:12] == 4'(NODE_ID) && !h[10];
     endfunction
 
+    // No port sequence can set the overrun bit, so every status answer is checked
+    function bit is_status_answer(int frame);
+      logic [15:0] request;
+      request = frame_header[frame];
+      return is_request(request) && request[11] && request[7:0] == REG_STATUS && header_seen.exists(frame) &&
+             reply_header[frame][9:8] == 2'(RING_OK);
+    endfunction
+
     // Words sent just before the pin falls, or just after it rises, may or may not pass
     function bit lax(longint sent_cycle);
       if (sent_cycle + 2 >= reset_fall && sent_cycle <= reset_fall) return 1;
@@ -97,6 +105,8 @@ package pimc_ring_pkg;
           if (!(is_request(frame_header[w.frame]) && frame_header[w.frame][11]) && out_data != w.data)
             fail($sformatf("data %04h of frame %04h became %04h", w.data, frame_header[w.frame], out_data));
           reply_data[w.frame] = out_data;
+          if (is_status_answer(w.frame) && out_data[ST_OVERRUN])
+            fail($sformatf("status %04h shows a meter overrun", out_data));
           if (!frame_lost.exists(w.frame)) begin
             if (is_request(frame_header[w.frame])) frames_answered++;
             else frames_forwarded++;

@@ -170,6 +170,7 @@ module pimc_tb;
       default: bench.fail($sformatf("unknown test %s", name));
     endcase
     bench.wait_dp(60);
+    bench.final_status();
   endtask
 
   // Fresh models for one run

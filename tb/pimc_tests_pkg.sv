@@ -115,6 +115,14 @@ package pimc_tests_pkg;
       ring.read(REG_STATUS, v);
     endtask
 
+    // Read the sticky flags before the next reset clears them
+    task final_status();
+      logic [15:0] v;
+      ring.wait_up();
+      read_status(v);
+      note($sformatf("final status %04h", v));
+    endtask
+
     // Oscillator settings are changed with TX stopped, so that every later word sees them
     task set_fcw(logic [23:0] f0, logic [23:0] f1, logic [23:0] fm);
       int saved;
