@@ -48,6 +48,25 @@ rst_cfg_n or by both resets landed whole in 75 cases and was dropped whole in 13
 between 14 and 239 of the 256 addresses new, each of them whole. RX words resumed at most 71 clk_dp cycles after
 rst_dp_n rose, against the 80 that the specification allows.
 
+Refused table access
+--------------------
+
+The groups refused_write and refused_read were added later (``runs/defects.rst``). Each starts a table access that
+the running engine refuses, and starts each reset in every clk_dp cycle of a 96-cycle window from the cycle in
+which the datapath takes the request, since one refused transfer takes 81 cycles. With the same seed on the RTL of
+commit de0b13a the sweep ran 1,279 cases and all passed, in 144 s:
+
+============== ========== ========== ==========
+Group          rst_dp_n   rst_cfg_n  Both
+============== ========== ========== ==========
+refused_write  96 of 96   96 of 96   96 of 96
+refused_read   96 of 96   96 of 96   96 of 96
+============== ========== ========== ==========
+
+With rst_dp_n, 93 writes and 92 reads ended refused with the table unchanged. The others, where the reset cleared
+the acknowledge before the ring took it, were served after the reset and ended done. On the RTL of commit f956fea
+40 of these cases failed.
+
 Bench gaps
 ----------
 

@@ -1,0 +1,82 @@
+Meter handoff and refused table access
+======================================
+
+Two faults of release 1.1's RTL were found by simulation after its sign-off and are fixed in commit de0b13a. Both
+are mended in the RTL, each has a test that fails on the earlier RTL (commit f956fea) and passes on the fixed one,
+and the block was laid out again from RTL (run defect-fix below).
+
+Meter words lost between phases
+-------------------------------
+
+The meter front end hands rx_out from clk_dp to clk_d2 through the same staging register as the TX capture. That
+register pairs the clk_dp cycles of a clk_d2 cycle by the phase counter, and the TX capture feeds it one register
+after its port, so its pairing agrees with the RX port register's. rx_out is five clk_dp registers after the RX port
+register, an odd number, so the meter's handoff paired the second word of one clk_d2 cycle with the first word of
+the next. An RX word in phase 1 followed by one in phase 0 of the next clk_d2 cycle, which the cadence rule allows,
+lost the second word in the meter and set status bit 4. With words in random phase, dwell powers came out wrong, so
+the engine tuned on wrong powers.
+
+The fix registers rx_out once more on clk_dp ahead of the handoff (36 flip-flops), so the pairing agrees again. The
+TX capture is the only other place where a clk_dp stream is paired into clk_d2 cycles, and its pairing was right.
+
+The bench run ``meter_idle,meter_phases`` drives idle RX words in random phase, about 1,150 of them one clk_dp
+cycle after the previous word across a clk_d2 edge, with the engine running, and checks status bit 4 and P+ and P−
+against the meter model. ``signoff run signoff/pimc.toml --only lock,design,bench`` on the RTL of f956fea:
+
+::
+
+    FAIL  bench        15 of 16 items passed, 57 s
+    [49904000] error: meter_phases: meter overrun in legal traffic: status 0012
+    [61484000] error: meter_phases: P+ 13649151 is no sum of 8 idle spans at rx_out (first candidate 5366880)
+    [61604000] error: meter_phases: P- 9625601 is no sum of 8 idle spans at rx_out (first candidate 5366880)
+
+and on de0b13a:
+
+::
+
+    PASS  bench        16 of 16 items passed, 56 s
+    [61214000] meter_phases: 2878 words in phase 0, 2870 in phase 1, 1154 pairs across a clk_d2 edge
+
+Refused table access met by rst_dp_n
+------------------------------------
+
+The clk_d4 server cleared the refused outcome together with the acknowledge on rst_d4. When the ring's
+synchronizer had already taken the acknowledge, the ring then read the cleared outcome and ended the access as
+done. A write was lost, and a read returned the word of the last served read. The fix keeps the outcome through
+rst_d4, as the table read word already was. The status snapshot is the one other value that the ring takes after
+its synchronizer has seen an acknowledge, and it was reset by rst_d4 in the same way, so it is now kept through the
+reset too and its clock gate no longer opens for the reset. The first snapshot after the reset carries the reset
+status.
+
+The reset sweep gains the groups refused_write and refused_read. Each sets up a word W and a different last-read
+word, starts the engine so that it refuses the access, and starts each reset in every clk_dp cycle of a 96-cycle
+window from the cycle in which the datapath takes the request (one refused transfer takes 81). ``make
+check-reset-sweep SWEEP_SEED=20261225`` on f956fea:
+
+::
+
+    refused_write rst_dp_n       96     78     18
+    refused_read  rst_dp_n       96     74     22
+    [41260.046 ns] error: refused_write rst_dp_n offset 1: write shown done but the table keeps the old word
+    [99670.046 ns] error: refused_read rst_dp_n offset 4: read across rst_dp_n ends done with 13cb9b82, the table holds 592d9b1d
+    1279 cases, 1239 passed, 40 failed
+
+and on de0b13a every case passes (1,279 of 1,279, 144 s). With rst_dp_n, 93 writes and 92 reads ended refused with
+the table unchanged, and the rest, where the reset cleared the acknowledge before the ring took it, were served
+after the reset and ended done with the new word written or the table's word read.
+
+Mutants
+-------
+
+``signoff run signoff/pimc.toml --only lock,design,bench,mutants`` on de0b13a with the new bench caught 30 of 30
+mutants (7 proved equivalent, 2 set aside) and 20 of 20 control mutants (2 proved equivalent). ``meter_phases``
+caught one that inverts the branch select of the meter's held words. The draw follows the source text, and this one
+did not include the mutant that holds the snapshot's overrun bit at 0, which survived earlier draws.
+
+Not checked
+-----------
+
+- No test isolates the snapshot half of the second fix. The existing snapshot group passes on both RTLs.
+- With rst_cfg_n or both resets, the new sweep groups check only the table contents and tbl_status, because the
+  ring reset clears the outcome.
+- The meter sees words in both phases only with the canceller off (meter_phases). The workload drives one phase.

@@ -158,11 +158,14 @@ unless the row names another run. Release 1.1 figures come from run clean-3 (com
 - The ECO routes the nets of its neighbours again (the rule of `flow/eco.tcl` against DRT-1231), and the clock leaves
   with new sinks are routed again whole, so start wiring and leaf delays move slightly. Sign-off's `frozen` check
   keeps ports, pins, pin order, outline, placement and clock tree, not wiring.
-- Two mutants survive. One holds the meter-overrun bit of the status snapshot at 0; no traffic, legal or not, can
-  set that flag, because the RX path drops a second word in a clk_d2 cycle and the back end visits each branch
-  as often as the front end can fill it. The other clears the phase counter to 1 instead of 0, which only shortens
-  one divided cycle at a reset; zero-delay simulation shows nothing at the ports, and the RTL assertion for short
-  clk_d2 cycles catches it in the bench runs, which the mutant simulation leaves out. Both survive on release 1.1 too.
+- The mutant draw follows the source text. The draw on commit de0b13a caught 30 of 30 and 20 of 20 control
+  mutants (`runs/defects.rst`). A mutant that holds the meter-overrun flag at 0 can never be caught, because no
+  input sets the flag: `make check-overrun-proof` proves with SymbiYosys that neither of its two sources is ever 1
+  after a first rst_dp_n of minimum length, for every sequence at the ports (about 20 minutes on one thread, so it
+  runs outside CI), and the bench fails any run in which a status read shows the flag. The proof reads the RTL with
+  its simulation assertions left out and treats the synchronizers as ideal. Earlier draws also drew a mutant that
+  clears the phase counter to 1 instead of 0, which survived: it shortens one divided cycle at a reset, which the
+  RTL assertion for short clk_d2 cycles catches in the bench runs but the mutant simulation leaves out.
 - The sign-off bench does not check that iter wraps at 65,536, that each cmd.copy write gives exactly one copy,
   or the transfer-in-flight status bit. The reset sweep checks them (`runs/reset_sweep.rst`), iter by presetting
   it to 65,534. No bench runs any TAPS other than 3.
@@ -184,7 +187,7 @@ unless the row names another run. Release 1.1 figures come from run clean-3 (com
 ## Using the repository
 
 You need the installed `signoff` command (the project's sign-off tool), OpenROAD-flow-scripts at `$FLOW_HOME`
-with its ASAP7 platform, OpenROAD, Yosys with `read_slang` and its ABC, Verilator 5, Icarus Verilog, KLayout with
+with its ASAP7 platform, OpenROAD, Yosys with `read_slang` and its ABC, Verilator 5, Icarus Verilog, SymbiYosys, KLayout with
 its Python module, Python 3 and `patch`. Make `build/` a link to a folder with room for about 60 GB before you
 start; detailed routing and each ECO routing pass need about 28 GB of memory.
 
@@ -198,6 +201,7 @@ start; detailed routing and each ECO routing pass need about 28 GB of memory.
 | `make views` | the hand-off set in `build/views/` (`doc/integration.rst`) |
 | `make signoff` | from RTL to GDS, the hand-off views, the stage record, sign-off (`signoff/pimc.toml`, recorded) and the project's checks |
 | `make checks` | the project's own checks on the final database: four-state reset, reset sweep, floorplan and utilization, clock trees and crossings, SLVT share, scan flush, latencies, read-back of the hand-off views |
+| `make check-overrun-proof` | the proof that no port sequence sets the meter-overrun flag (SymbiYosys, `formal/`, about 20 minutes on one thread) |
 | `make power-breakdown`, `make stage-power` | the power of a sign-off run by kind, unit, clock domain and threshold (`POWER_SIGNOFF` names its folder), and an estimate at a placed stage for judging a measure (`STAGE_ODB`) |
 | `make picture`, `make port-table` | the pictures in `doc/images/` and the port table `doc/ports.rst`, from the final database (`FINAL_RESULTS`) |
 
@@ -206,6 +210,7 @@ start; detailed routing and each ECO routing pass need about 28 GB of memory.
 | `rtl/` | SystemVerilog, one module per file, `rtl/files.f` in compile order |
 | `tb/`, `tests/` | self-checking testbench, the reset sweep bench (`tb/sweep/`), model vectors, the four-state reset bench and check self-tests |
 | `model/` | bit-exact reference model and vector generator |
+| `formal/` | the meter-overrun proof: its harness and SymbiYosys script |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | flow settings and Tcl for floorplan, pins, power grid, scan, clock tree, ECO and views |
 | `eco/` | the scripts of a functional ECO on the final database (netlist difference, patch placement, repair and routing) and their make fragment; release 1.1's patch is folded into the sources |
