@@ -145,6 +145,13 @@ Release 1.0's chains 0, 1, 4 and 7 are 588, 666, 789 and 926 long.
 Caveats
 -------
 
+- Release 1.1 has two RTL faults that the sources have since fixed (``runs/defects.rst``) and that no released
+  layout carries yet. Its meter drops an RX word that comes one clk_dp cycle after the previous one, across a
+  clk_d2 edge, and sets status bit 4, so the tuner can work from wrong powers. Keep consecutive RX words at least
+  two clk_dp cycles apart to avoid it. A table access that the running engine refuses can end with ``done`` when
+  rst_dp_n falls while the refusal crosses back, with a write lost or a read returning the previous read's word.
+  Do not assert rst_dp_n while a table access is pending, or repeat the access after the reset.
+
 - The SRAMs (fakeram7_256x32 and fakeram_256x64) have typical timing views only. Paths through them carry 10%
   derates each way in every corner and are estimates.
 - Sign-off analyses every fakeram7_256x32 at the live table's 3 mW, because its per-macro power setting is keyed

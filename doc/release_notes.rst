@@ -1,6 +1,22 @@
 Release notes
 =============
 
+Next release
+------------
+
+The sources fix two faults of release 1.1's RTL, which are described with their tests in ``runs/defects.rst``:
+
+- The meter front end registers rx_out once more on clk_dp before its clk_d2 handoff. Release 1.1 dropped from
+  the meter an RX word that came one clk_dp cycle after the previous one across a clk_d2 edge, which the cadence
+  rule allows, and set status bit 4 (meter overrun).
+- The refused outcome of a table access and the status snapshot are kept through the datapath reset. In release
+  1.1 a table access refused by the running engine and met by rst_dp_n could end with ``done``, with a write lost
+  or a read returning the word of the previous read.
+
+The interface page also gives several rules that it left open before: outputs while rx_out_valid is low, where each
+setting of a new set first acts, the bounds of the settings and table transfers, ignored register bits, and the
+rules of tbl_cmd, the busy bit and the snapshot. The new layout is not signed off yet (see the README).
+
 Release 1.1
 -----------
 
