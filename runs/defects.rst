@@ -73,6 +73,50 @@ mutants (7 proved equivalent, 2 set aside) and 20 of 20 control mutants (2 prove
 caught one that inverts the branch select of the meter's held words. The draw follows the source text, and this one
 did not include the mutant that holds the snapshot's overrun bit at 0, which survived earlier draws.
 
+Layout
+------
+
+Run defect-fix is ``make signoff NUM_CORES=8 RUN_NAME=defect-fix`` in a clean clone of commit de0b13a with an empty
+build folder. The fixed RTL synthesized to 6,197 flip-flops (release 1.1: 6,161), and the stages ran as follows:
+
+============== ======== =====================================================================================
+Stage          Time     Result
+============== ======== =====================================================================================
+synth          264 s
+floorplan      125 s    release 1.1's core, 262.548 x 119.340 um
+global_place   353 s
+place          297 s
+cts            985 s    chains ordered by leaf (leaf changes 3,213 to 326), 8,270 and 45 hold buffers
+route          3,644 s
+final          290 s    setup +12.4 ps and hold +28.9 ps at SS
+eco            5,348 s  8 leaves split, 54 cells changed, setup +20.0 ps after repair; routing not clean
+============== ======== =====================================================================================
+
+The slow repair pass routed again the 1,384 nets of the 717 changed and neighbouring cells. Its detailed routing
+stopped in the second optimization iteration with 553 violations left:
+
+::
+
+    [ERROR DRT-1231] Pin u_tap_delay.tap_x\[31\]$_DFF_P_/D does not have access point
+
+The pin's net, u_mixer.x0_i[15], was not among the nets routed again and kept its wires, so the router stopped when
+it ripped up a kept net. The flow then freed the 129 nets near that cell and routed again, which stopped on two
+other pins of kept nets (u_tap_delay.tap_x[20]/D and u_engine.tbl_rdata[25]/SI). A third attempt with 273 more
+nets ran all 64 iterations and ended with 878 violations, mostly M2 end-of-line keep-out (417) and M1 and M2
+spacing. The stage did not check the count and passed, so the run was stopped in the fast pass.
+
+The same pass was then replayed on the same database (FLOW_VARIANT=exp) with the stored access points of every pin
+of the 9,290 cells on nets without wires cleared (38,626 pins) before routing. It reached the same 6,081 and 553
+violations and stopped on the same pin in the same iteration after 1,545 s, so stale access points are not the
+cause. Routing every signal net again from its guide, which release 1.2's passes fell back to, did not stop.
+
+The flow now routes every signal net again as soon as the partial routing stops, and fails a repair stage whose
+routing ends with violations (commit a8922fa). ``tclsh tests/route_retry_selftest.tcl`` reads 0 from a clean
+run's output and 878 from the stalled one, and fails on output without a count.
+
+Run defect-fix-2 is ``make eco NUM_CORES=8`` in the same clone, updated to commit a8922fa: every stage up to final
+kept its key, and the slow repair pass ran again with the new rule.
+
 Not checked
 -----------
 

@@ -666,6 +666,9 @@ so the repair passes should first destroy and route again only the nets at the p
 every net only if that fails. A checkout of a9dcd74 with the same build folder resumes at the first stage without
 a key, eco_hold here, since a stopped stage writes no key.
 
+The run was not resumed: its build folder was gone in the next session, and main moved on to the fixed RTL. Run
+defect-fix (``runs/defects.rst``) tried the narrower rerouting suggested above, and it did not work.
+
 Runs at the tree stage
 ----------------------
 

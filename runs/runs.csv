@@ -25,3 +25,5 @@ release-1.1-finish,the routed first ECO pass of run release-1.1,final report GDS
 eco-tail,the routed first ECO pass of run release-1.1 with the ECO scripts of commit cd24fde,routed ECO passes route and sign-off of slack electrical frozen (only pending rows failed),4.7,0,4.9,0,0,11178,release.rst
 clean-3,RTL of release 1.0 and the release 1.1 patch at commit cd24fde,make -j2 signoff from an empty build (release 1.0 and release 1.1 SIGNOFF PASS),4.7,0,4.9,0,0,11178,release.rst
 baseline,release 1.1's RTL folded into the sources at commit a001aa5 with the flow unchanged,make signoff from an empty build (SIGNOFF PASS; check-clocks missed clk_dp skew),8.7,0,5.6,0,0,11172,release.rst
+defect-fix,fixed RTL with the release 1.2 measures at commit de0b13a,make signoff from an empty build stopped after the slow repair pass (its routing ended with 878 violations),20.0,0,,,878,,defects.rst
+exp-access,run defect-fix slow repair pass replayed with stored access points cleared,detailed routing stopped on DRT-1231 at the same pin and iteration,20.0,0,,,553,,defects.rst

@@ -19,26 +19,38 @@ net distance. The 14 SRAMs are outlined in white in the north and south rows, an
 
 ## Status
 
-Main carries release 1.1's function in its sources: the patch that release 1.1 applied as an ECO (specification,
-interface, model, bench, RTL, reset sweep and `design.json`) is folded in, and `make signoff` builds that
-function from RTL to GDS. Release 1.2 lays it out again for lower standard-cell power on release 1.1's outline and
-pins. It is not signed off: its clean-checkout `make signoff` (run release-1.2, commit a9dcd74) ran every stage
-through the slow repair pass and was in the fast one when this README was written, so no release 1.2 sign-off
-figure is recorded yet (`runs/release.rst`). Both repair passes stopped routing on DRT-1231 and routed every net
-again, about 45 minutes each. The release 1.2 measures are seven clock gates for registers that
-load on few edges, BUFx8 leaf buffers, scan chains ordered by clock leaf after the tree, a threshold swap after
-routing, and a shift-mode port hold stage (`runs/power.rst`). At the tree stage its clock group read 3.30 mW
-against the baseline's 4.01 mW, and the threshold swap, tried on release 1.1's final database, took its standard
-cells from 18.937 to 18.349 mW. The goal `cell_power_mw` is 88% of release 1.1's 18.955 mW, 16.680 mW.
+Release 1.1 (commit cd24fde) is the signed-off release. Main carries its function with two RTL faults fixed
+(commit de0b13a, `runs/defects.rst`): the meter lost an RX word that came one clk_dp cycle after the previous one
+across a clk_d2 edge and set status bit 4, and a table access refused by the running engine and met by rst_dp_n
+could end with `done`, with a write lost or a read returning the previous read's word. Each fix has a test that
+fails on the earlier RTL and passes on main, and a proof shows that no port sequence sets the meter-overrun flag
+(`make check-overrun-proof`). The integration notes give release 1.1's workarounds.
 
-Run baseline, the first full build of the folded sources with the flow unchanged (`make signoff` from an empty
-build at commit a001aa5), ended `SIGNOFF PASS pimc: 27 passed` with 18.863 mW of standard-cell power, setup +8.7 ps
-and hold +5.6 ps. Its project checks passed but one: `make check-clocks` read 105.7 ps of skew in clk_dp and
-clk_d4 at SS against 80 ps, from one flip-flop on a leaf that the slow repair pass split for slew. Its floorplan,
-solved from the netlist's area, came out 2.4 um narrower than release 1.1's, so the floorplan now keeps release
-1.1's core. The figures in the table below are those of releases 1.1 and 1.0, from the runs named there. CI (`make ci`,
-`.ci/run` in a clone with an empty build and HOME) passed 4 of 4 at commit a9dcd74 in 18.6 min and at commit
-946d6f2 in 21.7 min.
+The fixed RTL is not laid out to sign-off yet. Main also carries the release 1.2 power measures (seven clock gates
+for registers that load on few edges, BUFx8 leaf buffers, scan chains ordered by clock leaf after the tree, a
+threshold swap after routing and a shift-mode port hold stage, `runs/power.rst`), so its layout is a new one from
+RTL. Its clean-checkout `make signoff` (run defect-fix, commit de0b13a, `runs/defects.rst`) ran synthesis to the
+routed final report in 1 h 39 min, setup +12.4 ps at SS there. The slow repair pass that follows stopped three
+times on DRT-1231, at pins of nets that the repair had not touched, and its last attempt ended 64 routing
+iterations with 878 violations, so the run was stopped in the fast pass. A repair stage now routes every signal
+net again as soon as the partial routing stops, and fails unless routing ends clean (commit a8922fa).
+Run defect-fix-2 repeats the slow repair pass with that rule on run defect-fix's routed database. The cell power goal `cell_power_mw` (at most 16.680 mW, 88% of release 1.1's
+18.955 mW) is not judged on any layout yet.
+
+| check on main | result | commit and run |
+|---|---|---|
+| bench (`signoff run --only lock,design,bench`) | 16 of 16 items, `meter_phases` included | 24d4ab4 |
+| mutants | 30 of 30 and 20 of 20 control mutants caught | de0b13a with the new bench |
+| reset sweep | 1,279 of 1,279 (seed 20261225) | de0b13a |
+| four-state reset | 4 of 4 | de0b13a |
+| meter-overrun proof | PASS in 1,186 s on one thread | 24d4ab4 |
+| CI (`.ci/run`, empty build and HOME) | 4 passed, 0 failed, 20.6 min (beside run defect-fix) | 24d4ab4 |
+
+Run baseline, the first full build of release 1.1's function from RTL with the flow unchanged (`make signoff` from
+an empty build at commit a001aa5), ended `SIGNOFF PASS pimc: 27 passed` with 18.863 mW of standard-cell power,
+setup +8.7 ps and hold +5.6 ps. Its project checks passed but one: `make check-clocks` read 105.7 ps of skew in
+clk_dp and clk_d4 at SS against 80 ps, from one flip-flop on a leaf that the slow repair pass split for slew. The
+figures in the table below are those of releases 1.1 and 1.0, from the runs named there.
 
 Releases 1.0 and 1.1 rebuild from their own commits, each in a clean checkout with `build/` linked to an empty
 folder:
@@ -71,8 +83,8 @@ stated margin of 5 ps (release 1.0: +3.1 ps and +1.5 ps).
 Release 1.0 is commit 1eb08fd, signed off by run clean-2 (`make signoff` from an empty build, `SIGNOFF PASS pimc:
 27 passed`) and run release-1.0b (`--release`, `SIGNOFF PASS pimc: 28 passed`).
 
-Open (`tb/pending`, the one list of open items): release 1.2's sign-off (`release_1_2_signoff`) and its cell
-power goal (`cell_power_goal`), not judged yet, and `master_table_power`, a limit of the sign-off command: `power.macro_mw` is keyed by macro
+Open (`tb/pending`, the one list of open items): the sign-off of the fixed RTL's layout (`fixed_rtl_signoff`), the
+cell power goal (`cell_power_goal`), not judged yet, and `master_table_power`, a limit of the sign-off command: `power.macro_mw` is keyed by macro
 master, and the live and master tables share fakeram7_256x32, so all twelve are analysed at the live table's 3 mW
 instead of 1 mW for each of the six master tables. Sign-off reads 75.65 mW for release 1.0 and 75.68 mW for
 release 1.1. At the specified figures the power is 12 mW lower, derived by taking 2 mW off each master table, not
@@ -86,7 +98,10 @@ hand-off views with their read-back, the crossing report and the integration not
 Closed for release 1.1: the specification, interface, model, bench, RTL and reset sweep of the change, the shift
 mode's correlation at SS and FF with the 5 ps margin at the ring inputs, the ECO stage with its frozen check, its
 sign-off and release runs, the views, crossing report and project checks on its database, the reissued integration
-notes, and CI on the patched copy.
+notes, and CI on the patched copy. Closed on main, not yet in a released layout: the fixes of the meter handoff and of
+the refused table access with their bench test and sweep groups, the meter-overrun proof, and the interface rules
+that the page left open before (outputs while rx_out_valid is low, where each setting of a new set first acts, the
+transfer bounds, ignored register bits, table-access and status rules).
 
 ## Targets and results
 
