@@ -44,7 +44,7 @@ Run defect-fix-2 repeats the slow repair pass with that rule on run defect-fix's
 | reset sweep | 1,279 of 1,279 (seed 20261225) | de0b13a |
 | four-state reset | 4 of 4 | de0b13a |
 | meter-overrun proof | PASS in 1,186 s on one thread | 24d4ab4 |
-| CI (`.ci/run`, empty build and HOME) | 4 passed, 0 failed, 20.6 min (beside run defect-fix) | 24d4ab4 |
+| CI (`.ci/run`, empty build and HOME) | 4 passed, 0 failed, 20.6 min (beside run defect-fix) and 20.3 min (beside run defect-fix-2) | 24d4ab4, ab0a8e0 |
 
 Run baseline, the first full build of release 1.1's function from RTL with the flow unchanged (`make signoff` from
 an empty build at commit a001aa5), ended `SIGNOFF PASS pimc: 27 passed` with 18.863 mW of standard-cell power,
