@@ -115,7 +115,20 @@ routing ends with violations (commit a8922fa). ``tclsh tests/route_retry_selftes
 run's output and 878 from the stalled one, and fails on output without a count.
 
 Run defect-fix-2 is ``make eco NUM_CORES=8`` in the same clone, updated to commit a8922fa: every stage up to final
-kept its key, and the slow repair pass ran again with the new rule.
+kept its key, and the slow repair pass ran again with the new rule. The repair was the same (54 cells changed,
+1,384 nets routed again), and the partial routing stopped on the same pin. Routing every signal net again then ran
+all 64 iterations and did not converge, and the stage failed after 4,333 s:
+
+::
+
+    Number of violations: 25566, 4166, 3149, 558, 435, then 434 in every later iteration
+    Error: eco.tcl, 209 ECO: detailed routing ended with 434 violations
+
+The 434 violations are spread over the die: 338 on M2, 213 end-of-line keep-out, 124 metal spacing and 61 shorts,
+91 of them against a supply net, most on nets that the repairs created. The route stage had routed the same
+placement clean (25,091, 3,782, 2,750, 126, 6, 0), so the difference lies in how the repair pass sets up its
+routing: its global route is incremental in a session that reads the routed database, and it calls detailed
+routing with its own arguments. Comparing the two on the repair pass's database is the next step.
 
 Not checked
 -----------

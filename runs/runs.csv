@@ -27,3 +27,4 @@ clean-3,RTL of release 1.0 and the release 1.1 patch at commit cd24fde,make -j2 
 baseline,release 1.1's RTL folded into the sources at commit a001aa5 with the flow unchanged,make signoff from an empty build (SIGNOFF PASS; check-clocks missed clk_dp skew),8.7,0,5.6,0,0,11172,release.rst
 defect-fix,fixed RTL with the release 1.2 measures at commit de0b13a,make signoff from an empty build stopped after the slow repair pass (its routing ended with 878 violations),20.0,0,,,878,,defects.rst
 exp-access,run defect-fix slow repair pass replayed with stored access points cleared,detailed routing stopped on DRT-1231 at the same pin and iteration,20.0,0,,,553,,defects.rst
+defect-fix-2,fixed RTL at commit a8922fa (same stage keys through final as defect-fix),make eco: the slow repair pass routed every net again after DRT-1231 and failed at 434 violations,20.0,0,,,434,,defects.rst

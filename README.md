@@ -34,7 +34,7 @@ routed final report in 1 h 39 min, setup +12.4 ps at SS there. The slow repair p
 times on DRT-1231, at pins of nets that the repair had not touched, and its last attempt ended 64 routing
 iterations with 878 violations, so the run was stopped in the fast pass. A repair stage now routes every signal
 net again as soon as the partial routing stops, and fails unless routing ends clean (commit a8922fa).
-Run defect-fix-2 repeats the slow repair pass with that rule on run defect-fix's routed database. The cell power goal `cell_power_mw` (at most 16.680 mW, 88% of release 1.1's
+Run defect-fix-2 repeated the slow repair pass with that rule on run defect-fix's routed database: the partial routing stopped on the same pin, and routing every signal net again went from 25,566 to 434 violations and stayed there for 58 iterations, so the stage failed on its new check. The route stage had routed the same nets clean in six iterations, so the repair pass's routing set-up is the next thing to compare. The cell power goal `cell_power_mw` (at most 16.680 mW, 88% of release 1.1's
 18.955 mW) is not judged on any layout yet.
 
 | check on main | result | commit and run |
