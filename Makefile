@@ -39,7 +39,7 @@ PLACE_INPUTS        =
 CTS_INPUTS          = flow/clock.tcl flow/restitch.tcl
 ROUTE_INPUTS        =
 FINAL_INPUTS        =
-ECO_INPUTS          = flow/eco.tcl flow/route_retry.tcl
+ECO_INPUTS          = flow/eco.tcl flow/reroute.tcl
 
 # Run an ORFS stage unless its key is unchanged and its database is there
 # A key hashes the contents of the stage's input files with the key of the stage before it, so neither the dates nor
@@ -159,7 +159,7 @@ vt_swap: eco_hold
 SHIFT_HOLD_START    = $(VT_RESULTS)
 SHIFT_HOLD_SETTINGS = PIMC_ECO_SETUP_MARGIN=0 PIMC_ECO_HOLD_MARGIN=5 PIMC_ECO_PORT_HOLD_MARGIN=5 \
   PIMC_ECO_HOLD_CELL=BUFx2_ASAP7_75t_L
-SHIFT_HOLD_INPUTS   = eco/eco_repair.tcl eco/eco_load.tcl eco/eco_route.tcl flow/route_retry.tcl eco/clock_gate_liberty.py constraints/shift.sdc
+SHIFT_HOLD_INPUTS   = eco/eco_repair.tcl eco/eco_load.tcl eco/eco_route.tcl flow/reroute.tcl eco/clock_gate_liberty.py constraints/shift.sdc
 SHIFT_HOLD_RUN = $(ORFS) FLOW_VARIANT=shift_hold $(SHIFT_HOLD_SETTINGS) PIMC_ECO_MODE=shift PIMC_ECO_FIX=1 \
   PIMC_ECO_SDC=$(CURDIR)/constraints/shift.sdc PIMC_ECO_LIBERTY_ROOT=$(BUILD)/liberty-shift \
   PIMC_ECO_SPEF=$(SHIFT_HOLD_START)/6_final.spef run RUN_SCRIPT=$(CURDIR)/eco/eco_repair.tcl
@@ -170,7 +170,7 @@ SHIFT_HOLD_COMMAND = \
     PIMC_ECO_OUTPUT=$(SHIFT_RESULTS)/shift_1_slow.odb RUN_LOG_NAME_STEM=shift_1_slow \
   && $(SHIFT_HOLD_RUN) CORNERS=fast PIMC_ECO_DATABASE=$(SHIFT_RESULTS)/shift_1_slow.odb \
     PIMC_ECO_OUTPUT=$(SHIFT_RESULTS)/shift_2_fast.odb RUN_LOG_NAME_STEM=shift_2_fast \
-  && $(ORFS) FLOW_VARIANT=shift_hold CORNERS=fast run RUN_SCRIPT=$(CURDIR)/eco/eco_route.tcl PIMC_ECO_ROUTE_MARK=pimc_fix \
+  && $(ORFS) FLOW_VARIANT=shift_hold CORNERS=fast run RUN_SCRIPT=$(CURDIR)/eco/eco_route.tcl PIMC_ECO_ROUTE_MARK=pimc_fix PIMC_ECO_ROUTE_ALL=1 \
     PIMC_ECO_DATABASE=$(SHIFT_RESULTS)/shift_2_fast.odb PIMC_ECO_OUTPUT=$(SHIFT_RESULTS)/6_1_fill.odb \
     RUN_LOG_NAME_STEM=shift_3_route \
   && cp $(SHIFT_HOLD_START)/6_final.sdc $(SHIFT_RESULTS)/6_1_fill.sdc \

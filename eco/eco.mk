@@ -93,7 +93,7 @@ eco-diff: eco-synth
 # again on those parasitics and routes only what it changes: one rewired adder output read 19.6 ps of setup before
 # routing and -35.9 ps after it. The shift sessions time the clock gates with Liberty copies whose ICG clock arcs
 # carry no condition, as sign-off does.
-ECO_STAGE_INPUTS = $(ECO_BUILD)/$(ECO_NAME).eco eco/eco.tcl eco/eco_load.tcl eco/eco_repair.tcl eco/eco_route.tcl flow/route_retry.tcl \
+ECO_STAGE_INPUTS = $(ECO_BUILD)/$(ECO_NAME).eco eco/eco.tcl eco/eco_load.tcl eco/eco_repair.tcl eco/eco_route.tcl flow/reroute.tcl \
   eco/clock_gate_liberty.py constraints/func.sdc constraints/shift.sdc $(ECO_START)/6_final.odb $(ECO_START)/6_final.spef
 ECO_RUN = $(ECO_ORFS) FLOW_VARIANT=$(ECO_NAME) $(ECO_SETTINGS) NUM_CORES=$(ECO_THREADS) run
 ECO_FUNC = PIMC_ECO_MODE=func PIMC_ECO_SDC=$(CURDIR)/constraints/func.sdc

@@ -12,7 +12,6 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 set input $::env(PIMC_ECO_INPUT)
 read_db $input/6_final.odb
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 
 # Time the routed block from its extracted parasitics at the pass's corners
 # Read the parasitics ahead of the SDC and again after it, in sign-off's order, since the port budgets count from
@@ -151,62 +150,12 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Route again each net of a changed cell and of its neighbours: 1 um to either side, and the rows above and below
-# Routing only the changed cells' nets stopped on an untouched neighbour's pin without an access point (DRT-1231).
-set reach_x [expr {1 * $dbu}]
-set reach_y [expr {int(0.3 * $dbu)}]
-set tile [expr {20 * $dbu}]
-set bins {}
-foreach inst $changed {
-  set box [$inst getBBox]
-  for {set tx [expr {([$box xMin] - $reach_x) / $tile}]} {$tx <= ([$box xMax] + $reach_x) / $tile} {incr tx} {
-    for {set ty [expr {([$box yMin] - $reach_y) / $tile}]} {$ty <= ([$box yMax] + $reach_y) / $tile} {incr ty} {
-      dict lappend bins "$tx $ty" [list [expr {[$box xMin] - $reach_x}] [expr {[$box yMin] - $reach_y}] \
-        [expr {[$box xMax] + $reach_x}] [expr {[$box yMax] + $reach_y}]]
-    }
-  }
-}
-set nets {}
-set touched 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} continue
-  set box [$inst getBBox]
-  set key "[expr {([$box xMin] + [$box xMax]) / 2 / $tile}] [expr {([$box yMin] + [$box yMax]) / 2 / $tile}]"
-  if {![dict exists $bins $key]} continue
-  set near 0
-  foreach window [dict get $bins $key] {
-    lassign $window x0 y0 x1 y1
-    if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} { set near 1; break }
-  }
-  if {!$near} continue
-  incr touched
-  # A neighbour keeps its clock wires, so that the trees stay as routed
-  set own [expr {$inst in $changed}]
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-    if {!$own && [$net getSigType] eq "CLOCK"} continue
-    dict set nets [$net getName] $net
-  }
-}
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set nets [$net getName] $net }
-  }
-}
-dict for {name net} $nets {
-  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-}
-puts "ECO: [llength $changed] cells changed, [dict size $nets] nets of $touched cells routed again"
+puts "ECO: [llength $changed] cells changed"
 global_route -end_incremental
-set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
-if {[info exists ::env(PIMC_ECO_NO_ROUTE)]} {
-  puts "ECO: detailed routing left out (PIMC_ECO_NO_ROUTE)"
-} else {
-  source $::env(FLOW_DIR)/route_retry.tcl
-  route_repaired $block $route_args
-}
+
+# Route the block again from pin access on
+source $::env(FLOW_DIR)/reroute.tcl
+route_block $block $::env(REPORTS_DIR)/eco_route_drc.rpt
 
 # Fill and supplies as the flow leaves them
 filler_placement $::env(FILL_CELLS)
