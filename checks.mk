@@ -14,13 +14,13 @@ corner_libs = $(foreach vt,LVT RVT SLVT,$(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nld
   $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib) \
   $(LIB_DIR)/fakeram7_256x32.lib $(LIB_DIR)/fakeram_256x64.lib
 
-.PHONY: ci check-bench check-early check-reset check-reset-sweep check-overrun-proof clock-tables check-clocks check-slvt check-scan \
+.PHONY: ci check-bench check-early check-reset check-reroute check-reset-sweep check-overrun-proof clock-tables check-clocks check-slvt check-scan \
   check-latency check-views checks picture port-table
 
 # The test command: function checks, the flow through global placement and its checks
 ci:
 	@rm -f $(BUILD)/ci.status; mkdir -p $(BUILD)
-	@status=0; for target in check-bench ci-flow check-early check-reset; do \
+	@status=0; for target in check-bench ci-flow check-early check-reset check-reroute; do \
 	  echo "ci: $$target"; \
 	  if $(MAKE) --no-print-directory $$target; then echo "$$target: passed" >> $(BUILD)/ci.status; \
 	  else echo "$$target: failed" >> $(BUILD)/ci.status; status=1; fi; \
@@ -37,6 +37,10 @@ check-early: global_place
 
 check-reset:
 	cd $(CHECK_SOURCE) && scripts/reset_x.sh rtl/files.f $(CHECKS)/reset_x
+
+# The repair stages' reading of the detailed router's violation count, on a clean, a stalled and a countless output
+check-reroute:
+	tclsh tests/reroute_selftest.tcl
 
 # Resets at their minimum length in every cycle of each clock-crossing transfer
 SWEEP_SEED ?= 20261225
