@@ -111,7 +111,7 @@ violations and stopped on the same pin in the same iteration after 1,545 s, so s
 cause. Routing every signal net again from its guide, which release 1.2's passes fell back to, did not stop.
 
 The flow now routes every signal net again as soon as the partial routing stops, and fails a repair stage whose
-routing ends with violations (commit a8922fa). ``tclsh tests/route_retry_selftest.tcl`` reads 0 from a clean
+routing ends with violations (commit a8922fa). ``tclsh tests/route_retry_selftest.tcl`` (now ``tests/reroute_selftest.tcl``) reads 0 from a clean
 run's output and 878 from the stalled one, and fails on output without a count.
 
 Run defect-fix-2 is ``make eco NUM_CORES=8`` in the same clone, updated to commit a8922fa: every stage up to final
@@ -124,11 +124,35 @@ all 64 iterations and did not converge, and the stage failed after 4,333 s:
     Number of violations: 25566, 4166, 3149, 558, 435, then 434 in every later iteration
     Error: eco.tcl, 209 ECO: detailed routing ended with 434 violations
 
-The 434 violations are spread over the die: 338 on M2, 213 end-of-line keep-out, 124 metal spacing and 61 shorts,
-91 of them against a supply net, most on nets that the repairs created. The route stage had routed the same
-placement clean (25,091, 3,782, 2,750, 126, 6, 0), so the difference lies in how the repair pass sets up its
-routing: its global route is incremental in a session that reads the routed database, and it calls detailed
-routing with its own arguments. Comparing the two on the repair pass's database is the next step.
+The 434 violations lie around the 54 changed cells, which are spread over the die: the distance from each
+violation to the nearest changed cell has a median of 4.9 um, and 90% are within 11.7 um (read from the pass's
+DRC report and the cell lists of the final and the repaired databases). 338 are on M2: 213 end-of-line keep-out,
+124 metal spacing and 61 shorts, 91 of them against a supply net. The largest group, 52, surrounds the clock
+generator's gates and delay cells near (130, 62) um, on clk_copy, clk_d2, clk_applied and the gated history clocks.
+The route stage had routed the same placement clean (25,091, 3,782, 2,750, 126, 6, 0). Unlike the repair pass, it
+runs pin access and global routing on a block without wires; the repair pass ran pin access beside the wires of
+the routed block and kept its global route's guides.
+
+Two replays on the repaired database were stopped before they showed a result. In the first (FLOW_VARIANT=exp2),
+pin access ran before the incremental global route; that route then took up nearly every net, and the first
+routing iteration ended with 24,675 violations. The second (FLOW_VARIANT=exp3) removed every wire first, then ran
+pin access, a full global route and detailed routing, but without the SDC, so its global route found no clock nets
+(the route stage found 441 and kept them on M4 to M7). Both were stopped for the flow run below, which tries the
+same set-up with the SDC read.
+
+Run defect-fix-3 is ``make signoff NUM_CORES=8 RUN_NAME=defect-fix-3`` in the same clone, updated to commit
+084acc2, where a repair pass removes every signal wire and then runs pin access, a full global route with the
+platform's layer settings and the SDC's clocks, and detailed routing with the route stage's limit of 64 iterations.
+Every stage up to final kept its key. The slow repair pass made the same repair (8 leaves split, 54 cells changed);
+its global route found 449 clock nets (the route stage's 441 and the 8 split leaves), and detailed routing converged
+as the route stage's did:
+
+::
+
+    Number of violations: 24813, 3733, 2834, 99, 3, 3, 0
+    ECO: detailed routing ended with no violations
+
+The pass took 4,327 s, and its final report reads setup +11.4 ps at SS (+12.4 ps before the pass).
 
 Not checked
 -----------

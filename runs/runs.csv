@@ -28,3 +28,5 @@ baseline,release 1.1's RTL folded into the sources at commit a001aa5 with the fl
 defect-fix,fixed RTL with the release 1.2 measures at commit de0b13a,make signoff from an empty build stopped after the slow repair pass (its routing ended with 878 violations),20.0,0,,,878,,defects.rst
 exp-access,run defect-fix slow repair pass replayed with stored access points cleared,detailed routing stopped on DRT-1231 at the same pin and iteration,20.0,0,,,553,,defects.rst
 defect-fix-2,fixed RTL at commit a8922fa (same stage keys through final as defect-fix),make eco: the slow repair pass routed every net again after DRT-1231 and failed at 434 violations,20.0,0,,,434,,defects.rst
+exp2,run defect-fix slow repair pass with pin access before the incremental global route,stopped in the second routing iteration (first iteration 24675 violations: the global route took up nearly every net),,,,,24675,,defects.rst
+exp3,run defect-fix slow repair pass with every wire removed then pin access and a full global route without the SDC (0 clock nets),stopped in the first routing iteration for run defect-fix-3,,,,,,,defects.rst
