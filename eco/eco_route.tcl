@@ -1,23 +1,16 @@
 # pimc ECO routing
 
-# With PIMC_ECO_ROUTE_ALL = 1 every signal net is routed again from pin access on (flow/reroute.tcl), which needs the
-# libraries and the SDC, so that the global router finds the clock nets. Otherwise only the marked nets and their
-# neighbours' nets are routed again.
-set route_all [expr {[info exists ::env(PIMC_ECO_ROUTE_ALL)] && $::env(PIMC_ECO_ROUTE_ALL) eq "1"}]
-if {$route_all} {
-  source $::env(SCRIPTS_DIR)/util.tcl
-  source $::env(SCRIPTS_DIR)/read_liberty.tcl
-}
+# Read the libraries and the SDC, so that the global router finds the clock nets if the block is routed again
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(PIMC_ECO_DATABASE)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 source $::env(FASTROUTE_TCL)
 source $::env(FLOW_DIR)/reroute.tcl
-if {$route_all} {
-  set ::clock_tree_built 1
-  read_sdc $::env(PIMC_FUNC_SDC)
-  set_propagated_clock [all_clocks]
-}
+set ::clock_tree_built 1
+read_sdc $::env(PIMC_FUNC_SDC)
+set_propagated_clock [all_clocks]
 
 # Find the cells and nets to route again, which carry a property
 # The first pass routes everything of the ECO (pimc_eco). The pass on the routed ECO routes only what its repair
@@ -39,9 +32,7 @@ foreach net [$block getNets] {
 puts "ECO: [llength $changed] cells and [dict size $nets] nets marked $mark"
 
 remove_fillers
-if {$route_all} {
-  route_block $block $::env(REPORTS_DIR)/eco_route_drc.rpt
-} elseif {[dict size $nets]} {
+if {[dict size $nets]} {
   # Route again the nets of the ECO's neighbours too: 1 um to either side, and the rows above and below
   # Routing only the changed nets stopped on an untouched neighbour's pin without an access point (DRT-1231).
   set reach_x [expr {1 * $dbu}]
