@@ -66,6 +66,49 @@ if {$::eco_fix && $mode eq "func" && $eco_corner eq "slow"} {
   hold_start 0
 }
 
+# Repair slew and capacitance over the limits on the routed block, in the shift-mode stage's slow session
+# Routing the whole block again in the repair passes lengthened the 104-pin net net12739, whose loads read up to
+# 361 ps against Liberty's 320 after the fast pass (run defect-fix-3). Only the nets with a pin over a limit are open
+# to repair. Its buffers are marked below with the other new cells, and so is a driver that it resizes, so that the
+# routing step routes their nets again.
+proc limit_violators {} {
+  utl::teeStringBegin
+  report_check_types -max_slew -max_capacitance -violators
+  set text [utl::teeStringEnd]
+  set nets {}
+  foreach line [split $text \n] {
+    if {![regexp {^(\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)} $line -> name]} continue
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} { error "ECO: pin $name over a limit not found" }
+    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+    dict set nets [$net getName] $net
+  }
+  return $nets
+}
+if {$::eco_fix && $mode eq "shift" && $eco_corner eq "slow"} {
+  set violators [limit_violators]
+  puts "ECO: [dict size $violators] nets over the slew or capacitance limit: [lrange [dict keys $violators] 0 9]"
+  if {[dict size $violators]} {
+    source $::env(FASTROUTE_TCL)
+    global_route
+    set masters {}
+    foreach inst [$block getInsts] { dict set masters [$inst getName] [$inst getMaster] }
+    foreach net [$block getNets] { $net setDoNotTouch 1 }
+    dict for {name net} $violators { $net setDoNotTouch 0 }
+    repair_design
+    foreach net [$block getNets] { $net setDoNotTouch 0 }
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {[dict exists $masters $name] && [dict get $masters $name] ne [$inst getMaster]} {
+        mark_eco $inst
+        puts "ECO: $name resized to [[$inst getMaster] getName]"
+      }
+    }
+    set left [limit_violators]
+    puts "ECO: [dict size $left] nets over a limit after the repair"
+  }
+}
+
 # Repair hold on the ECO's nets
 hold_start 1 1
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin

@@ -154,6 +154,13 @@ as the route stage's did:
 
 The pass took 4,327 s, and its final report reads setup +11.4 ps at SS (+12.4 ps before the pass).
 
+The fast repair pass (hold at FF, margin 5 ps) found hold at -8.3 ps, changed 7 cells, and read +5.7 ps after the
+repair. Routed again the same way (24786, 3818, 2888, 111, 7, 0), it read +5.2 ps with global-route parasitics; the
+pass took 4,591 s. Since routing the whole block takes about 70 minutes a pass, the shift-mode routing step, which
+follows a repair of a few ring-input paths, routes only what that repair changed and falls back to routing the whole
+block if that stops (commit a29a806). The run was restarted at that commit after the fast pass, and every stage up
+to eco_hold kept its key.
+
 Not checked
 -----------
 
