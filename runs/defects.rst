@@ -161,6 +161,31 @@ follows a repair of a few ring-input paths, routes only what that repair changed
 block if that stops (commit a29a806). The run was restarted at that commit after the fast pass, and every stage up
 to eco_hold kept its key.
 
+vt_swap took 2,172 s. Its own timer read setup +9.5 ps before and +9.8 ps after the swap (func, SS, 14 endpoints
+under the 20 ps margin), hold +29.0 ps, and SLVT share 15.57% before and 0.79% after; its four check sessions (func
+and shift at SS and FF) passed. It also read 36 slew violations at SS, before and after. The route stage's final report had
+none (worst slew slack +0.8 ps); after the slow pass, routed again as a whole, one pin was over
+(u_rx_path.q3[13]/SI, -5.7 ps), and after the fast pass the report, read at FF, lists 47 pins of one 104-pin net,
+net12739 (a BUFx10 driving gate inputs), down to -40.6 ps (360.6 ps against Liberty's 320 ps). The repair passes
+repair slew before they route, from the parasitics of the previous routing, so a net whose new route is slower is
+not seen. The shift-mode stage now lists
+the nets over a limit in its slow session and buffers them (commit 925ba9c): it found net12739 and _004331_ and
+added one buffer to each. Its report after the repair still lists net12739, since that net keeps its old parasitics
+until it is routed and extracted again.
+
+The shift-mode stage's fast session added 9 cells for the ring-input hold margin, and its routing step marked 11
+cells and 21 nets, and routed again the 179 nets of those cells and of 108 neighbours. That routing stopped again on
+the same pin as in run defect-fix:
+
+::
+
+    Number of violations: 372, 100
+    [ERROR DRT-1231] Pin u_tap_delay.tap_x\[31\]$_DFF_P_/D does not have access point
+    ECO: wires of 90553 signal nets removed; every signal net is routed again
+
+So routing only what a repair changed stops on that pin whatever the change, and the step fell back to routing
+the whole block, as the repair passes do.
+
 Not checked
 -----------
 

@@ -30,12 +30,19 @@ The fixed RTL is not laid out to sign-off yet. Main also carries the release 1.2
 for registers that load on few edges, BUFx8 leaf buffers, scan chains ordered by clock leaf after the tree, a
 threshold swap after routing and a shift-mode port hold stage, `runs/power.rst`), so its layout is a new one from
 RTL. Its clean-checkout `make signoff` (run defect-fix, commit de0b13a, `runs/defects.rst`) ran synthesis to the
-routed final report in 1 h 39 min, setup +12.4 ps at SS there. The slow repair pass that follows stopped three
-times on DRT-1231, at pins of nets that the repair had not touched, and its last attempt ended 64 routing
-iterations with 878 violations, so the run was stopped in the fast pass. A repair stage now routes every signal
-net again as soon as the partial routing stops, and fails unless routing ends clean (commit a8922fa).
-Run defect-fix-2 repeated the slow repair pass with that rule on run defect-fix's routed database: the partial routing stopped on the same pin, and routing every signal net again went from 25,566 to 434 violations and stayed there for 58 iterations, so the stage failed on its new check. The route stage had routed the same nets clean in six iterations, so the repair pass's routing set-up is the next thing to compare. The cell power goal `cell_power_mw` (at most 16.680 mW, 88% of release 1.1's
-18.955 mW) is not judged on any layout yet.
+routed final report in 1 h 39 min, setup +12.4 ps at SS there, but its slow repair pass could not be routed:
+routing only the repaired nets stopped on DRT-1231 at a pin of a net that the repair had not touched, and routing
+every net from the old guides stalled at 434 violations around the 54 changed cells (run defect-fix-2).
+
+A repair pass now routes the whole block again from pin access on, as the route stage does (commit 084acc2). In run
+defect-fix-3, on run defect-fix's stages, the slow pass (setup +11.4 ps at SS after it) and the fast pass (hold at
+FF from -8.3 ps to +5.2 ps on global-route parasitics) each routed clean, in seven and six iterations and about 70
+minutes a pass, and the threshold swap took the SLVT share from 15.57% to 0.79%. After the fast pass one 104-pin
+net read 360.6 ps of slew against Liberty's 320 ps, so the shift-mode stage now buffers the nets over a limit
+(commit 925ba9c). That stage's routing of its own changes stopped on DRT-1231 at the same pin as in run defect-fix,
+and it fell back to routing the whole block; that routing was still running at the commit of this status. The
+hand-off views, sign-off and the project's layout checks have not run on the fixed RTL's layout. The cell power
+goal `cell_power_mw` (at most 16.680 mW, 88% of release 1.1's 18.955 mW) is not judged on any layout yet.
 
 | check on main | result | commit and run |
 |---|---|---|
@@ -44,7 +51,7 @@ Run defect-fix-2 repeated the slow repair pass with that rule on run defect-fix'
 | reset sweep | 1,279 of 1,279 (seed 20261225) | de0b13a |
 | four-state reset | 4 of 4 | de0b13a |
 | meter-overrun proof | PASS in 1,186 s on one thread | 24d4ab4 |
-| CI (`.ci/run`, empty build and HOME) | 4 passed, 0 failed, 20.6 min (beside run defect-fix) and 20.3 min (beside run defect-fix-2) | 24d4ab4, ab0a8e0 |
+| CI (`.ci/run`, empty build and HOME) | 4 passed, 0 failed, 20.6 min (beside run defect-fix) and 20.3 min (beside run defect-fix-2); 5 passed, 0 failed, 24.2 min (beside run defect-fix-3, with `check-reroute`) | 24d4ab4, ab0a8e0; 9c4c028 |
 
 Run baseline, the first full build of release 1.1's function from RTL with the flow unchanged (`make signoff` from
 an empty build at commit a001aa5), ended `SIGNOFF PASS pimc: 27 passed` with 18.863 mW of standard-cell power,
@@ -170,9 +177,14 @@ unless the row names another run. Release 1.1 figures come from run clean-3 (com
   tries one start net for each simulation signature, so a refuted match copies gates where another start net might
   have served. New flip-flops find their clock group by simulation signature; the patch's clock pins were proved
   equal afterwards.
-- The ECO routes the nets of its neighbours again (the rule of `flow/eco.tcl` against DRT-1231), and the clock leaves
+- The ECO routes the nets of its neighbours again (the rule of `eco/eco_route.tcl` against DRT-1231), and the clock leaves
   with new sinks are routed again whole, so start wiring and leaf delays move slightly. Sign-off's `frozen` check
   keeps ports, pins, pin order, outline, placement and clock tree, not wiring.
+- The flow's repair passes (`flow/eco.tcl`) route the whole block again: in run defect-fix-3 they took 4,327 s and
+  4,591 s on 8 threads, against 3,644 s for the route stage. The shift-mode stage first routes only its own
+  changes, which stopped on DRT-1231 there after about 25 minutes before it routed the whole block. Why detailed
+  routing on the routed block finds no access point for u_tap_delay.tap_x[31]/D, in every run that tried, is not
+  known.
 - The mutant draw follows the source text. The draw on commit de0b13a caught 30 of 30 and 20 of 20 control
   mutants (`runs/defects.rst`). A mutant that holds the meter-overrun flag at 0 can never be caught, because no
   input sets the flag: `make check-overrun-proof` proves with SymbiYosys that neither of its two sources is ever 1
