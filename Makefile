@@ -170,7 +170,7 @@ SHIFT_HOLD_COMMAND = \
     PIMC_ECO_OUTPUT=$(SHIFT_RESULTS)/shift_1_slow.odb RUN_LOG_NAME_STEM=shift_1_slow \
   && $(SHIFT_HOLD_RUN) CORNERS=fast PIMC_ECO_DATABASE=$(SHIFT_RESULTS)/shift_1_slow.odb \
     PIMC_ECO_OUTPUT=$(SHIFT_RESULTS)/shift_2_fast.odb RUN_LOG_NAME_STEM=shift_2_fast \
-  && $(ORFS) FLOW_VARIANT=shift_hold CORNERS=fast run RUN_SCRIPT=$(CURDIR)/eco/eco_route.tcl PIMC_ECO_ROUTE_MARK=pimc_fix \
+  && $(ORFS) FLOW_VARIANT=shift_hold CORNERS=fast run RUN_SCRIPT=$(CURDIR)/eco/eco_route.tcl PIMC_ECO_ROUTE_MARK=pimc_fix PIMC_ECO_ROUTE_ALL=1 \
     PIMC_ECO_DATABASE=$(SHIFT_RESULTS)/shift_2_fast.odb PIMC_ECO_OUTPUT=$(SHIFT_RESULTS)/6_1_fill.odb \
     RUN_LOG_NAME_STEM=shift_3_route \
   && cp $(SHIFT_HOLD_START)/6_final.sdc $(SHIFT_RESULTS)/6_1_fill.sdc \

@@ -12,6 +12,11 @@ set ::clock_tree_built 1
 read_sdc $::env(PIMC_FUNC_SDC)
 set_propagated_clock [all_clocks]
 
+# With PIMC_ECO_ROUTE_ALL = 1 the whole block is routed again (flow/reroute.tcl). Routing only the changed nets of
+# the shift-mode stage stopped on DRT-1231 at u_tap_delay.tap_x[31]/D (run defect-fix-3), the pin where every
+# partial routing of this block stopped, and the stage then routed the whole block all the same.
+set route_all [expr {[info exists ::env(PIMC_ECO_ROUTE_ALL)] && $::env(PIMC_ECO_ROUTE_ALL) eq "1"}]
+
 # Find the cells and nets to route again, which carry a property
 # The first pass routes everything of the ECO (pimc_eco). The pass on the routed ECO routes only what its repair
 # changed (pimc_fix).
@@ -32,7 +37,9 @@ foreach net [$block getNets] {
 puts "ECO: [llength $changed] cells and [dict size $nets] nets marked $mark"
 
 remove_fillers
-if {[dict size $nets]} {
+if {$route_all} {
+  route_block $block $::env(REPORTS_DIR)/eco_route_drc.rpt
+} elseif {[dict size $nets]} {
   # Route again the nets of the ECO's neighbours too: 1 um to either side, and the rows above and below
   # Routing only the changed nets stopped on an untouched neighbour's pin without an access point (DRT-1231).
   set reach_x [expr {1 * $dbu}]

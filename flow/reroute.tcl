@@ -9,9 +9,11 @@ proc route_violations {text} {
 
 # Route every signal net again from an unrouted block, as the route stage does, and fail unless the result is clean
 # The session must hold the libraries and the SDC, so that the global router finds the clock nets and keeps them on
-# the clock layers. Pin access is computed with no wires in the block: computed beside the wires of a routed block,
-# it gave other access points, and routing only the repaired nets then stopped on untouched pins (DRT-1231), while
-# routing every net from the old guides stalled at 434 violations around the repaired cells (run defect-fix-2).
+# the clock layers. Routing only the repaired nets stopped on untouched pins (DRT-1231), and routing every net from
+# the old guides stalled at 434 violations around the repaired cells (run defect-fix-2); with pin access, a full
+# global route and detailed routing on a block without wires, both repair passes of run defect-fix-3 routed clean.
+# Which of these steps makes the difference is not known: the preferred access points of all 317,520 signal pins
+# came out the same with and without the wires (run pa-compare).
 proc route_block {block drc_report} {
   set wired 0
   foreach net [$block getNets] {

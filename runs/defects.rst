@@ -186,6 +186,18 @@ the same pin as in run defect-fix:
 So routing only what a repair changed stops on that pin whatever the change, and the step fell back to routing
 the whole block, as the repair passes do.
 
+Run pa-compare read the preferred access point of every signal pin of run defect-fix's final database three times
+in one session: as stored, after pin access beside the routed wires, and after pin access with every signal wire
+removed (``pin_access`` on 2 threads, about 14 minutes each). All 317,520 pins had the same preferred access points
+in the three readings, u_tap_delay.tap_x[31]/D included ({315 153}); 1,178 macro pins have none in any of them. So
+the access points computed beside the wires are not what stopped the partial routing, as far as the preferred ones
+go; the full sets of access points were not compared. Which step of routing the whole block again (pin access,
+the full global route or detailed routing from new guides) makes the difference is not known. The comment of
+``flow/reroute.tcl`` had given the access points as the cause; it now states what the runs showed. Since the
+shift-mode stage's partial routing stopped on the same pin as every other partial routing of this block, that
+stage now routes the whole block at once (``PIMC_ECO_ROUTE_ALL = 1``). Both changes alter the keys of the repair
+passes and the later stages, so ``make signoff`` at that commit rebuilds from the slow repair pass.
+
 Not checked
 -----------
 

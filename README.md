@@ -40,8 +40,11 @@ FF from -8.3 ps to +5.2 ps on global-route parasitics) each routed clean, in sev
 minutes a pass, and the threshold swap took the SLVT share from 15.57% to 0.79%. After the fast pass one 104-pin
 net read 360.6 ps of slew against Liberty's 320 ps, so the shift-mode stage now buffers the nets over a limit
 (commit 925ba9c). That stage's routing of its own changes stopped on DRT-1231 at the same pin as in run defect-fix,
-and it fell back to routing the whole block; that routing was still running at the commit of this status. The
-hand-off views, sign-off and the project's layout checks have not run on the fixed RTL's layout. The cell power
+and it fell back to routing the whole block; that routing was still running when this status was written. The
+stage now routes the whole block at once, and a reading of every pin's preferred access point with and without the
+wires found them equal (run pa-compare), so the cause of the stops is not known. These flow changes alter the stage
+keys from the slow repair pass on, so `make signoff` at main rebuilds from there. The hand-off views, sign-off and
+the project's layout checks have not run on the fixed RTL's layout. The cell power
 goal `cell_power_mw` (at most 16.680 mW, 88% of release 1.1's 18.955 mW) is not judged on any layout yet.
 
 | check on main | result | commit and run |
@@ -181,10 +184,9 @@ unless the row names another run. Release 1.1 figures come from run clean-3 (com
   with new sinks are routed again whole, so start wiring and leaf delays move slightly. Sign-off's `frozen` check
   keeps ports, pins, pin order, outline, placement and clock tree, not wiring.
 - The flow's repair passes (`flow/eco.tcl`) route the whole block again: in run defect-fix-3 they took 4,327 s and
-  4,591 s on 8 threads, against 3,644 s for the route stage. The shift-mode stage first routes only its own
-  changes, which stopped on DRT-1231 there after about 25 minutes before it routed the whole block. Why detailed
-  routing on the routed block finds no access point for u_tap_delay.tap_x[31]/D, in every run that tried, is not
-  known.
+  4,591 s on 8 threads, against 3,644 s for the route stage, and the shift-mode stage now routes the whole block
+  too. Why detailed routing of part of the routed block finds no access point for u_tap_delay.tap_x[31]/D, in
+  every run that tried, is not known.
 - The mutant draw follows the source text. The draw on commit de0b13a caught 30 of 30 and 20 of 20 control
   mutants (`runs/defects.rst`). A mutant that holds the meter-overrun flag at 0 can never be caught, because no
   input sets the flag: `make check-overrun-proof` proves with SymbiYosys that neither of its two sources is ever 1
