@@ -185,6 +185,10 @@ the same pin as in run defect-fix:
 
 So routing only what a repair changed stops on that pin whatever the change, and the step fell back to routing
 the whole block, as the repair passes do.
+Routing the whole block then converged (25074, 3913, 2936, 110, 1, 0), and the stage ended after 6,775 s. Its final
+report, read with the slow and the fast corner in one session, shows the 47 loads of net12739 within the slew limit
+(worst slew slack +16.3 ps) and setup -60.3 ps (TNS -1,617 ps); no single-corner timer and no sign-off run has read
+that database, so the setup figure is not judged. The views stage had started when the session ended the run.
 
 Run pa-compare read the preferred access point of every signal pin of run defect-fix's final database three times
 in one session: as stored, after pin access beside the routed wires, and after pin access with every signal wire

@@ -30,5 +30,5 @@ exp-access,run defect-fix slow repair pass replayed with stored access points cl
 defect-fix-2,fixed RTL at commit a8922fa (same stage keys through final as defect-fix),make eco: the slow repair pass routed every net again after DRT-1231 and failed at 434 violations,20.0,0,,,434,,defects.rst
 exp2,run defect-fix slow repair pass with pin access before the incremental global route,stopped in the second routing iteration (first iteration 24675 violations: the global route took up nearly every net),,,,,24675,,defects.rst
 exp3,run defect-fix slow repair pass with every wire removed then pin access and a full global route without the SDC (0 clock nets),stopped in the first routing iteration for run defect-fix-3,,,,,,,defects.rst
-defect-fix-3,fixed RTL at commit de0b13a (flow 084acc2 to 925ba9c; stage keys through final as defect-fix),make signoff: both repair passes routed the whole block again clean; vt_swap done; shift_hold routing the whole block after DRT-1231 at the commit of this row,11.4,0,5.2,0,0,,defects.rst
+defect-fix-3,fixed RTL at commit de0b13a (flow 084acc2 to 925ba9c; stage keys through final as defect-fix),make signoff: both repair passes routed the whole block again clean; vt_swap done; shift_hold routed the whole block clean after DRT-1231 (its two-corner final report reads setup -60.3 ps); views not finished,11.4,0,5.2,0,0,,defects.rst
 pa-compare,run defect-fix final database,preferred access points of 317520 signal pins as stored / after pin access with wires / after pin access without wires: all equal,,,,,,,defects.rst

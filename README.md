@@ -40,7 +40,7 @@ FF from -8.3 ps to +5.2 ps on global-route parasitics) each routed clean, in sev
 minutes a pass, and the threshold swap took the SLVT share from 15.57% to 0.79%. After the fast pass one 104-pin
 net read 360.6 ps of slew against Liberty's 320 ps, so the shift-mode stage now buffers the nets over a limit
 (commit 925ba9c). That stage's routing of its own changes stopped on DRT-1231 at the same pin as in run defect-fix,
-and it fell back to routing the whole block; that routing was still running when this status was written. The
+and it fell back to routing the whole block, which routed clean (25,074, 3,913, 2,936, 110, 1, 0; stage 6,775 s). That stage's own final report, read with both corners in one session, shows setup -60.3 ps, which no single-corner timer has checked yet. The
 stage now routes the whole block at once, and a reading of every pin's preferred access point with and without the
 wires found them equal (run pa-compare), so the cause of the stops is not known. These flow changes alter the stage
 keys from the slow repair pass on, so `make signoff` at main rebuilds from there. The hand-off views, sign-off and
