@@ -54,7 +54,7 @@ goal `cell_power_mw` (at most 16.680 mW, 88% of release 1.1's 18.955 mW) is not 
 | reset sweep | 1,279 of 1,279 (seed 20261225) | de0b13a |
 | four-state reset | 4 of 4 | de0b13a |
 | meter-overrun proof | PASS in 1,186 s on one thread | 24d4ab4 |
-| CI (`.ci/run`, empty build and HOME) | 4 passed, 0 failed, 20.6 min (beside run defect-fix) and 20.3 min (beside run defect-fix-2); 5 passed, 0 failed, 24.2 min (beside run defect-fix-3, with `check-reroute`) | 24d4ab4, ab0a8e0; 9c4c028 |
+| CI (`.ci/run`, empty build and HOME) | 4 passed, 0 failed, 20.6 min (beside run defect-fix) and 20.3 min (beside run defect-fix-2); 5 passed, 0 failed, 24.2, 29.7 and 27.7 min (beside run defect-fix-3, with `check-reroute`) | 24d4ab4, ab0a8e0; 9c4c028, 925ba9c, f00620b |
 
 Run baseline, the first full build of release 1.1's function from RTL with the flow unchanged (`make signoff` from
 an empty build at commit a001aa5), ended `SIGNOFF PASS pimc: 27 passed` with 18.863 mW of standard-cell power,
