@@ -42,8 +42,8 @@ gate is also enabled while its domain is in reset, so that the reset reaches tho
 
 Seven more gates stop the clock of registers that load on few edges of their clock. They are built like the unit
 gates, and each is enabled by the phase of its domain and by the load of its registers, which a clk_d2 or clk_d4
-register of the unit drives. The snapshot's gate is not enabled by rst_d4, because the snapshot is kept through
-that reset. The gates carry their domain in their names (``u_gate_d2_*`` and ``u_gate_d4_*``, the
+register of the unit drives. The snapshot's gate is held closed while rst_d4 is asserted, because the snapshot is
+kept through that reset. The gates carry their domain in their names (``u_gate_d2_*`` and ``u_gate_d4_*``, the
 unit gates included), and the SDC, the clock tree script and the scan stitcher find them by name.
 
 ========================== ======== ============================================= ========== ===========================

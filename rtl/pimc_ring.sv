@@ -723,9 +723,10 @@ module pimc_ring
     end
 
     // Capture on the snapshot's gated clock, which the first cycle of a request enables
-    // The snapshot is kept through rst_d4, because the clk_cfg side can take it after the reset has cleared snap_ack.
-    // The first request after the reset captures the reset status.
-    assign snapshot_load = snap_req_sync && !snap_ack;
+    // Nothing is captured while rst_d4 is asserted. The reset clears snap_ack while the request is still seen here and
+    // the clk_cfg side can still be taking the snapshot, so a capture then would change it under the take. The reset
+    // outlasts the take, so the first request after it is a new one, and it captures the reset status.
+    assign snapshot_load = snap_req_sync && !snap_ack && !rst_d4;
 
     always_ff @(posedge clk_snapshot) begin
         held_snapshot_status.busy <= engine_busy;

@@ -95,7 +95,7 @@ reason = "settings set and table request, held by the ring while its request is 
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring.held_snapshot_status", "u_ring.held_snapshot_settings", "u_ring.outcome_refused_d4", "u_engine.tbl_rdata"]
-reason = "snapshot and table result, held by the datapath while its acknowledge is high and through rst_dp_n"
+reason = "snapshot and table result, held by the datapath from its acknowledge until the ring has taken them, also through rst_dp_n"
 
 
 # Standard-cell power on the workload at TT, the SRAMs left out
