@@ -403,7 +403,11 @@ rst_dp_n     8 clk_dp cycles                    Clears the sample path, taps, os
                                                 one clk_cfg cycle after the refusal. The reset can then clear the
                                                 refusal before the ring has sampled it, and the access is served
                                                 after the reset like a pending one. The ring stays up and sends
-                                                the whole set again.
+                                                the whole set again. With traffic that keeps the cadence rule, the
+                                                datapath applies that set within 0.15 µs of the pin rising (70
+                                                clk_dp, 5 clk_cfg and 16 clk_d2 cycles), and status bit 0 reads 0
+                                                again within 0.22 µs (70 clk_dp, 12 clk_cfg and 20 clk_d2 cycles)
+                                                if no settings write follows.
 rst_cfg_n    4 clk_cfg cycles                   Clears the ring node and register file. From at most 4 clk_cfg
                                                 cycles after the pin falls until at most 4 clk_cfg cycles after it
                                                 rises, ring_out_valid is low and ring words are dropped. The
