@@ -14,7 +14,14 @@ cd "$root" || exit 1
 # Cases each group must run: offsets times three reset kinds, and the seven bench-gap cases
 declare -A expected=([settings]=192 [snapshot]=168 [table]=132 [table_read]=132 [refused_write]=288 [refused_read]=288
                      [live]=48 [meter]=24 [gaps]=7)
-groups="settings snapshot table table_read refused_write refused_read live meter gaps"
+groups=${SWEEP_GROUPS:-settings snapshot table table_read refused_write refused_read live meter gaps}
+for group in $groups; do
+    if [[ -z ${expected[$group]:-} ]]; then
+        echo "reset_sweep: unknown group $group"
+        echo "reset_sweep: FAIL"
+        exit 1
+    fi
+done
 
 echo "reset_sweep: seed $seed (rerun with: scripts/reset_sweep.sh $list $work $seed)"
 echo "$seed" > "$work/seed"
@@ -65,6 +72,9 @@ wait
 failed=0
 total=0
 passed=0
+takes=0
+takes_met_reset=0
+changes_under_take=0
 printf '%-13s %-10s %6s %6s %6s\n' transfer reset run passed failed
 for group in $groups; do
     log=$work/$group.log
@@ -95,10 +105,37 @@ for group in $groups; do
         echo "reset_sweep: $group ran $run_group cases, expected ${expected[$group]}"
         failed=1
     fi
+
+    # Check the snapshot hold monitor's counts
+    # The snapshot group must have met rst_d4 in an open take at least once, or its rst_dp_n cases proved nothing.
+    hold=$(grep -h "^HOLD $group: " "$log" 2>/dev/null | head -1)
+    pattern='^HOLD [a-z_]+: ([0-9]+) takes, ([0-9]+) snapshot changes, ([0-9]+) takes met by rst_d4, '
+    pattern+='([0-9]+) changes under a take$'
+    if [[ ! $hold =~ $pattern ]]; then
+        echo "reset_sweep: $group has no snapshot hold counts, log $log"
+        failed=1
+        continue
+    fi
+    takes=$((takes + BASH_REMATCH[1]))
+    takes_met_reset=$((takes_met_reset + BASH_REMATCH[3]))
+    changes_under_take=$((changes_under_take + BASH_REMATCH[4]))
+    if [[ ${BASH_REMATCH[1]} -eq 0 ]]; then
+        echo "reset_sweep: $group saw no snapshot taken by the ring"
+        failed=1
+    fi
+    if [[ ${BASH_REMATCH[4]} -ne 0 ]]; then
+        echo "reset_sweep: $group changed the snapshot under the ring's take ${BASH_REMATCH[4]} times"
+        failed=1
+    fi
+    if [[ $group == snapshot && ${BASH_REMATCH[3]} -eq 0 ]]; then
+        echo "reset_sweep: no snapshot take met rst_d4, so the hold check was not exercised"
+        failed=1
+    fi
 done
 
 echo "reset_sweep: $(( $(date +%s) - start )) s, seed $seed"
 echo "$total cases, $passed passed, $((total - passed)) failed"
+echo "snapshot hold: $takes takes, $takes_met_reset met by rst_d4, $changes_under_take changes under a take"
 if [[ $failed -ne 0 ]]; then
     echo "reset_sweep: FAIL"
     exit 1

@@ -4,9 +4,9 @@
 set -u -o pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
-work=$root/build/checks/reset_sweep_selftest
 # A fixed seed keeps the self-test repeatable. The bad copy below failed 2 to 8 settings cases on each of ten seeds.
 seed=${1:-1}
+work=${2:-$root/build/checks/reset_sweep_selftest}
 mkdir -p "$work"
 cd "$root" || exit 1
 
@@ -35,6 +35,30 @@ if ! grep -q '^CASE settings rst_cfg_n .* FAIL$' "$work/bad/settings.log"; then
     exit 1
 fi
 echo "reset_sweep_selftest: copy fails in $(grep -c ' FAIL$' "$work/bad/settings.log") settings cases, as expected"
+
+# Copy the ring with the snapshot captured in rst_d4
+mkdir -p "$work/snapshot"
+sed '/assign snapshot_load =/s/ && !rst_d4;/;/' rtl/pimc_ring.sv > "$work/snapshot/pimc_ring.sv"
+changed=$(diff rtl/pimc_ring.sv "$work/snapshot/pimc_ring.sv" | grep -c '^>')
+if [[ $changed -ne 1 ]]; then
+    echo "reset_sweep_selftest: FAIL, the snapshot load's rst_d4 term not found once"
+    exit 1
+fi
+sed "s|^rtl/pimc_ring.sv$|$work/snapshot/pimc_ring.sv|" rtl/files.f > "$work/snapshot/files.f"
+
+# Expect the snapshot group to fail on the copy through the hold check
+# Only the snapshot group is run, to keep the self-test short.
+echo "reset_sweep_selftest: RTL whose snapshot is captured in rst_d4, snapshot group, seed $seed"
+if SWEEP_GROUPS=snapshot scripts/reset_sweep.sh "$work/snapshot/files.f" "$work/snapshot/run" "$seed"; then
+    echo "reset_sweep_selftest: FAIL, the snapshot changed in rst_d4 was not seen"
+    exit 1
+fi
+log=$work/snapshot/run/snapshot.log
+if ! grep -q '^\[.*\] error: snapshot rst_dp_n offset [0-9]*: snapshot .* changed while the ring was taking it' "$log"; then
+    echo "reset_sweep_selftest: FAIL, the copy failed for another reason than the hold check in rst_dp_n"
+    exit 1
+fi
+echo "reset_sweep_selftest: copy fails $(grep -c '^CASE snapshot rst_dp_n .* FAIL$' "$log") snapshot cases in rst_dp_n, as expected"
 
 # Expect the checkout to pass the whole sweep
 echo "reset_sweep_selftest: RTL as checked in"

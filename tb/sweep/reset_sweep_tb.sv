@@ -470,6 +470,69 @@ module reset_sweep_tb;
     if (cfg_low_edges >= 4 && ring_out_valid) fail("ring_out_valid high while rst_cfg_n is low");
   end
 
+  // Status snapshot held while the ring takes it
+  // The take is open from the rise of snap_ack, and stays open while the ring's synchronizer holds the acknowledge,
+  // until snap_req falls. A change is judged against the state at the end of the previous time step, because a clk_d4
+  // and a clk_cfg edge can fall in one step and their order within it is not defined. A change at the take edge itself
+  // counts as a failure.
+  status_t held_status_now;
+  status_t held_status_before;
+  settings_t held_settings_now;
+  settings_t held_settings_before;
+  bit take_open_now = 0;
+  bit take_open_before = 0;
+  bit change_seen = 0;
+  realtime hold_step = -1.0;
+  bit take_met_reset = 0;
+  int snapshot_takes = 0;
+  int snapshot_changes = 0;
+  int takes_met_reset = 0;
+  int changes_under_take = 0;
+
+  function bit ring_take_open();
+    return dut.u_ring.snap_req
+           && (dut.u_ring.snap_ack || dut.u_ring.u_sync_snap_ack.stage1 || dut.u_ring.u_sync_snap_ack.stage2);
+  endfunction
+
+  always @(dut.u_ring.held_snapshot_status, dut.u_ring.held_snapshot_settings, dut.u_ring.snap_req, dut.u_ring.snap_ack,
+           dut.u_ring.u_sync_snap_ack.stage1, dut.u_ring.u_sync_snap_ack.stage2) begin
+    if ($realtime != hold_step) begin
+      hold_step = $realtime;
+      held_status_before = held_status_now;
+      held_settings_before = held_settings_now;
+      take_open_before = take_open_now;
+      change_seen = 0;
+    end
+    held_status_now = dut.u_ring.held_snapshot_status;
+    held_settings_now = dut.u_ring.held_snapshot_settings;
+    take_open_now = ring_take_open();
+
+    // Fail once per time step on a snapshot that differs from the one the ring was taking
+    if (!change_seen && (held_status_now != held_status_before || held_settings_now != held_settings_before)) begin
+      change_seen = 1;
+      snapshot_changes++;
+      if (take_open_before) begin
+        string part;
+        if (held_status_now == held_status_before) part = "applied set";
+        else if (held_settings_now == held_settings_before) part = "status";
+        else part = "status and applied set";
+        changes_under_take++;
+        fail($sformatf("snapshot %s changed while the ring was taking it, rst_d4 %0d", part, dut.rst_d4));
+      end
+    end
+  end
+
+  // Count the takes, and those that rst_d4 met while the take was open
+  always @(posedge dut.clk_cfg_tree) begin
+    if (!dut.u_ring.snap_req) take_met_reset = 0;
+    if (ring_take_open() && dut.rst_d4) take_met_reset = 1;
+    if (dut.u_ring.snap_take) begin
+      snapshot_takes++;
+      if (take_met_reset) takes_met_reset++;
+      take_met_reset = 0;
+    end
+  end
+
   // Live-table writes against the engine's requests
   typedef struct {
     logic [7:0]          addr;
@@ -1363,6 +1426,8 @@ module reset_sweep_tb;
     expect_width("u_ring.applied", $bits(dut.u_ring.applied), $bits(settings_t));
     expect_width("u_ring.file", $bits(dut.u_ring.file), $bits(settings_t));
     expect_width("u_ring.status_cfg", $bits(dut.u_ring.status_cfg), $bits(status_t));
+    expect_width("u_ring.held_snapshot_status", $bits(dut.u_ring.held_snapshot_status), $bits(status_t));
+    expect_width("u_ring.held_snapshot_settings", $bits(dut.u_ring.held_snapshot_settings), $bits(settings_t));
     expect_width("set_bypass", $bits(dut.set_bypass), 4);
     expect_width("u_ring.serve", $bits(dut.u_ring.serve), $bits(serve_before));
     expect_width("u_engine.state", $bits(dut.u_engine.state), $bits(state_before));
@@ -1476,6 +1541,8 @@ module reset_sweep_tb;
              resume_worst, busy_answers);
     $display("sweep: %0d first settings writes after rst_cfg_n answered busy", first_busy);
     $display("sweep: %0d RX words checked unchanged on a bypassed branch", rx_bypassed);
+    $display("HOLD %s: %0d takes, %0d snapshot changes, %0d takes met by rst_d4, %0d changes under a take",
+             group, snapshot_takes, snapshot_changes, takes_met_reset, changes_under_take);
     for (int kind = 0; kind < 3; kind++)
       $display("SUMMARY %s %s %0d run %0d passed %0d failed", group, kind_name(kind), kind_run[kind], kind_passed[kind],
                kind_run[kind] - kind_passed[kind]);
