@@ -3,7 +3,8 @@ Meter handoff and refused table access
 
 Two faults of release 1.1's RTL were found by simulation after its sign-off and are fixed in commit de0b13a. Both
 are mended in the RTL, each has a test that fails on the earlier RTL (commit f956fea) and passes on the fixed one,
-and the block was laid out again from RTL (run defect-fix below).
+and the block was laid out again from RTL (run defect-fix below). A third fault, in the same handshake as the
+second, is fixed in commit 1b11f70, and the layout of that RTL is run snapshot-fix.
 
 Meter words lost between phases
 -------------------------------
@@ -64,6 +65,36 @@ check-reset-sweep SWEEP_SEED=20261225`` on f956fea:
 and on de0b13a every case passes (1,279 of 1,279, 144 s). With rst_dp_n, 93 writes and 92 reads ended refused with
 the table unchanged, and the rest, where the reset cleared the acknowledge before the ring took it, were served
 after the reset and ended done with the new word written or the table's word read.
+
+Snapshot captured under the datapath reset
+------------------------------------------
+
+The fix above removed the snapshot's reset and the rst_d4 term of its gate, but not the load itself.
+``snapshot_load`` was ``snap_req_sync && !snap_ack``. rst_d4 clears snap_ack, while snap_req_sync comes from a
+synchronizer without reset and still holds the ring's request, so the load rose under the reset and the snapshot
+took the reset values (default set, iter 0, busy 0) while the ring's synchronizer already held the acknowledge. The
+ring's clk_cfg registers (status_cfg, and the register file during a reload after rst_cfg_n) could then sample the
+snapshot while it changed. A two-state simulation shows nothing at the ports, because the whole register changes on
+one edge.
+
+The fix adds ``!rst_d4`` to the load (commit 1b11f70). rst_d4 lasts at least 16 clk_d4 cycles after the pin
+rises, longer than the ring's take, so the first request seen after the reset is a new one and captures the reset
+status. The table outcome and the table read word load only while an access is served, which rst_d4 ends, so they
+keep their RTL.
+
+The reset sweep now watches both snapshot registers in every case and fails a case when either changes while the
+take is open, that is while snap_req is 1 and snap_ack or a stage of the ring's acknowledge synchronizer is 1
+(commit c6d47fd). ``scripts/reset_sweep.sh`` with seed 20261225 on four threads, on the ring of commit b603948:
+
+::
+
+    1279 cases, 1097 passed, 182 failed
+    snapshot hold: 75165 takes, 278 met by rst_d4, 182 changes under a take
+    [13134.668 ns] error: snapshot rst_dp_n offset 5: snapshot ... changed while the ring was taking it, rst_d4 1
+
+The 182 failures are 89 rst_dp_n and 93 both-reset cases, and none with rst_cfg_n alone. Seeds 1 and 4242 gave 177
+and 165. On 1b11f70 every case passes (1,279 of 1,279, 0 changes under a take, 177 s). The self-test runs the
+snapshot group on a copy of the ring without the new term and expects this failure in an rst_dp_n case.
 
 Mutants
 -------
@@ -205,7 +236,8 @@ passes and the later stages, so ``make signoff`` at that commit rebuilds from th
 Not checked
 -----------
 
-- No test isolates the snapshot half of the second fix. The existing snapshot group passes on both RTLs.
+- The hold check sees a snapshot change only if the reloaded value differs, and the simulation has no
+  metastability. tbl_rdata and the table outcome are not watched by it.
 - With rst_cfg_n or both resets, the new sweep groups check only the table contents and tbl_status, because the
   ring reset clears the outcome.
 - The meter sees words in both phases only with the canceller off (meter_phases). The workload drives one phase.

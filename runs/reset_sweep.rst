@@ -67,6 +67,17 @@ With rst_dp_n, 93 writes and 92 reads ended refused with the table unchanged. Th
 the acknowledge before the ring took it, were served after the reset and ended done. On the RTL of commit f956fea
 40 of these cases failed.
 
+Snapshot hold
+-------------
+
+A monitor checks in every case that ``u_ring.held_snapshot_status`` and ``u_ring.held_snapshot_settings`` do not
+change while the ring is taking them, from the rise of snap_ack while snap_req is 1 until the take. A change at the
+take edge counts as a failure. Each group prints a ``HOLD`` line with its takes, the takes that rst_d4 met, and the
+changes under a take, and the runner fails on a missing line, a group without a take, any change under a take, or a
+snapshot group in which rst_d4 never met a take. With seed 20261225 on the RTL of commit 1b11f70 the sweep ran
+1,279 of 1,279 cases clean in 177 s (``snapshot hold: 75165 takes, 278 met by rst_d4, 0 changes under a take``).
+The ring of commit b603948, which captured the snapshot under rst_d4, failed 182 cases (``runs/defects.rst``).
+
 Bench gaps
 ----------
 
@@ -144,7 +155,10 @@ Self-test
 64 settings cases in rst_cfg_n (``set applied while the ring reset level was set``), and the checked-in RTL passed
 192 of 192 settings cases. Once the RTL was fixed, the self-test also requires the checked-in RTL to pass the whole
 sweep. The same copy failed 2 to 7 settings cases on each of ten seeds. It is caught only
-by the monitor of the reset level, because the request's own fall also stops the take.
+by the monitor of the reset level, because the request's own fall also stops the take. A second copy removes the
+``!rst_d4`` term of ``snapshot_load`` and runs the snapshot group alone. It failed 16 snapshot cases in rst_dp_n
+through the hold monitor, and the self-test requires that failure. The whole self-test took 7 min 3 s on four
+threads.
 
 Three more bad copies were run once by hand and each made the sweep fail. A meter back end without the reset of
 ``taken_toggle`` failed 276 cases, a table serve that ignores the ring reset level failed 2 table cases and 1 table-read
