@@ -154,19 +154,28 @@ vt_swap: eco_hold
 
 # Delay the ring inputs in shift mode up to the port margin, after the last change to the clock trees and thresholds
 # Shift mode budgets ring_in_* from the mean clk_dp arrival, while their flops sit on the clk_cfg tree, and the
-# repair passes above time the func constraints only. Each session has one corner and the clock-gate Liberty copies,
-# as sign-off times shift mode. Margin 5 ps at the ports, the tester's budget there.
+# repair passes above time the func constraints only. Each shift session has one corner and the clock-gate Liberty
+# copies, as sign-off times shift mode. Margin 5 ps at the ports, the tester's budget there.
+# The stage routes the whole block again, so a func session at SS first repairs setup with the slow pass's 20 ps
+# margin, and each shift session repairs the nets within 10% of Liberty's 320 ps slew limit.
 SHIFT_HOLD_START    = $(VT_RESULTS)
 SHIFT_HOLD_SETTINGS = PIMC_ECO_SETUP_MARGIN=0 PIMC_ECO_HOLD_MARGIN=5 PIMC_ECO_PORT_HOLD_MARGIN=5 \
-  PIMC_ECO_HOLD_CELL=BUFx2_ASAP7_75t_L
-SHIFT_HOLD_INPUTS   = eco/eco_repair.tcl eco/eco_load.tcl eco/eco_route.tcl flow/reroute.tcl eco/clock_gate_liberty.py constraints/shift.sdc
+  PIMC_ECO_HOLD_CELL=BUFx2_ASAP7_75t_L PIMC_ECO_SLEW_MARGIN=10
+SHIFT_SETUP_SETTINGS = PIMC_ECO_SETUP_MARGIN=20 PIMC_ECO_HOLD_MARGIN=0
+SHIFT_HOLD_INPUTS   = eco/eco_repair.tcl eco/eco_load.tcl eco/eco_route.tcl flow/reroute.tcl eco/clock_gate_liberty.py constraints/func.sdc \
+  constraints/shift.sdc
 SHIFT_HOLD_RUN = $(ORFS) FLOW_VARIANT=shift_hold $(SHIFT_HOLD_SETTINGS) PIMC_ECO_MODE=shift PIMC_ECO_FIX=1 \
   PIMC_ECO_SDC=$(CURDIR)/constraints/shift.sdc PIMC_ECO_LIBERTY_ROOT=$(BUILD)/liberty-shift \
   PIMC_ECO_SPEF=$(SHIFT_HOLD_START)/6_final.spef run RUN_SCRIPT=$(CURDIR)/eco/eco_repair.tcl
+SHIFT_SETUP_RUN = $(ORFS) FLOW_VARIANT=shift_hold $(SHIFT_SETUP_SETTINGS) PIMC_ECO_MODE=func PIMC_ECO_FIX=1 \
+  PIMC_ECO_SETUP_ALL=1 PIMC_ECO_SDC=$(CURDIR)/constraints/func.sdc PIMC_ECO_SPEF=$(SHIFT_HOLD_START)/6_final.spef \
+  run RUN_SCRIPT=$(CURDIR)/eco/eco_repair.tcl
 SHIFT_HOLD_COMMAND = \
   mkdir -p $(SHIFT_RESULTS) && touch $(SHIFT_RESULTS)/eco_removed.txt \
   && python3 eco/clock_gate_liberty.py $(BUILD)/liberty-shift $(ECO_SEQ_LIBERTY) \
-  && $(SHIFT_HOLD_RUN) CORNERS=slow PIMC_ECO_DATABASE=$(SHIFT_HOLD_START)/6_final.odb \
+  && $(SHIFT_SETUP_RUN) CORNERS=slow PIMC_ECO_DATABASE=$(SHIFT_HOLD_START)/6_final.odb \
+    PIMC_ECO_OUTPUT=$(SHIFT_RESULTS)/shift_0_setup.odb RUN_LOG_NAME_STEM=shift_0_setup \
+  && $(SHIFT_HOLD_RUN) CORNERS=slow PIMC_ECO_DATABASE=$(SHIFT_RESULTS)/shift_0_setup.odb \
     PIMC_ECO_OUTPUT=$(SHIFT_RESULTS)/shift_1_slow.odb RUN_LOG_NAME_STEM=shift_1_slow \
   && $(SHIFT_HOLD_RUN) CORNERS=fast PIMC_ECO_DATABASE=$(SHIFT_RESULTS)/shift_1_slow.odb \
     PIMC_ECO_OUTPUT=$(SHIFT_RESULTS)/shift_2_fast.odb RUN_LOG_NAME_STEM=shift_2_fast \
@@ -178,7 +187,7 @@ SHIFT_HOLD_COMMAND = \
   && $(ORFS) FLOW_VARIANT=shift_hold do-6_report do-gds
 
 shift_hold: vt_swap
-	$(call run_command_stage,shift_hold,vt_swap,$(SHIFT_HOLD_INPUTS),$(SHIFT_HOLD_COMMAND),$(SHIFT_RESULTS)/6_final.gds,$(SHIFT_HOLD_SETTINGS))
+	$(call run_command_stage,shift_hold,vt_swap,$(SHIFT_HOLD_INPUTS),$(SHIFT_HOLD_COMMAND),$(SHIFT_RESULTS)/6_final.gds,$(SHIFT_HOLD_SETTINGS) $(SHIFT_SETUP_SETTINGS))
 
 # Hand-off views, one session for each corner and mode
 RUN_NAME   ?= unnamed

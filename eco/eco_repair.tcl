@@ -48,7 +48,8 @@ if {$mode eq "shift"} {
 # Repair setup on the ECO's cells in the routed pass at the slow corner
 # The resizer's cell swaps call the global router, which crashed without a global route in the session (run
 # release-1.1). On the routed database a plain global route routes nothing and builds the router's grid.
-if {$::eco_fix && $mode eq "func" && $eco_corner eq "slow"} {
+set setup_all [expr {[info exists ::env(PIMC_ECO_SETUP_ALL)] && $::env(PIMC_ECO_SETUP_ALL) eq "1"}]
+if {$::eco_fix && $mode eq "func" && $eco_corner eq "slow" && !$setup_all} {
   source $::env(FASTROUTE_TCL)
   global_route
 
@@ -66,11 +67,45 @@ if {$::eco_fix && $mode eq "func" && $eco_corner eq "slow"} {
   hold_start 0
 }
 
-# Repair slew and capacitance over the limits on the routed block, in the shift-mode stage's slow session
-# Routing the whole block again in the repair passes lengthened the 104-pin net net12739, whose loads read up to
-# 361 ps against Liberty's 320 after the fast pass (run defect-fix-3). Only the nets with a pin over a limit are open
-# to repair. Its buffers are marked below with the other new cells, and so is a driver that it resizes, so that the
-# routing step routes their nets again.
+# Note each cell's master, to mark the cells that a repair of the whole block resizes
+proc note_masters {} {
+  set masters {}
+  foreach inst [[ord::get_db_block] getInsts] { dict set masters [$inst getName] [$inst getMaster] }
+  return $masters
+}
+proc mark_resized {masters} {
+  set resized 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters $name] && [dict get $masters $name] ne [$inst getMaster]} {
+      mark_eco $inst
+      incr resized
+    }
+  }
+  return $resized
+}
+
+# Repair setup over the whole block with the margin, in the shift-mode stage's func session
+# That stage routes the whole block again, which took 10.5 ps from the worst func path at SS in run defect-fix-3
+# (+9.76 ps after vt_swap, -0.79 ps in sign-off's reading, run df3-signoff), so every path under the margin is
+# repaired ahead of it.
+if {$::eco_fix && $mode eq "func" && $eco_corner eq "slow" && $setup_all} {
+  source $::env(FASTROUTE_TCL)
+  global_route
+  set masters [note_masters]
+  # Buffer removal crashed in its slew estimate on run defect-fix-3's vt_swap database (signal 11), so it is skipped
+  repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
+  puts "ECO: [mark_resized $masters] cells resized by the setup repair"
+  eco_report "after the setup repair"
+}
+
+# Repair slew and capacitance near the limits on the routed block, in each session of the shift-mode stage
+# Routing the whole block again lengthened the 104-pin net net12739, whose loads read up to 361 ps against
+# Liberty's 320 after the fast pass (run defect-fix-3), and 322 ps at FF in sign-off's reading after the shift-mode
+# stage's own routing (run df3-signoff).
+# The SDC's slew limit is set below Liberty's by the margin, so that a net near the limit is repaired ahead of that
+# routing. Only the nets over a limit are open to repair. Its buffers are marked below with the other new cells,
+# and so is a driver that it resizes, so that the routing step routes their nets again.
 proc limit_violators {} {
   utl::teeStringBegin
   report_check_types -max_slew -max_capacitance -violators
@@ -79,31 +114,32 @@ proc limit_violators {} {
   foreach line [split $text \n] {
     if {![regexp {^(\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)} $line -> name]} continue
     set pin [get_pins -quiet $name]
-    if {$pin eq ""} { error "ECO: pin $name over a limit not found" }
-    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+    if {$pin ne ""} {
+      set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+    } elseif {[set port [[ord::get_db_block] findBTerm $name]] ne "NULL"} {
+      set net [$port getNet]
+    } else {
+      error "ECO: pin or port $name over a limit not found"
+    }
     dict set nets [$net getName] $net
   }
   return $nets
 }
-if {$::eco_fix && $mode eq "shift" && $eco_corner eq "slow"} {
+if {$::eco_fix && $mode eq "shift"} {
+  set slew_margin [expr {[info exists ::env(PIMC_ECO_SLEW_MARGIN)] ? $::env(PIMC_ECO_SLEW_MARGIN) : 0}]
+  set slew_limit [expr {320 * (100 - $slew_margin) / 100.0}]
+  set_max_transition $slew_limit [current_design]
   set violators [limit_violators]
-  puts "ECO: [dict size $violators] nets over the slew or capacitance limit: [lrange [dict keys $violators] 0 9]"
+  puts "ECO: [dict size $violators] nets over $slew_limit ps of slew or the capacitance limit: [lrange [dict keys $violators] 0 9]"
   if {[dict size $violators]} {
     source $::env(FASTROUTE_TCL)
     global_route
-    set masters {}
-    foreach inst [$block getInsts] { dict set masters [$inst getName] [$inst getMaster] }
+    set masters [note_masters]
     foreach net [$block getNets] { $net setDoNotTouch 1 }
     dict for {name net} $violators { $net setDoNotTouch 0 }
     repair_design
     foreach net [$block getNets] { $net setDoNotTouch 0 }
-    foreach inst [$block getInsts] {
-      set name [$inst getName]
-      if {[dict exists $masters $name] && [dict get $masters $name] ne [$inst getMaster]} {
-        mark_eco $inst
-        puts "ECO: $name resized to [[$inst getMaster] getName]"
-      }
-    }
+    puts "ECO: [mark_resized $masters] drivers resized by the slew repair"
     set left [limit_violators]
     puts "ECO: [dict size $left] nets over a limit after the repair"
   }
