@@ -233,6 +233,44 @@ shift-mode stage's partial routing stopped on the same pin as every other partia
 stage now routes the whole block at once (``PIMC_ECO_ROUTE_ALL = 1``). Both changes alter the keys of the repair
 passes and the later stages, so ``make signoff`` at that commit rebuilds from the slow repair pass.
 
+Run df3-signoff is ``signoff run signoff/pimc.toml --only parasitics,slack,electrical,clocks`` at commit f00620b
+on run defect-fix-3's shift-mode database, one corner a session as sign-off always times. It settles the two-corner
+reading above:
+
+::
+
+    FAIL  electrical   11 of 13 items passed
+            fail slew/func/FF: 8 pins over; worst _126131_/A1 0.3221 ns (at most 0.32), _126077_/A1 0.322 ns (at most 0.32)
+    FAIL  slack        35 of 36 items passed
+            fail setup/func/SS: -0.000786 ns (at least 0), u_meter_fe.u_handoff.out_data[32]$_DFF_P_/QN to
+            u_meter_fe.accumulator[3][23]$_DFFE_PP_/D; 1 of 13052 endpoints miss
+    PASS  clocks       19 of 19 items passed
+    figures: period_ns=0.9042 setup_slack_ns=-0.000786 hold_slack_ns=0.005117
+
+So routing the whole block in the last stage took 10.5 ps from the worst func path at SS (+9.76 ps after vt_swap),
+and the 8 pins over the slew limit at FF are loads of net12739 again (304 ps at SS, 322 ps at FF), which the stage's
+slow session had buffered against its SS reading only. Hold is +5.1 ps at FF. Run df3-checks, ``make check-clocks
+check-slvt check-scan`` on the same database, passed all three: clk_dp insertion 235.6 to 312.7 ps at SS with
+77.1 ps of skew, 56.9 ps of skew at crossings over 1,589 endpoints, SLVT 0.79%, and every chain flushed.
+
+The shift-mode stage now starts with a func session at SS that repairs setup on the whole block to the slow pass's
+20 ps margin, and each of its shift sessions, at SS and at FF, sets the SDC's slew limit 10% under Liberty's 320 ps
+and repairs the nets over it (commit adadc6f). Buffer removal is left out of that setup repair, because it crashed
+on this database (signal 11 in its slew estimate). Run shift-test ran the three repair sessions on run
+defect-fix-3's vt_swap database without routing:
+
+============================== ===================================================================
+Session                        Result
+============================== ===================================================================
+func, SS, setup margin 20 ps   +9.76 -> +20.0 ps, 47 cells resized, 1 buffer, 1 clone, 2 pin swaps
+shift, SS                      9 nets over 288 ps (net12739, _004331_, five scan_out nets, two
+                               more), 5 buffers; ring-input hold to 5 ps
+shift, FF                      ring-input hold to 5 ps, 9 cells
+============================== ===================================================================
+
+A single-corner reading at SS in func of the result, with the vt_swap parasitics on unchanged nets and none on new
+ones, gave setup +18.9 ps. The stage's routing and a sign-off of its result have not run with these sessions.
+
 Not checked
 -----------
 

@@ -32,3 +32,6 @@ exp2,run defect-fix slow repair pass with pin access before the incremental glob
 exp3,run defect-fix slow repair pass with every wire removed then pin access and a full global route without the SDC (0 clock nets),stopped in the first routing iteration for run defect-fix-3,,,,,,,defects.rst
 defect-fix-3,fixed RTL at commit de0b13a (flow 084acc2 to 925ba9c; stage keys through final as defect-fix),make signoff: both repair passes routed the whole block again clean; vt_swap done; shift_hold routed the whole block clean after DRT-1231 (its two-corner final report reads setup -60.3 ps); views not finished,11.4,0,5.2,0,0,,defects.rst
 pa-compare,run defect-fix final database,preferred access points of 317520 signal pins as stored / after pin access with wires / after pin access without wires: all equal,,,,,,,defects.rst
+df3-signoff,run defect-fix-3 final database (shift-mode stage) with the configuration of commit f00620b,"signoff --only parasitics,slack,electrical,clocks: setup -0.79 ps at SS (func), 8 pins of net12739 at 322 ps against 320 at FF; clocks pass",-0.79,-0.79,5.1,,,,defects.rst
+df3-checks,run defect-fix-3 final database,"make check-clocks check-slvt check-scan: pass (clk_dp skew 77.1 ps at SS, crossings 56.9 ps, SLVT 0.79%, 8 chains flush)",,,,,,,defects.rst
+shift-test,run defect-fix-3 vt_swap database with eco/eco_repair.tcl of commit adadc6f,"shift-mode stage repair sessions without routing: func setup +9.76 -> +20.0 ps at SS, 9 nets over 288 ps buffered; +18.9 ps at SS read afterwards",18.9,0,,,,,defects.rst

@@ -225,7 +225,7 @@ start; detailed routing and each ECO routing pass need about 28 GB of memory.
 | `make ci` | the test command: lock, design, bench, coverage and mutant checks, the flow through global placement with its checks, the early sign-off run, the floorplan check and the four-state reset simulation |
 | `make place`, `make cts`, `make route`, `make final` | the flow up to that stage, each stage redone only when the content of its inputs changed |
 | `make eco`, `make eco_hold` | the flow's two repair passes of `flow/eco.tcl` on the routed database: clock-leaf splits and setup with the slow corner alone, then hold with the fast corner alone |
-| `make vt_swap`, `make shift_hold` | the threshold swap after the repair passes (`flow/vt_swap.tcl`, checked in func and shift at SS and FF), then the shift-mode hold repair of the ring inputs to 5 ps at SS and FF, whose database is the final one |
+| `make vt_swap`, `make shift_hold` | the threshold swap after the repair passes (`flow/vt_swap.tcl`, checked in func and shift at SS and FF), then the last repair stage (`eco/eco_repair.tcl`): func setup to 20 ps at SS, slew to 10% under Liberty's limit, and the shift-mode hold of the ring inputs to 5 ps at SS and FF, followed by routing the whole block again; its database is the final one |
 | `make eco-check ECO_PATCH=eco/NAME.patch ECO_NAME=NAME` | a functional ECO on the final database (`eco/`, as release 1.1 was made): the patched copy of the sources, its synthesis, its netlist difference, the ECO and its timing in each mode and corner; no patch is pending |
 | `make views` | the hand-off set in `build/views/` (`doc/integration.rst`) |
 | `make signoff` | from RTL to GDS, the hand-off views, the stage record, sign-off (`signoff/pimc.toml`, recorded) and the project's checks |
