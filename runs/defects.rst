@@ -271,6 +271,31 @@ shift, FF                      ring-input hold to 5 ps, 9 cells
 A single-corner reading at SS in func of the result, with the vt_swap parasitics on unchanged nets and none on new
 ones, gave setup +18.9 ps. The stage's routing and a sign-off of its result have not run with these sessions.
 
+Run snapshot-fix is ``make signoff NUM_CORES=8 RUN_NAME=snapshot-fix`` in a clean clone of commit 9c76d99 (the RTL
+of 1b11f70) with an empty build folder. The stages ran as follows until the session ended the run in vt_swap:
+
+============== ======== =====================================================================================
+Stage          Time     Result
+============== ======== =====================================================================================
+synth          378 s    6,197 flip-flops
+floorplan      180 s
+global_place   585 s
+place          414 s
+cts            2,025 s  leaf changes 3,190 to 333, 27 buffers, 8,312 and 47 hold buffers
+route          5,133 s  25148, 3952, 2734, 80, 3, 3, 0 violations
+final          469 s    setup -2.85 ps with both corners in one session (not judged), design area 17,046 um2
+eco            4,085 s  11 leaves split, 84 cells changed, setup +20.1 ps after repair; routed clean
+                        (25239, 3564, 2797, 116, 13, 0); final report +11.84 ps at SS, one scan_out buffer at
+                        335 ps of slew at SS
+eco_hold       4,439 s  hold at FF +2.87 -> +5.68 ps, 1 cell changed; routed clean (25067, 3617, 2826, 92, 3, 3,
+                        0); +6.82 ps on global-route parasitics, no slew violation at FF
+============== ======== =====================================================================================
+
+The cts and route stages took about twice and 1.4 times as long as in run defect-fix, with CI and the runs above
+sharing the machine during both. The run used the flow of commit 9c76d99. The shift-mode stage of commit adadc6f changes only
+that stage's key, so ``make signoff`` at main reuses every stage up to eco_hold from this run's build folder and
+runs vt_swap, the new shift-mode stage, the views, sign-off and the checks.
+
 Not checked
 -----------
 

@@ -19,42 +19,46 @@ net distance. The 14 SRAMs are outlined in white in the north and south rows, an
 
 ## Status
 
-Release 1.1 (commit cd24fde) is the signed-off release. Main carries its function with two RTL faults fixed
-(commit de0b13a, `runs/defects.rst`): the meter lost an RX word that came one clk_dp cycle after the previous one
-across a clk_d2 edge and set status bit 4, and a table access refused by the running engine and met by rst_dp_n
-could end with `done`, with a write lost or a read returning the previous read's word. Each fix has a test that
-fails on the earlier RTL and passes on main, and a proof shows that no port sequence sets the meter-overrun flag
-(`make check-overrun-proof`). The integration notes give release 1.1's workarounds.
+Release 1.1 (commit cd24fde) is the signed-off release. Main carries its function with three RTL faults fixed
+(`runs/defects.rst`). The meter lost an RX word that came one clk_dp cycle after the previous one across a clk_d2
+edge and set status bit 4, and a table access refused by the running engine and met by rst_dp_n could end with
+`done`, with a write lost or a read returning the previous read's word (both fixed in commit de0b13a). The status
+snapshot could be captured again under rst_dp_n while the ring was taking it, so a status read or a register-file
+reload could sample it while it changed (fixed in commit 1b11f70). Each fix has a test that fails on the earlier
+RTL and passes on main, and a proof shows that no port sequence sets the meter-overrun flag (`make
+check-overrun-proof`). The integration notes give release 1.1's workarounds.
 
 The fixed RTL is not laid out to sign-off yet. Main also carries the release 1.2 power measures (seven clock gates
 for registers that load on few edges, BUFx8 leaf buffers, scan chains ordered by clock leaf after the tree, a
 threshold swap after routing and a shift-mode port hold stage, `runs/power.rst`), so its layout is a new one from
-RTL. Its clean-checkout `make signoff` (run defect-fix, commit de0b13a, `runs/defects.rst`) ran synthesis to the
-routed final report in 1 h 39 min, setup +12.4 ps at SS there, but its slow repair pass could not be routed:
-routing only the repaired nets stopped on DRT-1231 at a pin of a net that the repair had not touched, and routing
-every net from the old guides stalled at 434 violations around the 54 changed cells (run defect-fix-2).
+RTL. Routing only what a repair pass changed stops on DRT-1231 at u_tap_delay.tap_x[31]/D in every run that tried,
+for a reason not found, so each repair pass and the last stage route the whole block again (about 70 minutes a
+pass on 8 threads). On the RTL of commit de0b13a (run defect-fix-3) every pass routed clean, and sign-off's timing
+of its final database (run df3-signoff) read setup -0.79 ps at SS on one endpoint and 8 loads of one net at 322 ps
+against the 320 ps slew limit at FF, both moved by the last stage's routing. Its clock, SLVT and scan checks passed
+(run df3-checks). The last stage now repairs func setup to 20 ps and slew to 10% under the limit before it routes
+(commit adadc6f).
 
-A repair pass now routes the whole block again from pin access on, as the route stage does (commit 084acc2). In run
-defect-fix-3, on run defect-fix's stages, the slow pass (setup +11.4 ps at SS after it) and the fast pass (hold at
-FF from -8.3 ps to +5.2 ps on global-route parasitics) each routed clean, in seven and six iterations and about 70
-minutes a pass, and the threshold swap took the SLVT share from 15.57% to 0.79%. After the fast pass one 104-pin
-net read 360.6 ps of slew against Liberty's 320 ps, so the shift-mode stage now buffers the nets over a limit
-(commit 925ba9c). That stage's routing of its own changes stopped on DRT-1231 at the same pin as in run defect-fix,
-and it fell back to routing the whole block, which routed clean (25,074, 3,913, 2,936, 110, 1, 0; stage 6,775 s). That stage's own final report, read with both corners in one session, shows setup -60.3 ps, which no single-corner timer has checked yet. The
-stage now routes the whole block at once, and a reading of every pin's preferred access point with and without the
-wires found them equal (run pa-compare), so the cause of the stops is not known. These flow changes alter the stage
-keys from the slow repair pass on, so `make signoff` at main rebuilds from there. The hand-off views, sign-off and
-the project's layout checks have not run on the fixed RTL's layout. The cell power
-goal `cell_power_mw` (at most 16.680 mW, 88% of release 1.1's 18.955 mW) is not judged on any layout yet.
+Run snapshot-fix, `make signoff NUM_CORES=8` from an empty build on the RTL of commit 1b11f70, routed the block
+clean and ran both repair passes, each routing the whole block clean again: setup +11.84 ps at SS after the slow
+pass, and hold at FF from +2.87 to +6.82 ps (global-route parasitics) after the fast pass. The session ended the
+run in vt_swap (`runs/defects.rst`). With that run's build folder linked, `make signoff` at main reuses every
+stage up to eco_hold, since the shift-mode stage's change alters only that stage's key, and runs vt_swap, the new
+shift-mode stage, the views, sign-off and the project's checks (about 3.5 h on 8 threads by the stage times so
+far). From an empty build folder the whole run takes about 8 h.
+
+The hand-off views, sign-off and the project's layout checks have not run on a layout of the fixed RTL. The cell
+power goal `cell_power_mw` (at most 16.680 mW, 88% of release 1.1's 18.955 mW) is not judged on any layout yet.
 
 | check on main | result | commit and run |
 |---|---|---|
-| bench (`signoff run --only lock,design,bench`) | 16 of 16 items, `meter_phases` included | 24d4ab4 |
-| mutants | 30 of 30 and 20 of 20 control mutants caught | de0b13a with the new bench |
-| reset sweep | 1,279 of 1,279 (seed 20261225) | de0b13a |
-| four-state reset | 4 of 4 | de0b13a |
-| meter-overrun proof | PASS in 1,186 s on one thread | 24d4ab4 |
-| CI (`.ci/run`, empty build and HOME) | 4 passed, 0 failed, 20.6 min (beside run defect-fix) and 20.3 min (beside run defect-fix-2); 5 passed, 0 failed, 24.2, 29.7 and 27.7 min (beside run defect-fix-3, with `check-reroute`) | 24d4ab4, ab0a8e0; 9c4c028, 925ba9c, f00620b |
+| bench (`signoff run --only lock,design,bench`) | 16 of 16 items, `meter_phases` included | adadc6f (CI) |
+| coverage | 3 of 3 items | adadc6f (CI) |
+| mutants | 30 of 30 and 20 of 20 control mutants caught | adadc6f (CI) |
+| reset sweep | 1,279 of 1,279 (seed 20261225), no snapshot change under a take | RTL of 1b11f70 with the bench of c6d47fd |
+| four-state reset | 4 of 4 | adadc6f (CI) |
+| meter-overrun proof | PASS in 1,186 s on one thread | 24d4ab4; the proof reads none of the RTL changed since |
+| CI (`.ci/run`, empty build and HOME) | 5 passed, 0 failed, 31.2 min (beside run snapshot-fix) | adadc6f |
 
 Run baseline, the first full build of release 1.1's function from RTL with the flow unchanged (`make signoff` from
 an empty build at commit a001aa5), ended `SIGNOFF PASS pimc: 27 passed` with 18.863 mW of standard-cell power,
@@ -108,10 +112,11 @@ hand-off views with their read-back, the crossing report and the integration not
 Closed for release 1.1: the specification, interface, model, bench, RTL and reset sweep of the change, the shift
 mode's correlation at SS and FF with the 5 ps margin at the ring inputs, the ECO stage with its frozen check, its
 sign-off and release runs, the views, crossing report and project checks on its database, the reissued integration
-notes, and CI on the patched copy. Closed on main, not yet in a released layout: the fixes of the meter handoff and of
-the refused table access with their bench test and sweep groups, the meter-overrun proof, and the interface rules
-that the page left open before (outputs while rx_out_valid is low, where each setting of a new set first acts, the
-transfer bounds, ignored register bits, table-access and status rules).
+notes, and CI on the patched copy. Closed on main, not yet in a released layout: the fixes of the meter handoff, of
+the refused table access and of the snapshot captured under rst_dp_n, with their bench test, sweep groups and the
+sweep's snapshot hold monitor, the meter-overrun proof, and the interface rules that the page left open before
+(outputs while rx_out_valid is low, where each setting of a new set first acts, the transfer bounds and the bound on
+the set sent again after rst_dp_n, ignored register bits, table-access and status rules).
 
 ## Targets and results
 
