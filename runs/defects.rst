@@ -272,7 +272,8 @@ A single-corner reading at SS in func of the result, with the vt_swap parasitics
 ones, gave setup +18.9 ps. The stage's routing and a sign-off of its result have not run with these sessions.
 
 Run snapshot-fix is ``make signoff NUM_CORES=8 RUN_NAME=snapshot-fix`` in a clean clone of commit 9c76d99 (the RTL
-of 1b11f70) with an empty build folder. The stages ran as follows until the session ended the run in vt_swap:
+of 1b11f70) with an empty build folder. The stages ran as follows, and the run was stopped when the shift-mode stage
+of that commit's flow started:
 
 ============== ======== =====================================================================================
 Stage          Time     Result
@@ -289,12 +290,14 @@ eco            4,085 s  11 leaves split, 84 cells changed, setup +20.1 ps after 
                         335 ps of slew at SS
 eco_hold       4,439 s  hold at FF +2.87 -> +5.68 ps, 1 cell changed; routed clean (25067, 3617, 2826, 92, 3, 3,
                         0); +6.82 ps on global-route parasitics, no slew violation at FF
+vt_swap        2,305 s  SLVT 13.32% -> 1.07%, setup +13.77 ps at SS, hold +5.18 ps at FF in func; four checks
+                        pass (shift ring-input hold +2.17 ps at SS, left to the shift-mode stage)
 ============== ======== =====================================================================================
 
 The cts and route stages took about twice and 1.4 times as long as in run defect-fix, with CI and the runs above
 sharing the machine during both. The run used the flow of commit 9c76d99. The shift-mode stage of commit adadc6f changes only
-that stage's key, so ``make signoff`` at main reuses every stage up to eco_hold from this run's build folder and
-runs vt_swap, the new shift-mode stage, the views, sign-off and the checks.
+that stage's key, so ``make signoff`` at main reuses every stage up to vt_swap from this run's build folder and
+runs the new shift-mode stage, the views, sign-off and the checks.
 
 Not checked
 -----------

@@ -35,4 +35,4 @@ pa-compare,run defect-fix final database,preferred access points of 317520 signa
 df3-signoff,run defect-fix-3 final database (shift-mode stage) with the configuration of commit f00620b,"signoff --only parasitics,slack,electrical,clocks: setup -0.79 ps at SS (func), 8 pins of net12739 at 322 ps against 320 at FF; clocks pass",-0.79,-0.79,5.1,,,,defects.rst
 df3-checks,run defect-fix-3 final database,"make check-clocks check-slvt check-scan: pass (clk_dp skew 77.1 ps at SS, crossings 56.9 ps, SLVT 0.79%, 8 chains flush)",,,,,,,defects.rst
 shift-test,run defect-fix-3 vt_swap database with eco/eco_repair.tcl of commit adadc6f,"shift-mode stage repair sessions without routing: func setup +9.76 -> +20.0 ps at SS, 9 nets over 288 ps buffered; +18.9 ps at SS read afterwards",18.9,0,,,,,defects.rst
-snapshot-fix,fixed RTL at commit 1b11f70 with the flow of commit 9c76d99,make signoff from an empty build stopped in vt_swap at the session end (route and both repair passes routed clean; eco_hold hold +6.82 ps at FF on global-route parasitics),11.84,0,6.82,0,0,,defects.rst
+snapshot-fix,fixed RTL at commit 1b11f70 with the flow of commit 9c76d99,make signoff from an empty build stopped at the start of the shift-mode stage (route and both repair passes routed clean; hold +6.82 ps at FF after eco_hold; vt_swap SLVT 1.07% with setup +13.77 ps at SS),13.77,0,5.18,0,0,,defects.rst

@@ -41,11 +41,12 @@ against the 320 ps slew limit at FF, both moved by the last stage's routing. Its
 
 Run snapshot-fix, `make signoff NUM_CORES=8` from an empty build on the RTL of commit 1b11f70, routed the block
 clean and ran both repair passes, each routing the whole block clean again: setup +11.84 ps at SS after the slow
-pass, and hold at FF from +2.87 to +6.82 ps (global-route parasitics) after the fast pass. The session ended the
-run in vt_swap (`runs/defects.rst`). With that run's build folder linked, `make signoff` at main reuses every
-stage up to eco_hold, since the shift-mode stage's change alters only that stage's key, and runs vt_swap, the new
-shift-mode stage, the views, sign-off and the project's checks (about 3.5 h on 8 threads by the stage times so
-far). From an empty build folder the whole run takes about 8 h.
+pass, and hold at FF from +2.87 to +6.82 ps (global-route parasitics) after the fast pass. The threshold swap took
+the SLVT share from 13.32% to 1.07% (setup +13.77 ps at SS, hold +5.18 ps at FF), and the run was stopped when the
+old shift-mode stage started (`runs/defects.rst`). With that run's build folder linked, `make signoff` at main
+reuses every stage up to vt_swap, since the shift-mode stage's change alters only that stage's key, and runs the new
+shift-mode stage, the views, sign-off and the project's checks (about 3 h on 8 threads by the stage times so far).
+From an empty build folder the whole run takes about 8 h.
 
 The hand-off views, sign-off and the project's layout checks have not run on a layout of the fixed RTL. The cell
 power goal `cell_power_mw` (at most 16.680 mW, 88% of release 1.1's 18.955 mW) is not judged on any layout yet.
@@ -58,7 +59,7 @@ power goal `cell_power_mw` (at most 16.680 mW, 88% of release 1.1's 18.955 mW) i
 | reset sweep | 1,279 of 1,279 (seed 20261225), no snapshot change under a take | RTL of 1b11f70 with the bench of c6d47fd |
 | four-state reset | 4 of 4 | adadc6f (CI) |
 | meter-overrun proof | PASS in 1,186 s on one thread | 24d4ab4; the proof reads none of the RTL changed since |
-| CI (`.ci/run`, empty build and HOME) | 5 passed, 0 failed, 31.2 min (beside run snapshot-fix) | adadc6f |
+| CI (`.ci/run`, empty build and HOME) | 5 passed, 0 failed, 31.2 and 29.4 min (beside run snapshot-fix) | adadc6f, 0ab143d |
 
 Run baseline, the first full build of release 1.1's function from RTL with the flow unchanged (`make signoff` from
 an empty build at commit a001aa5), ended `SIGNOFF PASS pimc: 27 passed` with 18.863 mW of standard-cell power,
