@@ -157,11 +157,12 @@ vt_swap: eco_hold
 # repair passes above time the func constraints only. Each shift session has one corner and the clock-gate Liberty
 # copies, as sign-off times shift mode. Margin 5 ps at the ports, the tester's budget there.
 # The stage routes the whole block again, so a func session at SS first repairs setup with the slow pass's 20 ps
-# margin, and each shift session repairs the nets within 10% of Liberty's 320 ps slew limit.
+# margin, and each shift session repairs the nets within 10% of Liberty's 320 ps slew limit. Their global routes are
+# made on the block without wires (PIMC_ECO_UNROUTE, eco/eco_repair.tcl).
 SHIFT_HOLD_START    = $(VT_RESULTS)
 SHIFT_HOLD_SETTINGS = PIMC_ECO_SETUP_MARGIN=0 PIMC_ECO_HOLD_MARGIN=5 PIMC_ECO_PORT_HOLD_MARGIN=5 \
-  PIMC_ECO_HOLD_CELL=BUFx2_ASAP7_75t_L PIMC_ECO_SLEW_MARGIN=10
-SHIFT_SETUP_SETTINGS = PIMC_ECO_SETUP_MARGIN=20 PIMC_ECO_HOLD_MARGIN=0
+  PIMC_ECO_HOLD_CELL=BUFx2_ASAP7_75t_L PIMC_ECO_SLEW_MARGIN=10 PIMC_ECO_UNROUTE=1
+SHIFT_SETUP_SETTINGS = PIMC_ECO_SETUP_MARGIN=20 PIMC_ECO_HOLD_MARGIN=0 PIMC_ECO_UNROUTE=1
 SHIFT_HOLD_INPUTS   = eco/eco_repair.tcl eco/eco_load.tcl eco/eco_route.tcl flow/reroute.tcl eco/clock_gate_liberty.py constraints/func.sdc \
   constraints/shift.sdc
 SHIFT_HOLD_RUN = $(ORFS) FLOW_VARIANT=shift_hold $(SHIFT_HOLD_SETTINGS) PIMC_ECO_MODE=shift PIMC_ECO_FIX=1 \

@@ -89,9 +89,31 @@ proc mark_resized {masters} {
 # That stage routes the whole block again, which took 10.5 ps from the worst func path at SS in run defect-fix-3
 # (+9.76 ps after vt_swap, -0.79 ps in sign-off's reading, run df3-signoff), so every path under the margin is
 # repaired ahead of it.
+#
+# With PIMC_ECO_UNROUTE = 1, for a stage that routes every net again at its end, the global route is made afresh
+# on a block without signal wires or guides. On run snapshot-fix's vt_swap database the first buffering move stopped
+# on net _004567_ (7 pins), whose route from the stored guides reached 1 pin (RSZ-0074, run snapshot-fix-2). With
+# the wires and guides removed, the global route took 24 s on 8 threads and the same repair ended at +20.13 ps with
+# 8 cells resized (run shift-setup-test). The timing stays that of the start layout's parasitics, which the session
+# has read. Without it, the global route keeps the wires, for a stage that routes only what it changed.
+proc session_global_route {block} {
+  if {[info exists ::env(PIMC_ECO_UNROUTE)] && $::env(PIMC_ECO_UNROUTE) eq "1"} {
+    set unrouted 0
+    foreach net [$block getNets] {
+      if {[$net getSigType] in {POWER GROUND}} continue
+      if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire]; incr unrouted }
+      $net clearGuides
+    }
+    puts "ECO: wires of $unrouted signal nets and every guide removed ahead of the global route"
+    source $::env(FASTROUTE_TCL)
+    global_route -congestion_iterations 30
+  } else {
+    source $::env(FASTROUTE_TCL)
+    global_route
+  }
+}
 if {$::eco_fix && $mode eq "func" && $eco_corner eq "slow" && $setup_all} {
-  source $::env(FASTROUTE_TCL)
-  global_route
+  session_global_route $block
   set masters [note_masters]
   # Buffer removal crashed in its slew estimate on run defect-fix-3's vt_swap database (signal 11), so it is skipped
   repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
@@ -132,8 +154,7 @@ if {$::eco_fix && $mode eq "shift"} {
   set violators [limit_violators]
   puts "ECO: [dict size $violators] nets over $slew_limit ps of slew or the capacitance limit: [lrange [dict keys $violators] 0 9]"
   if {[dict size $violators]} {
-    source $::env(FASTROUTE_TCL)
-    global_route
+    session_global_route $block
     set masters [note_masters]
     foreach net [$block getNets] { $net setDoNotTouch 1 }
     dict for {name net} $violators { $net setDoNotTouch 0 }
