@@ -15,7 +15,7 @@ report_check_types -max_slew -max_capacitance -violators
 # Hold of the ring inputs in shift mode, the port budget that the ECO repairs
 set ports {}
 if {$mode eq "shift"} {
-  foreach port [get_ports ring_in_data*] {
+  foreach port [get_ports ring_in_*] {
     set worst ""
     foreach path_end [find_timing_paths -from $port -path_delay min -group_path_count 1 -endpoint_path_count 1] {
       if {$path_end eq "NULL"} continue

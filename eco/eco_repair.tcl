@@ -14,12 +14,13 @@ foreach inst [$block getInsts] { dict set before_repair [$inst getName] 1 }
 
 # Delay the ring inputs in shift mode up to the port margin
 # Their hold is the tester's budget at those ports. Each path below the margin gets buffers ahead of its flop,
-# one at a time, since repair_timing would buffer at the port, whose load is a held start cell.
+# one at a time, since repair_timing would buffer at the port, whose load is a held start cell: it left
+# ring_in_valid at +1.97 ps at FF (run snapshot-fix-3), so every ring input is taken here.
 if {$mode eq "shift"} {
   set port_margin $::env(PIMC_ECO_PORT_HOLD_MARGIN)
   set delay_master [$db findMaster $::env(PIMC_ECO_HOLD_CELL)]
   set index 0
-  foreach port [get_ports ring_in_data*] {
+  foreach port [get_ports ring_in_*] {
     for {set round 0} {$round < 4} {incr round} {
       set path_end [lindex [find_timing_paths -from $port -path_delay min -group_path_count 1 -endpoint_path_count 1] 0]
       if {$path_end eq "" || $path_end eq "NULL"} break
@@ -107,6 +108,12 @@ proc session_global_route {block} {
     puts "ECO: wires of $unrouted signal nets and every guide removed ahead of the global route"
     source $::env(FASTROUTE_TCL)
     global_route -congestion_iterations 30
+    # The resizer estimates the nets that it changes from the global route, and every other net keeps the start
+    # layout's parasitics. Without the estimate it used no wires, and the FF session's slew repair left net12876 at
+    # 305 ps against 288 (run snapshot-fix-3); with it, a slew repair at SS inserted 5 buffers in 6 nets and the
+    # setup repair after it ended at +20.13 ps (run shift-setup-test).
+    estimate_parasitics -global_routing
+    read_spef -corner $::eco_corner $::eco_spef
   } else {
     source $::env(FASTROUTE_TCL)
     global_route
