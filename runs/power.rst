@@ -494,3 +494,39 @@ Operand isolation on the multipliers was not built, because sign-off's activity 
 isolating gates add toggles and setup delay. No SRAM clock was gated. The mixer's phase accumulators (192
 flip-flops, about 0.15 mW), the engine's staged and written data (384, about 0.12 mW) and the meter's holds and
 accumulators (224, about 0.14 mW) also load on few edges and were not gated in this release.
+
+The fixed RTL's layout
+----------------------
+
+The layout of main's RTL (commit 1b11f70, with every measure above) was read by sign-off's power check on run
+snapshot-fix's vt_swap database, ahead of the shift-mode stage, with the configuration of commit b94df0b (run pw-vt,
+``signoff run signoff/pimc.toml --only power,goals``): power_mw 74.459, macro_power_mw 56.722 (40.000 mW of it the
+table figures), so ``cell_power_mw`` is 17.737 mW against the goal of at most 16.680 mW. ``make power-breakdown``
+on that run's folder correlates within 0.104% (17.719 mW) and gives:
+
+=================================  ======  ========
+kind                               cells   total mW
+=================================  ======  ========
+flip-flops                           6197     4.982
+clock-tree buffers and inverters      560     2.553
+clock gates                            12     0.014
+hold buffers                         8552     0.325
+placement and repair buffers         3592     2.982
+synthesized logic                   70864     6.858
+standard cells                     210088    17.719
+=================================  ======  ========
+
+By clock domain, the clk_dp tree takes 10.418 mW (1,892 flip-flops, 3.417 mW, and 20,884 other cells, 5.421 mW),
+the free clk_d2 tree 5.298 mW and the ten gated trees together 1.688 mW. SLVT cells are 965 of 90,161 (1.07%) and
+leak 0.027 mW. The goal is 1.057 mW away. What the measures have not reached is the clk_dp datapath, whose MAC
+registers stay ungated by the specification, and the repair buffers on its nets. The candidates left in the list
+above add up to about 0.4 mW, and all hold buffers together draw 0.325 mW, so even both would not close the gap.
+Gating more registers is an RTL change and needs a new layout from RTL.
+
+Sign-off of the final database after the shift-mode stage (run snapshot-fix-4) read 74.46 mW of power and 17.738 mW
+for the standard cells. The stage's setup and slew repairs and the routing of the whole block again added 0.001 mW.
+
+A power recovery by the resizer was tried on the same database after the shift-mode stage's setup repair (run
+recover-power-test, ``repair_timing -recover_power 100 -setup_margin 20``): it resized 1,044 times (539 cells
+changed), took setup at SS from +20.13 to +10.35 ps, and ``scripts/power_report.tcl`` with run pw-vt's activity
+read 17.7026 mW for the standard cells against 17.7185 mW. It was not taken.

@@ -36,3 +36,10 @@ df3-signoff,run defect-fix-3 final database (shift-mode stage) with the configur
 df3-checks,run defect-fix-3 final database,"make check-clocks check-slvt check-scan: pass (clk_dp skew 77.1 ps at SS, crossings 56.9 ps, SLVT 0.79%, 8 chains flush)",,,,,,,defects.rst
 shift-test,run defect-fix-3 vt_swap database with eco/eco_repair.tcl of commit adadc6f,"shift-mode stage repair sessions without routing: func setup +9.76 -> +20.0 ps at SS, 9 nets over 288 ps buffered; +18.9 ps at SS read afterwards",18.9,0,,,,,defects.rst
 snapshot-fix,fixed RTL at commit 1b11f70 with the flow of commit 9c76d99,make signoff from an empty build stopped at the start of the shift-mode stage (route and both repair passes routed clean; hold +6.82 ps at FF after eco_hold; vt_swap SLVT 1.07% with setup +13.77 ps at SS),13.77,0,5.18,0,0,,defects.rst
+snapshot-fix-2,fixed RTL at commit 1b11f70 with the flow of commit b94df0b (stages through vt_swap reused from snapshot-fix),make signoff: the shift-mode stage's func session stopped in its setup repair (RSZ-0074: the global route of net _004567_ from the stored guides reached 1 pin),13.77,0,,,,,defects.rst
+shift-setup-test,run snapshot-fix vt_swap database,"func session at SS with every signal wire and guide removed: global route 24 s on 8 threads, setup +13.77 -> +20.13 ps (8 cells resized); with the global-route estimate and the start parasitics read again: slew repair at 288 ps inserted 5 buffers in 6 nets, setup +20.13 ps (8 buffers, 2 cells resized)",20.13,0,28.50,,,,defects.rst
+pw-vt,run snapshot-fix vt_swap database with the configuration of commit b94df0b,"signoff --only power,goals: power 74.459 mW, macro 56.722 mW (40.000 mW of table figures), cell_power_mw 17.737 against at most 16.680",,,,,,,power.rst
+recover-power-test,run snapshot-fix vt_swap database after the setup repair of shift-setup-test,"repair_timing -recover_power 100 -setup_margin 20: 1,044 resizes (539 cells changed), setup +20.13 -> +10.35 ps at SS; standard cells 17.7185 -> 17.7026 mW (scripts/power_report.tcl with run pw-vt's activity)",10.35,0,28.50,,,,power.rst
+snapshot-fix-3,fixed RTL at commit 1b11f70 with the flow of commit 91bdb10 (stages through vt_swap reused),"make signoff: shift-mode stage sessions ran (func setup +20.13 ps at SS; shift SS 4 buffers, 4 nets left over 288 ps; shift FF net12876 at 305 ps unrepaired, ring_in_valid hold +1.97 ps); stopped in the stage's routing",20.13,0,1.97,,,,defects.rst
+snapshot-fix-4,fixed RTL at commit 1b11f70 with the flow of commit 23ca762 (stages through vt_swap reused),"make signoff: SIGNOFF FAIL pimc: 25 passed; failed: electrical (scan_out_buffer_3/Y 320.1 ps against 320 ps at SS), goals (cell_power_mw 17.738 against 16.680); project checks pass but check-clocks (skew 87.0 ps in clk_dp and 80.8 ps in clk_d4 at SS)",7.66,0,5.47,0,0,11257,defects.rst
+slew-fix-test,run snapshot-fix-4 final database,"scan_out_buffer_3 BUFx2 RVT to SLVT: its pin under 304 ps at SS, setup +7.66 ps and hold +28.48 ps at SS unchanged",7.66,0,,,,,defects.rst
