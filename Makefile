@@ -15,7 +15,8 @@ ECO_RESULTS   := $(FLOW_WORK)/results/asap7/pimc/eco
 HOLD_RESULTS  := $(FLOW_WORK)/results/asap7/pimc/eco_hold
 VT_RESULTS    := $(FLOW_WORK)/results/asap7/pimc/vt_swap
 SHIFT_RESULTS := $(FLOW_WORK)/results/asap7/pimc/shift_hold
-FINAL_RESULTS := $(SHIFT_RESULTS)
+FIX_RESULTS   := $(FLOW_WORK)/results/asap7/pimc/final_fix
+FINAL_RESULTS := $(FIX_RESULTS)
 LOGS       := $(FLOW_WORK)/logs/asap7/pimc/base
 VIEWS      ?= $(BUILD)/views
 RTL_LIST   ?= $(CURDIR)/rtl/files.f
@@ -61,7 +62,7 @@ define run_stage
 	fi
 endef
 
-.PHONY: synth floorplan global_place place cts route final eco eco_hold vt_swap shift_hold views ci-flow check-floorplan signoff stage-record
+.PHONY: synth floorplan global_place place cts route final eco eco_hold vt_swap shift_hold final_fix views ci-flow check-floorplan signoff stage-record
 
 synth:
 	@mkdir -p $(LOGS)
@@ -190,13 +191,48 @@ SHIFT_HOLD_COMMAND = \
 shift_hold: vt_swap
 	$(call run_command_stage,shift_hold,vt_swap,$(SHIFT_HOLD_INPUTS),$(SHIFT_HOLD_COMMAND),$(SHIFT_RESULTS)/6_final.gds,$(SHIFT_HOLD_SETTINGS) $(SHIFT_SETUP_SETTINGS))
 
+# Repair the last slew and skew misses by threshold swaps on the routed database, then check each mode and corner
+# The whole-block routing of the stage before leaves a few pins near the slew limit and moves leaf arrivals, and a
+# threshold swap keeps every wire. Slew margin 5% of the 320 ps limit at SS. Skew margin 4 ps under the 80 ps
+# target, since the swaps move clock pin loads by less than 1 ps. The first check sessions record every endpoint
+# under 20 ps, so that the swaps can keep each register's hold over 5 ps, and the last ones compare every endpoint
+# under the setup and hold margins with the start database, as those of the threshold swap do.
+FIX_SETTINGS = PIMC_FIX_SLEW_MARGIN=5 PIMC_FIX_SKEW_MARGIN=4 PIMC_FIX_SETUP_MARGIN=20 PIMC_FIX_HOLD_MARGIN=5 \
+  PIMC_FIX_RECORD_MARGIN=20
+FIX_RECORD   = PIMC_VT_SETUP_MARGIN=20 PIMC_VT_HOLD_MARGIN=20
+FIX_INPUTS   = flow/final_fix.tcl flow/vt_swap.tcl eco/clock_gate_liberty.py constraints/func.sdc constraints/shift.sdc
+FIX_CHECKS   = $(foreach check,$(VT_CHECKS),$(FIX_RESULTS)/before_$(subst :,_,$(check)).tsv)
+# $(1) database, $(2) SPEF, $(3) log stem, $(4) variable naming the endpoint files, $(5) margins
+fix_checks = pids=""; for check in $(VT_CHECKS); do corner=$${check%:*}; mode=$${check\#*:}; \
+    PIMC_VT_STEP=check PIMC_VT_CORNER=$$corner PIMC_VT_MODE=$$mode PIMC_VT_DATABASE=$(1) PIMC_VT_SPEF=$(2) \
+    $(4)=$(FIX_RESULTS)/before_$${corner}_$$mode.tsv $(5) FLOW_HOME=$(FLOW_HOME) \
+    PIMC_VT_LIBERTY_ROOT=$(BUILD)/liberty-shift openroad -no_init -threads 2 $(VT_SCRIPT) \
+    > $(FIX_RESULTS)/$(3)_$${corner}_$$mode.log 2>&1 & \
+    pids="$$pids $$!"; done; status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+    grep -h 'vt_swap: \(PASS\|FAIL\)' $(FIX_RESULTS)/$(3)_*.log; exit $$status
+FIX_COMMAND = \
+  mkdir -p $(FIX_RESULTS) && python3 eco/clock_gate_liberty.py $(BUILD)/liberty-shift $(ECO_SEQ_LIBERTY) \
+  && ( $(call fix_checks,$(SHIFT_RESULTS)/6_final.odb,$(SHIFT_RESULTS)/6_final.spef,before,PIMC_VT_ENDPOINTS,$(FIX_RECORD)) ) \
+  && $(FIX_SETTINGS) PIMC_FIX_DATABASE=$(SHIFT_RESULTS)/6_final.odb PIMC_FIX_SPEF=$(SHIFT_RESULTS)/6_final.spef \
+    PIMC_FIX_SDC=$(CURDIR)/constraints/func.sdc PIMC_FIX_OUTPUT=$(FIX_RESULTS)/6_1_fill.odb \
+    PIMC_FIX_ENDPOINTS="$(FIX_CHECKS)" FLOW_HOME=$(FLOW_HOME) \
+    openroad -no_init -threads $(NUM_CORES) -exit $(CURDIR)/flow/final_fix.tcl > $(FIX_RESULTS)/final_fix.log 2>&1 \
+  && grep '^final_fix: \(.*->\|MISS\|.*skew\|.*setup\)' $(FIX_RESULTS)/final_fix.log \
+  && cp $(SHIFT_RESULTS)/6_final.sdc $(FIX_RESULTS)/6_1_fill.sdc \
+  && cp $(SHIFT_RESULTS)/6_final.sdc $(FIX_RESULTS)/6_final.sdc \
+  && $(ORFS) FLOW_VARIANT=final_fix do-6_report do-gds \
+  && ( $(call fix_checks,$(FIX_RESULTS)/6_final.odb,$(FIX_RESULTS)/6_final.spef,after,PIMC_VT_REFERENCE,$(VT_SWAP_SETTINGS)) )
+
+final_fix: shift_hold
+	$(call run_command_stage,final_fix,shift_hold,$(FIX_INPUTS),$(FIX_COMMAND),$(FIX_RESULTS)/6_final.gds,$(FIX_SETTINGS) $(FIX_RECORD))
+
 # Hand-off views, one session for each corner and mode
 RUN_NAME   ?= unnamed
 VIEW_LIBS   = $(foreach mode,func shift,$(foreach corner,slow typical fast,pimc_$(mode)_$(corner).lib))
 VIEW_FILES  = pimc.odb pimc.def pimc.gds pimc.lef pimc.v pimc.spef pimc_func.sdc pimc_shift.sdc $(VIEW_LIBS) \
   pimc_crossings.rpt
 VIEW_LOGS  ?= $(FLOW_WORK)
-views: shift_hold
+views: final_fix
 	@mkdir -p $(VIEWS) $(VIEW_LOGS)
 	@rm -f $(VIEWS)/MANIFEST $(addprefix $(VIEWS)/,$(VIEW_FILES))
 	@echo "views: copying the final database from $(FINAL_RESULTS)"
@@ -256,12 +292,12 @@ signoff: views
 	$(MAKE) -j1 --no-print-directory -k checks || status=1; exit $$status
 
 # Stage keys and database checksums, which show what a run built and what a later ECO starts from
-stage-record: shift_hold
+stage-record: final_fix
 	@{ echo "run $(RUN_NAME)"; \
-	  for stage in synth floorplan global_place place cts route final eco eco_hold vt_swap shift_hold; do \
+	  for stage in synth floorplan global_place place cts route final eco eco_hold vt_swap shift_hold final_fix; do \
 	    echo "key $$stage $$(cat $(KEYS)/$$stage.key)"; \
 	  done; \
-	  cd $(FLOW_WORK)/results/asap7/pimc && md5sum base/*.odb eco/*.odb eco_hold/*.odb vt_swap/*.odb shift_hold/*.odb | sed 's/^/md5 /'; \
+	  cd $(FLOW_WORK)/results/asap7/pimc && md5sum base/*.odb eco/*.odb eco_hold/*.odb vt_swap/*.odb shift_hold/*.odb final_fix/*.odb | sed 's/^/md5 /'; \
 	} > $(BUILD)/stage_record.partial && mv $(BUILD)/stage_record.partial $(BUILD)/stage_record.txt
 	cat $(BUILD)/stage_record.txt
 

@@ -299,6 +299,53 @@ sharing the machine during both. The run used the flow of commit 9c76d99. The sh
 that stage's key, so ``make signoff`` at main reuses every stage up to vt_swap from this run's build folder and
 runs the new shift-mode stage, the views, sign-off and the checks.
 
+The shift-mode stage on the fixed RTL
+-------------------------------------
+
+Runs snapshot-fix-2 to snapshot-fix-4 are ``make signoff NUM_CORES=8`` in the clone of run snapshot-fix with its
+build folder, so every stage through vt_swap was reused by key (``unchanged``) and only the shift-mode stage and
+what follows it ran.
+
+- Run snapshot-fix-2 (commit b94df0b) stopped 116 s in, in the stage's func session: the first buffering move of
+  the setup repair found that the global route of net _004567_ (7 pins, a flip-flop's QN with a scan link among
+  its loads), which the router had taken from the database's stored guides, reached 1 pin (RSZ-0074).
+- Run shift-setup-test ran the func session's repair in test sessions on run snapshot-fix's vt_swap database.
+  Clearing the guides after the global route, clearing them before it with the wires kept, and an estimate from
+  placement after it all stopped on the same net; an estimate from placement without a global route crashed in
+  the buffering move, which asks the global router for pin positions (signal 11). With every signal wire and guide
+  removed ahead of the global route, the global route took 24 s on 8 threads, and setup went from +13.77
+  to +20.13 ps at SS with 8 cells resized. With the resizer's estimate from that global route and the start
+  parasitics read again for every other net, a slew repair at 288 ps inserted 5 buffers in 6 nets, and the setup
+  repair after it also ended at +20.13 ps. Commit 91bdb10 makes the stage's sessions remove the wires and guides
+  (``PIMC_ECO_UNROUTE``), since the stage routes every net again at its end; commit 23ca762 adds the estimate.
+- Run snapshot-fix-3 (commit 91bdb10) ran the three sessions and was stopped in the stage's routing: without the
+  estimate the sessions repaired with no wires on changed nets (EST-0027). The FF session left net12876 at 305 ps
+  against the 288 ps repair limit with no buffer, and its hold repair could not buffer ring_in_valid, whose path
+  stayed at +1.97 ps against the 5 ps port margin, because only the ring's data inputs went through the stage's
+  port loop. Commit 23ca762 puts every ring input through it.
+- Run snapshot-fix-4 (commit 23ca762) ran the stage, the views, sign-off and the
+  project checks in 6,905 s. The func session took setup at SS from +13.77 to +20.13 ps, the SS shift session
+  buffered 5 of the 6 nets over 288 ps, the FF session found none, and the whole block routed clean. Sign-off
+  ended ``SIGNOFF FAIL pimc: 25 passed; failed: electrical, goals``. Setup was +7.66 ps at SS and hold +5.47 ps,
+  and the one slew miss was scan_out_buffer_3/Y at 320.1 ps against 320 ps at SS in both modes, a BUFx2 at RVT
+  driving the scan_out[3] port. ``cell_power_mw`` read 17.738 mW against 16.680 mW. Every project check passed but
+  ``make check-clocks``, which read 87.0 ps of skew in clk_dp and 80.8 ps in clk_d4 at SS. The latest sinks are
+  seven master-table SRAM clock pins at 331 to 335 ps behind SLVT buffers, and the earliest are 650 flip-flops under
+  256 ps on 24 leaves, most of them in the meter's gated tree.
+- Run slew-fix-test swapped scan_out_buffer_3 to its SLVT master on that run's final database, which took its pin
+  under 304 ps and left setup (+7.66 ps) and hold (+28.48 ps) at SS as they were. The stage ``final_fix`` makes this
+  swap and slows the clock buffers above the earliest sinks by threshold, with check sessions in each mode and
+  corner, ahead of the views.
+- Run fix-stage-test ran the stage's commands on the routed base database of run fixed-rebuild (the route and final
+  stages of this flow, before the repair passes) in a build folder of its own, in 14 minutes on 4 threads. Two
+  drivers took SLVT for slew (setup at SS from -2.85 to +7.90 ps), and 30 clock buffers were slowed, which took the
+  skew from 88.5 to 85.9 ps in clk_dp and from 81.4 to 75.7 ps in clk_d4. The four check sessions passed with no
+  endpoint worse. The earliest sinks left, meter registers at 249.4 ps, are held by the 5 ps hold margin at FF, and
+  the eight master-table and dither SRAM clock pins stay the latest at 324 to 335 ps. Their sram_clock buffers hang
+  on the clk_d4 root net 51 to 125 um from its driver, so their inputs see 83 to 105 ps of slew and each buffer
+  takes 47 to 50 ps. With a 2 ps bound on the growth of clock-pin slew instead of the 55 ps ceiling, the leaf
+  buffers were all refused and the skew stayed at 88.5 ps.
+
 Not checked
 -----------
 

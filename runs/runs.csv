@@ -43,3 +43,5 @@ recover-power-test,run snapshot-fix vt_swap database after the setup repair of s
 snapshot-fix-3,fixed RTL at commit 1b11f70 with the flow of commit 91bdb10 (stages through vt_swap reused),"make signoff: shift-mode stage sessions ran (func setup +20.13 ps at SS; shift SS 4 buffers, 4 nets left over 288 ps; shift FF net12876 at 305 ps unrepaired, ring_in_valid hold +1.97 ps); stopped in the stage's routing",20.13,0,1.97,,,,defects.rst
 snapshot-fix-4,fixed RTL at commit 1b11f70 with the flow of commit 23ca762 (stages through vt_swap reused),"make signoff: SIGNOFF FAIL pimc: 25 passed; failed: electrical (scan_out_buffer_3/Y 320.1 ps against 320 ps at SS), goals (cell_power_mw 17.738 against 16.680); project checks pass but check-clocks (skew 87.0 ps in clk_dp and 80.8 ps in clk_d4 at SS)",7.66,0,5.47,0,0,11257,defects.rst
 slew-fix-test,run snapshot-fix-4 final database,"scan_out_buffer_3 BUFx2 RVT to SLVT: its pin under 304 ps at SS, setup +7.66 ps and hold +28.48 ps at SS unchanged",7.66,0,,,,,defects.rst
+fix-cts-test,run fixed-rebuild cts database with parasitics estimated from placement,"flow/final_fix.tcl at SS: skew target 76 ps, clkbuf_0_clk_meter_fe SLVT to LVT, clk_dp 76.1 -> 72.8 ps; target 64 ps, 4 swaps (clkbuf_0_clk_meter_fe to RVT, its two children to LVT), clk_dp 76.1 -> 60.7 ps, setup +7.02 ps unchanged, clkbuf_0_clk_dp kept by the hold guard",7.02,0,28.79,,,,defects.rst
+fix-stage-test,run fixed-rebuild base final database (before the repair passes),"the final_fix stage commands in a build folder of their own: 2 drivers to SLVT for slew, 30 clock buffers slowed; skew 88.5 -> 85.9 ps in clk_dp and 81.4 -> 75.7 ps in clk_d4 at SS; four check sessions pass, 0 endpoints worse",7.90,,8.47,,,,defects.rst

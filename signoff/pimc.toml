@@ -6,8 +6,8 @@ patience = 4
 
 [files]
 synth = "build/flow/results/asap7/pimc/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/pimc/shift_hold/6_final.odb"
-gds = "build/flow/results/asap7/pimc/shift_hold/6_final.gds"
+odb = "build/flow/results/asap7/pimc/final_fix/6_final.odb"
+gds = "build/flow/results/asap7/pimc/final_fix/6_final.gds"
 
 # Modes
 [[mode]]

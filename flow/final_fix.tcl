@@ -1,0 +1,393 @@
+# pimc slew and skew repair by threshold swap
+
+# Sign-off reads slew at SS against Liberty's 320 ps, and the clock check holds the sinks of each related clock
+# within 80 ps of each other at SS. The drivers of pins near the slew limit take SLVT here, and the clock buffers
+# above the earliest sinks take a slower threshold, one step at a time, until those sinks are within the skew target
+# of the latest. The thresholds share one layout, so no wire moves and the parasitics stay as they are. The stage's
+# check sessions then compare every endpoint with the start database in each mode and corner.
+
+proc setting {name {default ""}} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} { return $::env($name) }
+  if {$default eq ""} { error "final_fix: $name is not set" }
+  return $default
+}
+set database [setting PIMC_FIX_DATABASE]
+set spef [setting PIMC_FIX_SPEF]
+set sdc [setting PIMC_FIX_SDC]
+set output [setting PIMC_FIX_OUTPUT]
+set slew_margin [setting PIMC_FIX_SLEW_MARGIN 5]
+set skew_margin [setting PIMC_FIX_SKEW_MARGIN 4]
+set setup_margin [setting PIMC_FIX_SETUP_MARGIN 20]
+foreach value [list $slew_margin $skew_margin $setup_margin] {
+  if {![string is double -strict $value] || $value < 0 || $value >= 50} {
+    error "final_fix: margin '$value' is out of range"
+  }
+}
+set slew_limit 320.0
+set skew_limit 80.0
+set slew_target [expr {$slew_limit * (100.0 - $slew_margin) / 100.0}]
+set skew_target [expr {$skew_limit - $skew_margin}]
+set clock_slew_limit [setting PIMC_FIX_CLOCK_SLEW 55]
+
+# Read the SS libraries of every threshold and the SRAMs
+set library_dir [setting FLOW_HOME]/platforms/asap7/lib/NLDM
+set libraries {}
+foreach vt {LVT RVT SLVT} {
+  foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120} {
+    set file [lindex [glob -nocomplain $library_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_$date.lib*] 0]
+    if {$file eq ""} { error "final_fix: no $group $vt library at SS in $library_dir" }
+    lappend libraries $file
+  }
+}
+lappend libraries $library_dir/fakeram7_256x32.lib $library_dir/fakeram_256x64.lib
+foreach file [concat $database $spef $sdc $libraries] {
+  if {![file isfile $file] || [file size $file] == 0} { error "final_fix: $file is missing or empty" }
+}
+
+# Load the block in sign-off's order
+suppress_message STA 1212
+foreach file $libraries { read_liberty $file }
+read_db $database
+set db [ord::get_db]
+read_spef $spef
+set ::clock_tree_built 1
+read_sdc $sdc
+read_spef $spef
+set_propagated_clock [all_clocks]
+
+proc worst {min_max} {
+  expr {[sta::worst_slack_cmd $min_max] * 1e12}
+}
+
+proc summary {label} {
+  puts [format "final_fix: %s: setup %+.2f ps, hold %+.2f ps at SS" $label [worst max] [worst min]]
+}
+summary start
+
+# Skew repair
+
+# Note the clock sinks of the related clocks, as the clock check reads them
+# A sink is keyed by its odb pin, and an SRAM clock pin may belong to more than one clock.
+set clocks {clk_dp clk_d2 clk_d4}
+set sink_clocks {}
+set sink_pins {}
+foreach clock_name $clocks {
+  foreach pin [all_registers -clock [get_clocks $clock_name] -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL"} { error "final_fix: no odb pin for [get_full_name $pin]" }
+    dict lappend sink_clocks $iterm $clock_name
+    dict set sink_pins $iterm $pin
+  }
+}
+puts "final_fix: [dict size $sink_pins] clock sinks on $clocks"
+
+proc arrival {iterm} {
+  set value [get_property [dict get $::sink_pins $iterm] arrival_max_rise]
+  if {![string is double -strict $value]} { error "final_fix: no clock arrival at [$iterm getName]" }
+  return $value
+}
+
+proc sink_slew {iterm} {
+  get_property [dict get $::sink_pins $iterm] slew_max
+}
+
+proc clock_spans {} {
+  set spans {}
+  foreach clock_name $::clocks { dict set spans $clock_name [list 1e9 -1e9] }
+  dict for {iterm names} $::sink_clocks {
+    set value [arrival $iterm]
+    foreach clock_name $names {
+      lassign [dict get $spans $clock_name] low high
+      dict set spans $clock_name [list [expr {min($low, $value)}] [expr {max($high, $value)}]]
+    }
+  }
+  return $spans
+}
+
+proc report_spans {label} {
+  dict for {clock_name span} [clock_spans] {
+    lassign $span low high
+    puts [format "final_fix: %s: %s sinks %.1f to %.1f ps, skew %.1f ps" $label $clock_name $low $high \
+      [expr {$high - $low}]]
+  }
+}
+
+# Walk the clock network through buffers, inverters and clock gates
+proc is_buffer {inst} {
+  regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]
+}
+proc is_gate {inst} {
+  string match ICG* [[$inst getMaster] getName]
+}
+proc driver_of {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} { return "" }
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal]} { return [$other getInst] }
+  }
+  return ""
+}
+proc clock_input {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in {A CLK}} { return $iterm }
+  }
+  return ""
+}
+
+# List the buffers above a sink, the leaf buffer first
+proc ancestors {iterm} {
+  set found {}
+  set inst [driver_of $iterm]
+  while {$inst ne "" && ([is_buffer $inst] || [is_gate $inst])} {
+    if {[is_buffer $inst]} { lappend found $inst }
+    set input [clock_input $inst]
+    if {$input eq ""} break
+    set inst [driver_of $input]
+  }
+  return $found
+}
+
+# List the sinks below a buffer
+proc sinks_below {inst} {
+  if {[dict exists $::below_cache $inst]} { return [dict get $::below_cache $inst] }
+  set found {}
+  set stack [list $inst]
+  while {[llength $stack]} {
+    set current [lindex $stack end]
+    set stack [lrange $stack 0 end-1]
+    foreach iterm [$current getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+      foreach load [[$iterm getNet] getITerms] {
+        if {[$load isOutputSignal]} continue
+        set child [$load getInst]
+        if {[dict exists $::sink_clocks $load]} {
+          lappend found $load
+        } elseif {[is_buffer $child] || ([is_gate $child] && [[$load getMTerm] getName] eq "CLK")} {
+          lappend stack $child
+        }
+      }
+    }
+  }
+  dict set ::below_cache $inst $found
+  return $found
+}
+set below_cache {}
+
+# Name the next slower threshold: SLVT, then LVT, then RVT
+proc slower {master} {
+  if {[regexp {^(.*)_SL$} $master -> base]} { return ${base}_L }
+  if {[regexp {^(.*)_L$} $master -> base]} { return ${base}_R }
+  return ""
+}
+proc swap_master {inst master} {
+  set cell [sta::find_instance [$inst getName]]
+  if {$cell eq "NULL" || $cell eq ""} { error "final_fix: no timing instance for [$inst getName]" }
+  replace_cell $cell $master
+}
+
+# Note the worst hold slack of each register in any mode or corner
+# The stage's check sessions write the endpoints under the record margin from the start database. A later clock at
+# a register takes hold slack from its inputs, so a swap may move a register's clock by no more than its hold slack
+# over the hold margin. The SS shift bounds that at FF, where the same swap moves the clock less.
+set hold_margin [setting PIMC_FIX_HOLD_MARGIN 5]
+set record_margin [setting PIMC_FIX_RECORD_MARGIN 20]
+set hold_slack {}
+foreach file [setting PIMC_FIX_ENDPOINTS] {
+  if {![file isfile $file]} { error "final_fix: endpoint file $file is missing" }
+  set stream [open $file]
+  while {[gets $stream line] >= 0} {
+    lassign [split $line \t] check name slack
+    if {$check ni {setup hold} || ![string is double -strict $slack]} { error "final_fix: unread line '$line' in $file" }
+    if {$check ne "hold"} continue
+    set register [file dirname $name]
+    if {![dict exists $hold_slack $register] || $slack < [dict get $hold_slack $register]} {
+      dict set hold_slack $register $slack
+    }
+  }
+  close $stream
+}
+set sink_hold {}
+dict for {iterm pin} $sink_pins {
+  set register [get_full_name [get_cells -of_objects $pin]]
+  dict set sink_hold $iterm [expr {[dict exists $hold_slack $register] ? [dict get $hold_slack $register] : $record_margin}]
+}
+puts "final_fix: [dict size $hold_slack] registers with hold under $record_margin ps, hold margin $hold_margin ps"
+
+# List the setup endpoints under the margin at SS
+proc setup_endpoints {} {
+  set found {}
+  foreach path_end [find_timing_paths -path_delay max -slack_max $::setup_margin -group_path_count 1000000 \
+      -endpoint_path_count 1] {
+    dict set found [get_full_name [get_property $path_end endpoint]] [expr {[get_property $path_end slack]}]
+  }
+  return $found
+}
+proc setup_loss {} {
+  foreach {name slack} [setup_endpoints] {
+    set target [expr {[dict exists $::start_setup $name] ? min([dict get $::start_setup $name], $::setup_margin) : $::setup_margin}]
+    if {$slack < $target - 0.01} { return [format "setup at %s falls to %+.2f ps" $name $slack] }
+  }
+  return ""
+}
+set start_setup [setup_endpoints]
+puts "final_fix: [dict size $start_setup] setup endpoints under $setup_margin ps at SS"
+
+# Raise the earliest sinks until each clock is within the target
+# The latest arrival of each clock at the start is its ceiling. A swap is undone when a sink below the buffer passes
+# the ceiling less 1 ps, when a sink's clock slew grows over the clock slew limit, when a sink's hold slack would
+# fall under the hold margin, or when a setup endpoint under the setup margin loses slack. Sign-off limits clock-pin
+# slew to 60 ps at TT, and a pin's slew at SS is higher, so 55 ps at SS leaves room.
+set start_spans [clock_spans]
+report_spans start
+set ceilings {}
+set floors {}
+dict for {clock_name span} $start_spans {
+  lassign $span low high
+  dict set ceilings $clock_name [expr {$high - 1.0}]
+  dict set floors $clock_name [expr {$high - $skew_target}]
+}
+set tried {}
+set stuck {}
+set swaps 0
+for {set round 0} {$round < 200} {incr round} {
+  set early {}
+  dict for {iterm names} $sink_clocks {
+    if {[dict exists $stuck $iterm]} continue
+    set value [arrival $iterm]
+    foreach clock_name $names {
+      if {$value < [dict get $floors $clock_name]} { lappend early [list $iterm $value]; break }
+    }
+  }
+  if {![llength $early]} break
+  lassign [lindex [lsort -real -index 1 $early] 0] sink value
+
+  set accepted 0
+  foreach inst [lreverse [ancestors $sink]] {
+    if {[dict exists $tried $inst]} continue
+    set master [[$inst getMaster] getName]
+    set next [slower $master]
+    if {$next eq "" || [$db findMaster $next] eq "NULL"} continue
+    set loads [sinks_below $inst]
+    set before {}
+    foreach load $loads { dict set before $load [list [arrival $load] [sink_slew $load]] }
+    swap_master $inst $next
+    set reason ""
+    foreach load $loads {
+      lassign [dict get $before $load] old_arrival old_slew
+      foreach clock_name [dict get $sink_clocks $load] {
+        if {[arrival $load] > [dict get $ceilings $clock_name]} { set reason "a sink passes the $clock_name ceiling" }
+      }
+      if {[sink_slew $load] > $clock_slew_limit && [sink_slew $load] > $old_slew + 0.5} {
+        set reason [format "a sink's clock slew grows to %.1f ps" [sink_slew $load]]
+      }
+      if {[dict get $sink_hold $load] - ([arrival $load] - $old_arrival) < $hold_margin} {
+        set reason [format "hold at %s would fall under %g ps" [[$load getInst] getName] $hold_margin]
+      }
+    }
+    if {$reason eq ""} { set reason [setup_loss] }
+    set shift [expr {[arrival $sink] - $value}]
+    if {$reason ne ""} {
+      swap_master $inst $master
+      dict set tried $inst 1
+      puts "final_fix: [$inst getName] $master -> $next undone, $reason"
+      continue
+    }
+    puts [format "final_fix: %s %s -> %s, %d sinks later by %.1f ps at %s" [$inst getName] $master $next \
+      [llength $loads] $shift [[$sink getInst] getName]]
+    incr swaps
+    set accepted 1
+    break
+  }
+  if {!$accepted} {
+    dict set stuck $sink 1
+    puts [format "final_fix: %s/%s at %.1f ps has no buffer left to slow" [[$sink getInst] getName] \
+      [[$sink getMTerm] getName] [arrival $sink]]
+  }
+}
+puts "final_fix: $swaps clock buffers slowed"
+report_spans after
+dict for {clock_name span} [clock_spans] {
+  lassign $span low high
+  if {$high - $low > $skew_limit} {
+    puts [format "final_fix: MISS %s skew %.1f ps over %.0f ps" $clock_name [expr {$high - $low}] $skew_limit]
+  }
+}
+summary "after the skew repair"
+
+# Slew repair
+
+# List the pins over the repair target from the timer's report
+proc pins_over {limit} {
+  set_max_transition $limit [current_design]
+  utl::teeStringBegin
+  report_check_types -max_slew -violators
+  set text [utl::teeStringEnd]
+  set pins {}
+  foreach line [split $text \n] {
+    if {[regexp {^(\S+)\s+(\S+)\s+(\S+)\s+(-\S+) \(VIOLATED\)$} $line -> name limit slew slack]} {
+      lappend pins [list $name $slew]
+    } elseif {[regexp {VIOLATED} $line]} {
+      error "final_fix: unread report line '$line'"
+    }
+  }
+  return $pins
+}
+
+# Find the driver of each pin over the target
+# An output port's own end is left to its driver's pin, which Liberty limits.
+puts "final_fix: drivers of pins over $slew_target ps at SS ($slew_margin% under $slew_limit ps) take SLVT"
+set over [pins_over $slew_target]
+puts "final_fix: [llength $over] pins over $slew_target ps"
+set drivers {}
+foreach entry $over {
+  lassign $entry name slew
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    puts "final_fix: port $name at $slew ps, left to its driver's pin"
+    continue
+  }
+  set driver ""
+  foreach candidate [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
+    set cell [get_cells -of_objects $candidate]
+    set driver [sta::sta_to_db_inst $cell]
+  }
+  if {$driver eq "" || $driver eq "NULL"} { error "final_fix: no cell drives $name" }
+  dict set drivers [$driver getName] [list $driver $cell]
+  puts "final_fix: $name at $slew ps, driven by [$driver getName] ([[$driver getMaster] getName])"
+}
+
+# Swap each driver to its SLVT master
+# Clock-tree cells and flip-flops keep their masters.
+set swapped 0
+dict for {name entry} $drivers {
+  lassign $entry inst cell
+  set master [[$inst getMaster] getName]
+  if {[$inst isBlock] || [[$inst getMaster] isSequential] || [string match clk* $name] || [string match cts* $name]} {
+    puts "final_fix: $name ($master) keeps its master"
+    continue
+  }
+  if {![regexp {^(.*)_(L|R|SL)$} $master -> base flavor]} { error "final_fix: $master has no threshold suffix" }
+  if {$flavor eq "SL"} {
+    puts "final_fix: $name is SLVT already"
+    continue
+  }
+  if {[$db findMaster ${base}_SL] eq "NULL"} { error "final_fix: no master ${base}_SL for $name" }
+  replace_cell $cell ${base}_SL
+  puts "final_fix: $name $master -> ${base}_SL"
+  incr swapped
+}
+puts "final_fix: $swapped cells swapped for slew"
+foreach entry [pins_over $slew_target] {
+  lassign $entry name slew
+  puts "final_fix: after the swap $name at $slew ps"
+}
+foreach entry [pins_over $slew_limit] {
+  lassign $entry name slew
+  if {[get_pins -quiet $name] eq ""} continue
+  puts "final_fix: MISS $name at $slew ps over $slew_limit ps"
+}
+summary end
+report_spans end
+
+write_db $output
+puts "final_fix: wrote $output"

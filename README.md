@@ -28,28 +28,40 @@ reload could sample it while it changed (fixed in commit 1b11f70). Each fix has 
 RTL and passes on main, and a proof shows that no port sequence sets the meter-overrun flag (`make
 check-overrun-proof`). The integration notes give release 1.1's workarounds.
 
-The fixed RTL is not laid out to sign-off yet. Main also carries the release 1.2 power measures (seven clock gates
-for registers that load on few edges, BUFx8 leaf buffers, scan chains ordered by clock leaf after the tree, a
-threshold swap after routing and a shift-mode port hold stage, `runs/power.rst`), so its layout is a new one from
-RTL. Routing only what a repair pass changed stops on DRT-1231 at u_tap_delay.tap_x[31]/D in every run that tried,
-for a reason not found, so each repair pass and the last stage route the whole block again (about 70 minutes a
-pass on 8 threads). On the RTL of commit de0b13a (run defect-fix-3) every pass routed clean, and sign-off's timing
-of its final database (run df3-signoff) read setup -0.79 ps at SS on one endpoint and 8 loads of one net at 322 ps
-against the 320 ps slew limit at FF, both moved by the last stage's routing. Its clock, SLVT and scan checks passed
-(run df3-checks). The last stage now repairs func setup to 20 ps and slew to 10% under the limit before it routes
-(commit adadc6f).
+The fixed RTL is not signed off yet. Main also carries the release 1.2 power measures (seven clock gates for
+registers that load on few edges, BUFx8 leaf buffers, scan chains ordered by clock leaf after the tree, a threshold
+swap after routing and a shift-mode stage, `runs/power.rst`), so its layout is a new one from RTL. Routing only what
+a repair pass changed stops on DRT-1231 at u_tap_delay.tap_x[31]/D in every run that tried, for a reason not found,
+so each repair pass and the shift-mode stage route the whole block again (about 70 minutes a pass on 8 threads).
 
-Run snapshot-fix, `make signoff NUM_CORES=8` from an empty build on the RTL of commit 1b11f70, routed the block
-clean and ran both repair passes, each routing the whole block clean again: setup +11.84 ps at SS after the slow
-pass, and hold at FF from +2.87 to +6.82 ps (global-route parasitics) after the fast pass. The threshold swap took
-the SLVT share from 13.32% to 1.07% (setup +13.77 ps at SS, hold +5.18 ps at FF), and the run was stopped when the
-old shift-mode stage started (`runs/defects.rst`). With that run's build folder linked, `make signoff` at main
-reuses every stage up to vt_swap, since the shift-mode stage's change alters only that stage's key, and runs the new
-shift-mode stage, the views, sign-off and the project's checks (about 3 h on 8 threads by the stage times so far).
-From an empty build folder the whole run takes about 8 h.
+Run snapshot-fix-4 (`make signoff NUM_CORES=8` at commit 23ca762, the stages up to vt_swap made from an empty build
+by run snapshot-fix) routed the fixed RTL clean and ended `SIGNOFF FAIL pimc: 25 passed; failed: electrical,
+goals`, with setup +7.66 ps at SS and hold +5.47 ps. The electrical miss was one pin, scan_out_buffer_3/Y at
+320.1 ps against Liberty's 320 ps at SS. The goal `cell_power_mw` read 17.738 mW against at most 16.680 mW (88% of
+release 1.1's 18.955 mW). Every project check passed but `make check-clocks`, which read 87.0 ps of skew in clk_dp
+and 80.8 ps in clk_d4 at SS against 80 ps (`runs/defects.rst`). The stage `final_fix` (`flow/final_fix.tcl`) now
+follows the shift-mode stage. It gives the drivers of pins within 5% of the slew limit their SLVT masters and
+slows the clock buffers above the earliest sinks by threshold until each clock is within 76 ps at SS, keeping every
+wire, and its check sessions compare every endpoint under the setup and hold margins with the start database in
+both modes at SS and FF. On the routed base database of run fixed-rebuild (run fix-stage-test) it took setup at SS
+from -2.85 to +7.90 ps with two SLVT drivers, and the skew from 88.5 to 85.9 ps in clk_dp, with every check session
+passing. It cannot reach 80 ps there, because the eight master-table and dither SRAM clock pins arrive at 324 to
+335 ps through buffers hung on the clk_d4 root net up to 125 um from its driver, and the earliest meter registers
+can move only as far as their hold at FF allows. Moving those buffers is a change to the clock tree stage, so the
+skew stays open (`clock_skew` in `tb/pending`).
 
-The hand-off views, sign-off and the project's layout checks have not run on a layout of the fixed RTL. The cell
-power goal `cell_power_mw` (at most 16.680 mW, 88% of release 1.1's 18.955 mW) is not judged on any layout yet.
+The build folder of run snapshot-fix-4 is not on the present machine, so the layout is being made again from an
+empty build (run fixed-rebuild, `make shift_hold NUM_CORES=8` at commit 23ca762, whose stages up to shift_hold are
+those of main). Its stages through final took 6,604 s on 8 threads (cts 1,316 s, route
+3,793 s), and the run was still in the repair passes when these figures were written. From there `make signoff NUM_CORES=8` runs the shift-mode stage, `final_fix`, the
+views, sign-off and the project's checks (about 3 h on 8 threads). From an empty build folder the whole run takes
+about 8 h.
+
+The power goal stays open whatever the layout does. The measures took the clock group from 4.01 to 3.30 mW, and
+what is left is the clk_dp datapath, whose MAC registers the specification keeps ungated. The candidates not built
+(the mixer accumulators, the engine's data and the meter's holds, about 0.4 mW) are RTL changes that would not close
+the 1.058 mW gap (`runs/power.rst`). With that goal open, sign-off can at best end `SIGNOFF OPEN`, and only
+`SIGNOFF PASS` is signed off.
 
 | check on main | result | commit and run |
 |---|---|---|
@@ -98,13 +110,14 @@ stated margin of 5 ps (release 1.0: +3.1 ps and +1.5 ps).
 Release 1.0 is commit 1eb08fd, signed off by run clean-2 (`make signoff` from an empty build, `SIGNOFF PASS pimc:
 27 passed`) and run release-1.0b (`--release`, `SIGNOFF PASS pimc: 28 passed`).
 
-Open (`tb/pending`, the one list of open items): the sign-off of the fixed RTL's layout (`fixed_rtl_signoff`), the
-cell power goal (`cell_power_goal`), not judged yet, and `master_table_power`, a limit of the sign-off command: `power.macro_mw` is keyed by macro
-master, and the live and master tables share fakeram7_256x32, so all twelve are analysed at the live table's 3 mW
-instead of 1 mW for each of the six master tables. Sign-off reads 75.65 mW for release 1.0 and 75.68 mW for
-release 1.1. At the specified figures the power is 12 mW lower, derived by taking 2 mW off each master table, not
-analysed. Static IR drop rises with every sink's current, so the pass at 3 mW per master table bounds the drop at
-the specified 1 mW. The known gaps below stay open too.
+Open (`tb/pending`, the one list of open items): the sign-off of the fixed RTL's layout (`fixed_rtl_signoff`),
+the cell power goal (`pimc:goals:cell_power_mw`, 17.738 mW against 16.680 mW in run snapshot-fix-4), and
+`master_table_power`, a limit of the sign-off command: `power.macro_mw` is keyed by macro master, and the live and
+master tables share fakeram7_256x32, so all twelve are analysed at the live table's 3 mW instead of 1 mW for each
+of the six master tables. Sign-off reads 75.65 mW for release 1.0, 75.68 mW for release 1.1 and 74.46 mW for the
+fixed RTL (run snapshot-fix-4). At the specified figures the power is 12 mW lower, derived by taking 2 mW off each
+master table, not analysed. Static IR drop rises with every sink's current, so the pass at 3 mW per master table
+bounds the drop at the specified 1 mW. The known gaps below stay open too.
 
 Closed for release 1.0: the specification with the core and die outline, the bit-exact model, the RTL at TAPS = 3,
 the self-checking bench, coverage, mutants, the reset sweep, the constraints for `func` and `shift`, the flow from
@@ -231,7 +244,8 @@ start; detailed routing and each ECO routing pass need about 28 GB of memory.
 | `make ci` | the test command: lock, design, bench, coverage and mutant checks, the flow through global placement with its checks, the early sign-off run, the floorplan check and the four-state reset simulation |
 | `make place`, `make cts`, `make route`, `make final` | the flow up to that stage, each stage redone only when the content of its inputs changed |
 | `make eco`, `make eco_hold` | the flow's two repair passes of `flow/eco.tcl` on the routed database: clock-leaf splits and setup with the slow corner alone, then hold with the fast corner alone |
-| `make vt_swap`, `make shift_hold` | the threshold swap after the repair passes (`flow/vt_swap.tcl`, checked in func and shift at SS and FF), then the last repair stage (`eco/eco_repair.tcl`): func setup to 20 ps at SS, slew to 10% under Liberty's limit, and the shift-mode hold of the ring inputs to 5 ps at SS and FF, followed by routing the whole block again; its database is the final one |
+| `make vt_swap`, `make shift_hold` | the threshold swap after the repair passes (`flow/vt_swap.tcl`, checked in func and shift at SS and FF), then the last repair stage (`eco/eco_repair.tcl`): func setup to 20 ps at SS, slew to 10% under Liberty's limit, and the shift-mode hold of the ring inputs to 5 ps at SS and FF, followed by routing the whole block again |
+| `make final_fix` | the last stage (`flow/final_fix.tcl`): SLVT masters for the drivers of pins within 5% of the slew limit and slower thresholds on the clock buffers above the earliest sinks, keeping every wire, checked in func and shift at SS and FF; its database is the final one |
 | `make eco-check ECO_PATCH=eco/NAME.patch ECO_NAME=NAME` | a functional ECO on the final database (`eco/`, as release 1.1 was made): the patched copy of the sources, its synthesis, its netlist difference, the ECO and its timing in each mode and corner; no patch is pending |
 | `make views` | the hand-off set in `build/views/` (`doc/integration.rst`) |
 | `make signoff` | from RTL to GDS, the hand-off views, the stage record, sign-off (`signoff/pimc.toml`, recorded) and the project's checks |
