@@ -65,3 +65,28 @@ the low sums of u_fir.g_mac[1]), clk_d2 had +170 ps and clk_d4 +113 ps. FF hold 
 -0.6 ps on clk_d2, but with both corners loaded in one session, which misstates hold on divided clocks. 4,272
 scan_en pins were over the maximum slew. The GDS and views were written from it, and no signoff run has been made
 on it yet.
+
+SRAM clock pins on the fixed RTL
+--------------------------------
+
+On the fixed RTL the eight master-table and dither SRAM clock pins are the latest sinks of clk_dp and clk_d4. On
+the routed base database of run fixed-rebuild they arrive at 324 to 335 ps at SS, against 326 ps for the latest
+flip-flop, and the earliest meter registers arrive at 246.8 ps. Each pin has its own sram_clock buffer, placed at
+the pin and hung on clknet_0_clk_d4 51 to 125 um from its driver (``flow/clock.tcl``). The long stubs give the
+buffer inputs 83 to 105 ps of slew, and each buffer takes 47 to 50 ps.
+
+Run sram-midpoint-test placed each buffer midway between its branch driver and its pin, in a build folder of its
+own from this run's placed database. Read on a fresh global route at SS, it made things worse, so the buffers stay
+at the pins:
+
+======================================  ==========  ===============
+global route estimate at SS             at the pin  midway
+======================================  ==========  ===============
+latest SRAM clock pin                   385.5 ps    416.7 ps
+SRAM clock pin slew                     35 to 38 ps 55 to 164 ps
+clk_dp skew                             96.1 ps     127.4 ps
+======================================  ==========  ===============
+
+The estimate reads every arrival about 50 ps later than sign-off's extraction does, but it keeps their order.
+Neither a midway buffer nor the threshold swaps of ``final_fix`` bring these pins within 80 ps of the earliest
+registers, so the next layout needs a driver for the SRAM clocks of its own in the clock tree stage.

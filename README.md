@@ -47,8 +47,10 @@ both modes at SS and FF. On the routed base database of run fixed-rebuild (run f
 from -2.85 to +7.90 ps with two SLVT drivers, and the skew from 88.5 to 85.9 ps in clk_dp, with every check session
 passing. It cannot reach 80 ps there, because the eight master-table and dither SRAM clock pins arrive at 324 to
 335 ps through buffers hung on the clk_d4 root net up to 125 um from its driver, and the earliest meter registers
-can move only as far as their hold at FF allows. Moving those buffers is a change to the clock tree stage, so the
-skew stays open (`clock_skew` in `tb/pending`).
+can move only as far as their hold at FF allows. Placing those buffers midway to their driver made the latest pin
+31 ps later on a global-route estimate (run sram-midpoint-test, `runs/clock_tree.rst`). A driver of their own in the
+clock tree stage is the next step, which needs a new layout from CTS, so the skew stays open (`clock_skew` in
+`tb/pending`).
 
 The build folder of run snapshot-fix-4 is not on the present machine, so the layout is being made again from an
 empty build (run fixed-rebuild, `make shift_hold NUM_CORES=8` at commit 23ca762, whose stages up to shift_hold are
