@@ -67,13 +67,13 @@ the 1.058 mW gap (`runs/power.rst`). With that goal open, sign-off can at best e
 
 | check on main | result | commit and run |
 |---|---|---|
-| bench (`signoff run --only lock,design,bench`) | 16 of 16 items, `meter_phases` included | adadc6f (CI) |
-| coverage | 3 of 3 items | adadc6f (CI) |
-| mutants | 30 of 30 and 20 of 20 control mutants caught | adadc6f (CI) |
+| bench (`signoff run --only lock,design,bench`) | 16 of 16 items, `meter_phases` included | 6f0b61a (CI) |
+| coverage | 3 of 3 items | 6f0b61a (CI) |
+| mutants | 30 of 30 and 20 of 20 control mutants caught | 6f0b61a (CI) |
 | reset sweep | 1,279 of 1,279 (seed 20261225), no snapshot change under a take | RTL of 1b11f70 with the bench of c6d47fd |
-| four-state reset | 4 of 4 | adadc6f (CI) |
+| four-state reset | 4 of 4 | 6f0b61a (CI) |
 | meter-overrun proof | PASS in 1,186 s on one thread | 24d4ab4; the proof reads none of the RTL changed since |
-| CI (`.ci/run`, empty build and HOME) | 5 passed, 0 failed, 31.2 and 29.4 min (beside run snapshot-fix) | adadc6f, 0ab143d |
+| CI (`.ci/run`, empty build and HOME) | 5 passed, 0 failed, 25.2 min (beside run fixed-rebuild) | 6f0b61a |
 
 Run baseline, the first full build of release 1.1's function from RTL with the flow unchanged (`make signoff` from
 an empty build at commit a001aa5), ended `SIGNOFF PASS pimc: 27 passed` with 18.863 mW of standard-cell power,
