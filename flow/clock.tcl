@@ -189,6 +189,7 @@ proc branch_nets {net} {
   return [lsort -unique $branches]
 }
 set sram_master [[ord::get_db] findMaster $::env(PIMC_SRAM_CLOCK_CELL)]
+set sram_groups {}
 set index 0
 foreach held $::pimc_held_clock_pins {
   lassign $held kind name pin net_name
@@ -220,6 +221,43 @@ foreach held $::pimc_held_clock_pins {
   incr index
   puts [format "Clock: %s on %s through sram_clock_%d, %.1f um from the branch driver" \
     $name [$best getName] [expr {$index - 1}] [expr {double($best_distance) / $dbu}]]
+  set side [expr {$pin_y > ([[$block getCoreArea] yMin] + [[$block getCoreArea] yMax]) / 2 ? "north" : "south"}]
+  dict lappend sram_groups [list [$best getName] $side] [list $buffer $pin_x $pin_y]
+}
+
+# Drive each row's SRAM clock buffers on one branch from a buffer of their own at their centre
+# The branch driver sits at the tree's centre, and stubs of 50 to 125 um to the buffers at the pins gave their
+# inputs up to 105 ps of slew. The group's driver takes the branch driver's input, so it adds no level.
+set sram_driver_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
+set group_index 0
+dict for {key members} $sram_groups {
+  if {[llength $members] < 2} continue
+  lassign $key net_name side
+  set branch [$block findNet $net_name]
+  set branch_driver ""
+  foreach iterm [$branch getITerms] {
+    if {[$iterm isOutputSignal]} { set branch_driver [$iterm getInst] }
+  }
+  if {$branch_driver eq "" || ![string match *BUF* [[$branch_driver getMaster] getName]]} continue
+  set source [[$branch_driver findITerm A] getNet]
+  set driver [odb::dbInst_create $block $sram_driver_master sram_clock_driver_$group_index]
+  set output [odb::dbNet_create $block sram_clock_driver_${group_index}_net]
+  $output setSigType CLOCK
+  [$driver findITerm A] connect $source
+  [$driver findITerm Y] connect $output
+  set sum_x 0
+  set sum_y 0
+  foreach member $members {
+    lassign $member buffer x y
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $output
+    incr sum_x $x
+    incr sum_y $y
+  }
+  $driver setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+  $driver setPlacementStatus PLACED
+  puts "Clock: [llength $members] SRAM clock buffers on the $side side of $net_name through sram_clock_driver_$group_index"
+  incr group_index
 }
 detailed_placement
 estimate_parasitics -placement
