@@ -69,24 +69,28 @@ on it yet.
 SRAM clock pins on the fixed RTL
 --------------------------------
 
-On the fixed RTL the eight master-table and dither SRAM clock pins are the latest sinks of clk_dp and clk_d4. On
-the routed base database of run fixed-rebuild they arrive at 324 to 335 ps at SS, against 326 ps for the latest
-flip-flop, and the earliest meter registers arrive at 246.8 ps. Each pin has its own sram_clock buffer, placed at
-the pin and hung on clknet_0_clk_d4 51 to 125 um from its driver (``flow/clock.tcl``). The long stubs give the
-buffer inputs 83 to 105 ps of slew, and each buffer takes 47 to 50 ps.
+On the routed base database of run fixed-rebuild the eight master-table and dither SRAM clock pins were the
+latest sinks of clk_dp and clk_d4, at 324 to 335 ps at SS against 326 ps for the latest flip-flop, and the
+earliest meter registers arrived at 246.8 ps. Each pin had its own sram_clock buffer, placed at the pin and hung on
+clknet_0_clk_d4 51 to 125 um from its driver (``flow/clock.tcl`` before commit a6d3657). The long stubs gave the
+buffer inputs 83 to 105 ps of slew, and each buffer took 47 to 50 ps.
 
-Run sram-midpoint-test placed each buffer midway between its branch driver and its pin, in a build folder of its
-own from this run's placed database. Read on a fresh global route at SS, it made things worse, so the buffers stay
-at the pins:
+Two changes to the clock stage were tried in build folders of their own from this run's placed database, each read
+on a fresh global route at SS. Run sram-midpoint-test placed each buffer midway between its branch driver and its
+pin. Run sram-driver-test kept the buffers at the pins and gave the buffers of each SRAM row on one branch a
+BUFx16f driver of their own at their centre, fed from the branch driver's input, so that the long stubs leave the
+tree's central net and the group adds no level:
 
-======================================  ==========  ===============
-global route estimate at SS             at the pin  midway
-======================================  ==========  ===============
-latest SRAM clock pin                   385.5 ps    416.7 ps
-SRAM clock pin slew                     35 to 38 ps 55 to 164 ps
-clk_dp skew                             96.1 ps     127.4 ps
-======================================  ==========  ===============
+======================================  ==========  ===============  ======================
+global route estimate at SS             at the pin  midway           row driver
+======================================  ==========  ===============  ======================
+latest master-table SRAM clock pin      385.5 ps    416.7 ps         353.0 ps
+latest live-table SRAM clock pin        354.6 ps    359.8 ps         316.8 ps
+SRAM clock pin slew                     35 to 38 ps 55 to 164 ps     33 to 35 ps
+clk_dp skew                             96.1 ps     127.4 ps         81.9 ps
+======================================  ==========  ===============  ======================
 
-The estimate reads every arrival about 50 ps later than sign-off's extraction does, but it keeps their order.
-Neither a midway buffer nor the threshold swaps of ``final_fix`` bring these pins within 80 ps of the earliest
-registers, so the next layout needs a driver for the SRAM clocks of its own in the clock tree stage.
+The estimate reads every arrival about 50 ps later than sign-off's extraction does, and it read 96.1 ps of skew
+where the routed database read 88.5 ps. With the row drivers the latest sink is a flip-flop (u_basis.u1_i[0], 371.3
+ps), and the stage ``final_fix`` raises the earliest ones. The row drivers are in the clock stage from commit
+a6d3657 on, and run fixed-rebuild-2 lays the block out again from CTS with them.

@@ -45,19 +45,22 @@ slows the clock buffers above the earliest sinks by threshold until each clock i
 wire, and its check sessions compare every endpoint under the setup and hold margins with the start database in
 both modes at SS and FF. On the routed base database of run fixed-rebuild (run fix-stage-test) it took setup at SS
 from -2.85 to +7.90 ps with two SLVT drivers, and the skew from 88.5 to 85.9 ps in clk_dp, with every check session
-passing. It cannot reach 80 ps there, because the eight master-table and dither SRAM clock pins arrive at 324 to
-335 ps through buffers hung on the clk_d4 root net up to 125 um from its driver, and the earliest meter registers
-can move only as far as their hold at FF allows. Placing those buffers midway to their driver made the latest pin
-31 ps later on a global-route estimate (run sram-midpoint-test, `runs/clock_tree.rst`). A driver of their own in the
-clock tree stage is the next step, which needs a new layout from CTS, so the skew stays open (`clock_skew` in
-`tb/pending`).
+passing. It could not reach 80 ps there, because the eight master-table and dither SRAM clock pins arrived at 324
+to 335 ps through buffers hung on the clk_d4 root net up to 125 um from its driver, and the earliest meter
+registers can move only as far as their hold at FF allows. The clock stage now gives the SRAM clock buffers of each
+row a BUFx16f driver of their own (commit a6d3657). On a global-route estimate of the placed database that took
+the latest SRAM clock pin 32 ps earlier and the clk_dp skew from 96.1 to 81.9 ps (run sram-driver-test,
+`runs/clock_tree.rst`), where the routed database without it read 88.5 ps. No routed layout with the drivers has
+been checked yet, so the skew stays open (`clock_skew` in `tb/pending`).
 
-The build folder of run snapshot-fix-4 is not on the present machine, so the layout is being made again from an
-empty build (run fixed-rebuild, `make shift_hold NUM_CORES=8` at commit 23ca762, whose stages up to shift_hold are
-those of main). Its stages through final took 6,604 s on 8 threads (cts 1,316 s, route
-3,793 s), and the run was still in the repair passes when these figures were written. From there `make signoff NUM_CORES=8` runs the shift-mode stage, `final_fix`, the
-views, sign-off and the project's checks (about 3 h on 8 threads). From an empty build folder the whole run takes
-about 8 h.
+The build folder of run snapshot-fix-4 is not on the present machine, so the layout was made again from an empty
+build (run fixed-rebuild, `make shift_hold NUM_CORES=8` at commit 23ca762). It repeated run snapshot-fix's repairs
+(11 leaves split and 84 cells changed in the slow pass, 1 cell in the fast pass, each routed clean) in 14,849 s up
+to vt_swap, and was stopped there when the clock stage changed. Run fixed-rebuild-2 (`make shift_hold
+NUM_CORES=8` at commit a6d3657 in the same build folder) reuses its stages up to place and lays the block out
+again from CTS. REBUILD2_STATUS `make signoff NUM_CORES=8` then continues from the last finished stage through the
+shift-mode stage, `final_fix`, the views, sign-off and the project's checks. The whole run from CTS takes about
+7.5 h on 8 threads, and from an empty build folder about 8 h.
 
 The power goal stays open whatever the layout does. The measures took the clock group from 4.01 to 3.30 mW, and
 what is left is the clk_dp datapath, whose MAC registers the specification keeps ungated. The candidates not built
