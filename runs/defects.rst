@@ -332,6 +332,8 @@ what follows it ran.
   ``make check-clocks``, which read 87.0 ps of skew in clk_dp and 80.8 ps in clk_d4 at SS. The latest sinks are
   seven master-table SRAM clock pins at 331 to 335 ps behind SLVT buffers, and the earliest are 650 flip-flops under
   256 ps on 24 leaves, most of them in the meter's gated tree.
+  The run's ``--record`` row was written in its clone on a machine that has since been replaced, so
+  ``runs/signoff.csv`` has no row for it, and the figures here are from its report as read at the time.
 - Run slew-fix-test swapped scan_out_buffer_3 to its SLVT master on that run's final database, which took its pin
   under 304 ps and left setup (+7.66 ps) and hold (+28.48 ps) at SS as they were. The stage ``final_fix`` makes this
   swap and slows the clock buffers above the earliest sinks by threshold, with check sessions in each mode and

@@ -58,7 +58,8 @@ build (run fixed-rebuild, `make shift_hold NUM_CORES=8` at commit 23ca762). It r
 (11 leaves split and 84 cells changed in the slow pass, 1 cell in the fast pass, each routed clean) in 14,849 s up
 to vt_swap, and was stopped there when the clock stage changed. Run fixed-rebuild-2 (`make shift_hold
 NUM_CORES=8` at commit a6d3657 in the same build folder) reuses its stages up to place and lays the block out
-again from CTS. REBUILD2_STATUS `make signoff NUM_CORES=8` then continues from the last finished stage through the
+again from CTS. Its cts stage took 1,188 s, and its database equals that of run sram-driver-test by MD5. The run
+was in detailed routing when these figures were written. `make signoff NUM_CORES=8` then continues from the last finished stage through the
 shift-mode stage, `final_fix`, the views, sign-off and the project's checks. The whole run from CTS takes about
 7.5 h on 8 threads, and from an empty build folder about 8 h.
 
@@ -70,13 +71,13 @@ the 1.058 mW gap (`runs/power.rst`). With that goal open, sign-off can at best e
 
 | check on main | result | commit and run |
 |---|---|---|
-| bench (`signoff run --only lock,design,bench`) | 16 of 16 items, `meter_phases` included | 6f0b61a (CI) |
-| coverage | 3 of 3 items | 6f0b61a (CI) |
-| mutants | 30 of 30 and 20 of 20 control mutants caught | 6f0b61a (CI) |
+| bench (`signoff run --only lock,design,bench`) | 16 of 16 items, `meter_phases` included | 061c503 (CI) |
+| coverage | 3 of 3 items | 061c503 (CI) |
+| mutants | 30 of 30 and 20 of 20 control mutants caught | 061c503 (CI) |
 | reset sweep | 1,279 of 1,279 (seed 20261225), no snapshot change under a take | RTL of 1b11f70 with the bench of c6d47fd |
-| four-state reset | 4 of 4 | 6f0b61a (CI) |
+| four-state reset | 4 of 4 | 061c503 (CI) |
 | meter-overrun proof | PASS in 1,186 s on one thread | 24d4ab4; the proof reads none of the RTL changed since |
-| CI (`.ci/run`, empty build and HOME) | 5 passed, 0 failed, 25.2 min (beside run fixed-rebuild) | 6f0b61a |
+| CI (`.ci/run`, empty build and HOME) | 5 passed, 0 failed, 25.2 and 19.1 min (beside runs fixed-rebuild and fixed-rebuild-2) | 6f0b61a, 061c503 |
 
 Run baseline, the first full build of release 1.1's function from RTL with the flow unchanged (`make signoff` from
 an empty build at commit a001aa5), ended `SIGNOFF PASS pimc: 27 passed` with 18.863 mW of standard-cell power,
