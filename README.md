@@ -58,8 +58,11 @@ build (run fixed-rebuild, `make shift_hold NUM_CORES=8` at commit 23ca762). It r
 (11 leaves split and 84 cells changed in the slow pass, 1 cell in the fast pass, each routed clean) in 14,849 s up
 to vt_swap, and was stopped there when the clock stage changed. Run fixed-rebuild-2 (`make shift_hold
 NUM_CORES=8` at commit a6d3657 in the same build folder) reuses its stages up to place and lays the block out
-again from CTS. Its cts stage took 1,188 s, and its database equals that of run sram-driver-test by MD5. The run
-was in detailed routing when these figures were written. `make signoff NUM_CORES=8` then continues from the last finished stage through the
+again from CTS. Its cts stage took 1,188 s, and its database equals that of run sram-driver-test by MD5. It routed
+clean in 3,486 s, and on its routed base database the clk_dp skew is 85.4 ps at SS (run fixed-rebuild's: 88.5 ps).
+The latest sinks are now clk_d2 flip-flops of u_basis (332.2 ps), whose branch the SRAM row driver loads, and the
+earliest are still meter registers (246.8 ps), so `final_fix` alone may not reach 80 ps. The run was in the slow
+repair pass when these figures were written. `make signoff NUM_CORES=8` then continues from the last finished stage through the
 shift-mode stage, `final_fix`, the views, sign-off and the project's checks. The whole run from CTS takes about
 7.5 h on 8 threads, and from an empty build folder about 8 h.
 
