@@ -94,3 +94,8 @@ The estimate reads every arrival about 50 ps later than sign-off's extraction do
 where the routed database read 88.5 ps. With the row drivers the latest sink is a flip-flop (u_basis.u1_i[0], 371.3
 ps), and the stage ``final_fix`` raises the earliest ones. The row drivers are in the clock stage from commit
 a6d3657 on, and run fixed-rebuild-2 lays the block out again from CTS with them.
+
+Run fixed-rebuild-2 routed the block clean with the row drivers. On its routed base database, before the repair
+passes, clk_dp reads 85.4 ps of skew at SS against run fixed-rebuild's 88.5 ps. The SRAM clock pins are no longer
+the latest sinks. The latest are now the u_basis flip-flops on clkbuf_2_0_0_clk_d2 (332.2 ps), whose input net
+also feeds the south live-table row driver. The earliest are still the meter registers (246.8 ps).
