@@ -187,8 +187,11 @@ proc swap_master {inst master} {
 
 # Note the worst hold slack of each register in any mode or corner
 # The stage's check sessions write the endpoints under the record margin from the start database. A later clock at
-# a register takes hold slack from its inputs, so a swap may move a register's clock by no more than its hold slack
-# over the hold margin. The SS shift bounds that at FF, where the same swap moves the clock less.
+# a register takes hold slack from the paths that end there, less what the same swap moves their launching
+# registers. So the swaps together may take from a register's SS hold slack at the start no more than its recorded
+# slack over the hold margin, or the record margin over it where none is recorded. A swap moves clocks less at FF,
+# where the same cells are faster, so the SS loss is taken for the FF loss too, and the stage's last check sessions
+# read every endpoint at FF.
 set hold_margin [setting PIMC_FIX_HOLD_MARGIN 5]
 set record_margin [setting PIMC_FIX_RECORD_MARGIN 20]
 set hold_slack {}
@@ -210,6 +213,21 @@ set sink_hold {}
 dict for {iterm pin} $sink_pins {
   set register [get_full_name [get_cells -of_objects $pin]]
   dict set sink_hold $iterm [expr {[dict exists $hold_slack $register] ? [dict get $hold_slack $register] : $record_margin}]
+}
+set start_hold {}
+
+# Read a register's worst hold slack at SS over its inputs but the clock pin, whose slack is that of the paths that
+# the register launches
+proc ss_hold {iterm} {
+  set worst 1e9
+  set clock_pin [dict get $::sink_pins $iterm]
+  set clock_name [get_full_name $clock_pin]
+  foreach pin [get_pins -of_objects [get_cells -of_objects $clock_pin] -filter "direction == input"] {
+    if {[get_full_name $pin] eq $clock_name} continue
+    set value [get_property $pin slack_min]
+    if {[string is double -strict $value]} { set worst [expr {min($worst, $value)}] }
+  }
+  return $worst
 }
 puts "final_fix: [dict size $hold_slack] registers with hold under $record_margin ps, hold margin $hold_margin ps"
 
@@ -269,7 +287,10 @@ for {set round 0} {$round < 200} {incr round} {
     if {$next eq "" || [$db findMaster $next] eq "NULL"} continue
     set loads [sinks_below $inst]
     set before {}
-    foreach load $loads { dict set before $load [list [arrival $load] [sink_slew $load]] }
+    foreach load $loads {
+      if {![dict exists $start_hold $load]} { dict set start_hold $load [ss_hold $load] }
+      dict set before $load [list [arrival $load] [sink_slew $load]]
+    }
     swap_master $inst $next
     set reason ""
     foreach load $loads {
@@ -280,7 +301,7 @@ for {set round 0} {$round < 200} {incr round} {
       if {[sink_slew $load] > $clock_slew_limit && [sink_slew $load] > $old_slew + 0.5} {
         set reason [format "a sink's clock slew grows to %.1f ps" [sink_slew $load]]
       }
-      if {[dict get $sink_hold $load] - ([arrival $load] - $old_arrival) < $hold_margin} {
+      if {[dict get $sink_hold $load] - max(0.0, [dict get $start_hold $load] - [ss_hold $load]) < $hold_margin} {
         set reason [format "hold at %s would fall under %g ps" [[$load getInst] getName] $hold_margin]
       }
     }

@@ -99,3 +99,31 @@ Run fixed-rebuild-2 routed the block clean with the row drivers. On its routed b
 passes, clk_dp reads 85.4 ps of skew at SS against run fixed-rebuild's 88.5 ps. The SRAM clock pins are no longer
 the latest sinks. The latest are now the u_basis flip-flops on clkbuf_2_0_0_clk_d2 (332.2 ps), whose input net
 also feeds the south live-table row driver. The earliest are still the meter registers (246.8 ps).
+
+Hold guard of the skew repair
+-----------------------------
+
+The stage ``final_fix`` first refused to slow the meter's clock root, since its hold guard took the whole shift of
+a register's clock as lost hold. Most paths into the meter registers start at other meter registers, which the same
+buffer moves by the same amount. The guard now reads each register's hold slack at SS before the first swap above
+it and after each one, and refuses a swap when the loss, taken from the worst slack recorded at any mode and corner,
+leaves under 5 ps (registers with no record count as 20 ps).
+
+Run fix-guard-test ran the stage's script on run fixed-rebuild-2's routed base database, with the check sessions
+first run on that database (4 threads, about 14 minutes in all):
+
+======================================  ==============  ===============
+at SS                                   start           after final_fix
+======================================  ==============  ===============
+clk_dp sinks                            246.8-332.2 ps  255.6-332.2 ps
+clk_dp skew                             85.4 ps         76.6 ps
+clk_d4 skew                             74.4 ps         69.3 ps
+clock buffers slowed                                    4
+setup                                   +12.18 ps       +12.18 ps
+======================================  ==============  ===============
+
+The four buffers were the meter's clock root (702 sinks, 8.0 ps later), one meter leaf, one clk_dp branch above
+the reset synchronizer and one delay buffer above the engine's registers. The four check sessions on the result
+passed with no endpoint worse than on the start database, and hold at FF in func mode stayed +7.17 ps. The earliest
+sinks left are six meter control flip-flops at 255.6 ps, whose remaining buffers would take their hold under 5 ps.
+The base database is before the repair passes, so the figure on the signed database comes from the full run.

@@ -49,3 +49,4 @@ sram-midpoint-test,RTL and flow of commit 6f0b61a with each SRAM clock buffer pl
 fixed-rebuild,fixed RTL at commit 1b11f70 with the flow of commit 23ca762,"make shift_hold NUM_CORES=8 from an empty build on a new machine: synth 323 s, floorplan 139 s, global_place 362 s, place 271 s, cts 1,316 s, route 3,793 s, final 400 s, eco 4,334 s (11 leaves split, 84 cells changed, routed clean), eco_hold 3,911 s (1 cell changed, routed clean), the same repairs as run snapshot-fix; stopped in vt_swap when the clock stage changed",,,,,0,,clock_tree.rst
 sram-driver-test,RTL and clock stage of commit a6d3657 in a build folder of its own from run fixed-rebuild's placed database,"make cts (4 threads), then global route and parasitics from it at SS: master-table SRAM clock pins 368.5-385.5 -> 348.9-353.0 ps, live-table pins 337.0-354.6 -> 307.7-316.8 ps, SRAM pin slew 33 to 35 ps; clk_dp skew 96.1 -> 81.9 ps on the same estimate (latest sink u_basis.u1_i[0] at 371.3 ps); its cts database equals run fixed-rebuild-2's by MD5",,,,,,,clock_tree.rst
 fixed-rebuild-2,fixed RTL at commit 1b11f70 with the flow of commit a6d3657,"make shift_hold NUM_CORES=8 in run fixed-rebuild's build folder: synth to place reused by key, cts 1,188 s (4 SRAM row drivers, database equal to run sram-driver-test's by MD5); global route 0 overflow, 579,688 um, setup met after its repair; clk_dp skew 85.0 ps at SS on a fresh global-route estimate of that database (latest u_basis.u1_i[0] 374.5 ps, SRAM pins 356 ps and earlier); route 3,486 s (0 violations), final 308 s; on the routed base database clk_dp skew 85.4 ps at SS (246.8 ps u_meter_fe.product_ic_low[23] to 332.2 ps u_basis.square_b_q[12], SRAM pins no longer the latest; run fixed-rebuild's: 88.5 ps); in the slow repair pass when recorded",,,,0,,,clock_tree.rst
+fix-guard-test,"fixed RTL at commit 1b11f70, final_fix.tcl with the hold guard of the commit that adds this row","flow/final_fix.tcl (4 threads) on run fixed-rebuild-2's routed base database after the four record sessions: 4 clock buffers slowed, clk_dp skew 85.4 -> 76.6 ps and clk_d4 74.4 -> 69.3 ps at SS, setup +12.18 ps unchanged; the four check sessions passed with 0 endpoints worse (hold at FF in func +7.17 ps)",,,,,,,clock_tree.rst
