@@ -191,12 +191,14 @@ SHIFT_HOLD_COMMAND = \
 shift_hold: vt_swap
 	$(call run_command_stage,shift_hold,vt_swap,$(SHIFT_HOLD_INPUTS),$(SHIFT_HOLD_COMMAND),$(SHIFT_RESULTS)/6_final.gds,$(SHIFT_HOLD_SETTINGS) $(SHIFT_SETUP_SETTINGS))
 
-# Repair the last slew and skew misses by threshold swaps on the routed database, then check each mode and corner
+# Repair the last slew, skew and setup misses by threshold swaps on the routed database, then check each mode and
+# corner
 # The whole-block routing of the stage before leaves a few pins near the slew limit and moves leaf arrivals, and a
 # threshold swap keeps every wire. Slew margin 5% of the 320 ps limit at SS. Skew margin 4 ps under the 80 ps
 # target, since the swaps move clock pin loads by less than 1 ps. The first check sessions record every endpoint
 # under 20 ps, so that the swaps can keep each register's hold over 5 ps, and the last ones compare every endpoint
-# under the setup and hold margins with the start database, as those of the threshold swap do.
+# under the setup and hold margins with the start database, as those of the threshold swap do. The script's setup
+# target is 3 ps at SS, where the stage's timer and sign-off agree within 50 ps of the limit (runs/correlation.rst).
 FIX_SETTINGS = PIMC_FIX_SLEW_MARGIN=5 PIMC_FIX_SKEW_MARGIN=4 PIMC_FIX_SETUP_MARGIN=20 PIMC_FIX_HOLD_MARGIN=5 \
   PIMC_FIX_RECORD_MARGIN=20
 FIX_RECORD   = PIMC_VT_SETUP_MARGIN=20 PIMC_VT_HOLD_MARGIN=20

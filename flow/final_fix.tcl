@@ -1,10 +1,11 @@
-# pimc slew and skew repair by threshold swap
+# pimc slew, skew and setup repair by threshold swap
 
 # Sign-off reads slew at SS against Liberty's 320 ps, and the clock check holds the sinks of each related clock
-# within 80 ps of each other at SS. The drivers of pins near the slew limit take SLVT here, and the clock buffers
-# above the earliest sinks take a slower threshold, one step at a time, until those sinks are within the skew target
-# of the latest. The thresholds share one layout, so no wire moves and the parasitics stay as they are. The stage's
-# check sessions then compare every endpoint with the start database in each mode and corner.
+# within 80 ps of each other at SS. The drivers of pins near the slew limit take SLVT here, the clock buffers above
+# the earliest sinks take a slower threshold, one step at a time, until those sinks are within the skew target of
+# the latest, and the cells of the worst setup paths at SS take a faster one. The thresholds share one layout, so no
+# wire moves and the parasitics stay as they are. The stage's check sessions then compare every endpoint with the
+# start database in each mode and corner.
 
 proc setting {name {default ""}} {
   if {[info exists ::env($name)] && $::env($name) ne ""} { return $::env($name) }
@@ -407,6 +408,162 @@ foreach entry [pins_over $slew_limit] {
   if {[get_pins -quiet $name] eq ""} continue
   puts "final_fix: MISS $name at $slew ps over $slew_limit ps"
 }
+
+# Setup repair
+
+# The whole-block routing of the stage before can leave the worst setup paths at SS a few ps short. The cells of the
+# worst path take a faster threshold, the slowest stage first, one cell at a time, until every path at SS has the
+# setup target. A swap is undone when the endpoint gains less than 0.1 ps, when a setup endpoint under the setup
+# margin loses slack, or when a register in the cell's fanout would lose hold below the hold margin by the rule of
+# the skew repair. A cell whose fanout reaches a port, or passes 3,000 cells before its registers, keeps its master.
+set setup_target [setting PIMC_FIX_SETUP_TARGET 3]
+if {![string is double -strict $setup_target] || $setup_target < 0 || $setup_target >= $setup_margin} {
+  error "final_fix: setup target '$setup_target' is out of range"
+}
+proc faster {master} {
+  if {[regexp {^(.*)_R$} $master -> base]} { return ${base}_L }
+  if {[regexp {^(.*)_L$} $master -> base]} { return ${base}_SL }
+  return ""
+}
+set register_insts {}
+set clock_pin_names {}
+dict for {iterm pin} $sink_pins {
+  dict set register_insts [$iterm getInst] 1
+  dict set clock_pin_names [get_full_name $pin] 1
+}
+
+# Read a register's or clock gate's worst hold slack at SS over its inputs but the clock pin
+proc register_hold {inst} {
+  set worst 1e9
+  foreach pin [get_pins -of_objects [sta::find_instance [$inst getName]] -filter "direction == input"] {
+    set name [get_full_name $pin]
+    if {[dict exists $::clock_pin_names $name] || [string match */CLK $name]} continue
+    set value [get_property $pin slack_min]
+    if {[string is double -strict $value]} { set worst [expr {min($worst, $value)}] }
+  }
+  return $worst
+}
+
+# List the registers and clock gates in a cell's fanout, or "refused" where it reaches a port or is too large
+proc fanout_ends {inst} {
+  set ends {}
+  set seen [dict create $inst 1]
+  set stack [list $inst]
+  set count 0
+  while {[llength $stack]} {
+    set current [lindex $stack end]
+    set stack [lrange $stack 0 end-1]
+    foreach iterm [$current getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+      set net [$iterm getNet]
+      if {[llength [$net getBTerms]]} { return refused }
+      foreach load [$net getITerms] {
+        if {[$load isOutputSignal]} continue
+        set child [$load getInst]
+        if {[dict exists $seen $child]} continue
+        dict set seen $child 1
+        if {[dict exists $::register_insts $child] || [is_gate $child] || [$child isBlock]} {
+          lappend ends $child
+          continue
+        }
+        if {[incr count] > 3000} { return refused }
+        lappend stack $child
+      }
+    }
+  }
+  return $ends
+}
+
+proc endpoint_slack {pin} {
+  set path_end [lindex [find_timing_paths -path_delay max -to $pin -group_path_count 1] 0]
+  if {$path_end eq ""} { error "final_fix: no setup path to [get_full_name $pin]" }
+  get_property $path_end slack
+}
+
+set register_start {}
+set setup_tried {}
+set setup_swaps 0
+puts "final_fix: cells on the worst paths take a faster threshold until setup at SS is $setup_target ps"
+for {set round 0} {$round < 300} {incr round} {
+  set path_end [lindex [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack] 0]
+  if {$path_end eq ""} { error "final_fix: no setup path at SS" }
+  set slack [get_property $path_end slack]
+  if {$slack >= $setup_target} break
+  set endpoint [get_property $path_end endpoint]
+
+  # Rank the path's cells by their stage delay
+  set stages {}
+  set previous ""
+  foreach point [get_property $path_end points] {
+    set pin [get_property $point pin]
+    set arrival [get_property $point arrival]
+    if {[get_property $pin direction] eq "output" && $previous ne ""
+        && ![catch {sta::sta_to_db_inst [get_cells -of_objects $pin]} inst] && $inst ne "" && $inst ne "NULL"} {
+      lappend stages [list $inst [expr {$arrival - $previous}]]
+    }
+    set previous $arrival
+  }
+
+  set accepted 0
+  foreach stage [lsort -real -decreasing -index 1 $stages] {
+    set inst [lindex $stage 0]
+    if {[dict exists $setup_tried $inst]} continue
+    set master [[$inst getMaster] getName]
+    set next [faster $master]
+    if {$next eq "" || [$db findMaster $next] eq "NULL" || [$inst isBlock] || [[$inst getMaster] isSequential]
+        || [is_gate $inst] || [dict exists $register_insts $inst]} continue
+    set clock_net 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} { set clock_net 1 }
+    }
+    if {$clock_net} continue
+    dict set setup_tried $inst 1
+    set ends [fanout_ends $inst]
+    if {$ends eq "refused"} {
+      puts "final_fix: [$inst getName] keeps $master, its fanout reaches a port or passes 3000 cells"
+      continue
+    }
+    foreach end $ends {
+      if {![dict exists $register_start $end]} { dict set register_start $end [register_hold $end] }
+    }
+    set cell [sta::find_instance [$inst getName]]
+    replace_cell $cell $next
+    set reason ""
+    set gained [expr {[endpoint_slack $endpoint] - $slack}]
+    if {$gained < 0.1} { set reason [format "the endpoint gains %.2f ps" $gained] }
+    if {$reason eq ""} {
+      foreach end $ends {
+        set register [get_full_name [sta::find_instance [$end getName]]]
+        set recorded [expr {[dict exists $hold_slack $register] ? [dict get $hold_slack $register] : $record_margin}]
+        set loss [expr {max(0.0, [dict get $register_start $end] - [register_hold $end])}]
+        if {$recorded - $loss < $hold_margin} {
+          set reason [format "hold at %s would fall under %g ps" [$end getName] $hold_margin]
+          break
+        }
+      }
+    }
+    if {$reason eq ""} { set reason [setup_loss] }
+    if {$reason ne ""} {
+      replace_cell $cell $master
+      puts "final_fix: [$inst getName] $master -> $next undone, $reason"
+      continue
+    }
+    puts [format "final_fix: %s %s -> %s, %s at %+.2f ps" [$inst getName] $master $next \
+      [get_full_name $endpoint] [endpoint_slack $endpoint]]
+    incr setup_swaps
+    set accepted 1
+    break
+  }
+  if {!$accepted} {
+    puts [format "final_fix: %s at %+.2f ps has no cell left to speed up" [get_full_name $endpoint] $slack]
+    break
+  }
+}
+puts "final_fix: $setup_swaps cells swapped for setup"
+if {[worst max] < $setup_target - 0.01} {
+  puts [format "final_fix: MISS setup %+.2f ps under the target of %g ps at SS" [worst max] $setup_target]
+}
+
 summary end
 report_spans end
 

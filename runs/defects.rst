@@ -347,6 +347,16 @@ what follows it ran.
   on the clk_d4 root net 51 to 125 um from its driver, so their inputs see 83 to 105 ps of slew and each buffer
   takes 47 to 50 ps. With a 2 ps bound on the growth of clock-pin slew instead of the 55 ps ceiling, the leaf
   buffers were all refused and the skew stayed at 88.5 ps.
+- The stage ``final_fix`` also repairs setup at SS by threshold, since the whole-block routing of the stage before
+  can leave the worst paths a few ps short (run fixed-rebuild-2's vt_swap database read -0.53 ps). The cells of the
+  worst path take a faster threshold, the slowest stage first, until setup is 3 ps at SS, under the hold guard of
+  the skew repair applied to the registers in each cell's fanout. Run fix-vtswap-test ran the stage's script on
+  that database: the skew repair took clk_dp from 83.0 to 75.9 ps with two buffers, and the slew swap of
+  place12877 (BUFx10 to SLVT) took setup to +7.12 ps, so the setup repair had nothing to do. Nine pins on that
+  buffer's net stay at 324 to 329 ps, over the 320 ps limit; the shift-mode stage repairs slew within 10% of the
+  limit before this stage. Run setup-fix-test ran it again with a target of 12 ps to exercise the setup repair:
+  three cells took LVT (setup +7.12 to +16.75 ps at SS), one swap was undone because another endpoint under the
+  setup margin lost slack, and the four check sessions passed with no endpoint worse (hold at FF in func +8.06 ps).
 
 Not checked
 -----------
