@@ -127,3 +127,9 @@ the reset synchronizer and one delay buffer above the engine's registers. The fo
 passed with no endpoint worse than on the start database, and hold at FF in func mode stayed +7.17 ps. The earliest
 sinks left are six meter control flip-flops at 255.6 ps, whose remaining buffers would take their hold under 5 ps.
 The base database is before the repair passes, so the figure on the signed database comes from the full run.
+
+On run fixed-rebuild-2's signed database (``runs/defects.rst``), final_fix started from 82.3 ps of clk_dp skew at
+SS, after the repair passes and the shift-mode stage, and slowed 12 meter leaf buffers to 79.5 ps. It refused the
+meter's clock root there for setup, not hold: the shift-mode stage's setup repair had brought meter paths within
+the 20 ps margin. ``make check-clocks`` on that database read 247.5 to 327.0 ps and 79.5 ps of skew in clk_dp at
+SS, and passed with 0.5 ps to spare.

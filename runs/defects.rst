@@ -358,6 +358,40 @@ what follows it ran.
   three cells took LVT (setup +7.12 to +16.75 ps at SS), one swap was undone because another endpoint under the
   setup margin lost slack, and the four check sessions passed with no endpoint worse (hold at FF in func +8.06 ps).
 
+Run fixed-rebuild-2: the fixed RTL's layout with the row drivers
+-----------------------------------------------------------------
+
+Run fixed-rebuild-2 is ``make shift_hold NUM_CORES=8`` at commit a6d3657 in run fixed-rebuild's build folder,
+stopped in the slow repair pass, then ``make signoff NUM_CORES=8 RUN_NAME=fixed-rebuild-2`` in the same folder,
+which went on from that pass. The stages up to shift_hold have the same keys at commits a6d3657 and bc27d97, and
+final_fix ran the script of commit bc27d97; ``make final_fix`` at bc27d97 reads every stage as unchanged.
+
+============== ======== =====================================================================================
+Stage          Time     Result
+============== ======== =====================================================================================
+synth to place          reused by key from run fixed-rebuild
+cts            1,188 s  one BUFx16f driver for each SRAM row's clock buffers
+route          3,486 s  global route 0 overflow; detailed route 0 violations
+final          308 s    clk_dp skew 85.4 ps at SS on the routed base database
+eco            3,732 s  8 leaves split, 67 cells changed; routed clean
+eco_hold       3,523 s  2 cells changed; routed clean
+vt_swap        1,919 s  SLVT 13.38% -> 1.09%, setup -0.66 -> -0.53 ps at SS; four checks pass
+shift_hold     3,529 s  func at SS: 5 cells resized, 2 added; shift: 7 cells added at SS, 15 at FF; routed clean
+final_fix      550 s    clk_dp skew 82.3 -> 79.5 ps at SS (12 meter clock buffers to LVT), scan_out_buffer_3 to
+                        SLVT for slew, setup +9.08 ps at SS, no setup swap needed; four checks pass
+============== ======== =====================================================================================
+
+The views, sign-off (678 s) and the project checks took about 29 minutes together. Sign-off ended ``SIGNOFF OPEN
+pimc: 27 passed; open: goals; not applicable: frozen, antenna, rebuilt, levels, faults, record``. Setup is +9.08 ps
+in func at SS, hold +6.76 ps in func at FF and +5.94 ps in shift at FF (ring_in_data[12], over the 5 ps margin),
+static IR drop 1.12% on VDD, and no slew miss is left. The one open item is ``cell_power_mw``, 17.743 mW against at
+most 16.680 mW. Every project check passed: the four-state reset (4 of 4), the reset sweep (1,279 of 1,279, seed
+20261225), the floorplan, ``make check-clocks`` (clk_dp 247.5 to 327.0 ps at SS, skew 79.5 ps; clk_d2 70.9 ps;
+clk_d4 74.1 ps; worst crossing skew 70.3 ps over 1,589 endpoints, no miss), the SLVT share (1.08%), the scan flush
+(8 chains, 6,197 flops), the latencies (6 and 20 cycles) and the views. The clk_dp skew has 0.5 ps to spare:
+final_fix stopped at 79.5 ps because the setup guard refused the meter's clock root, whose paths the shift-mode
+stage's setup repair had brought within the 20 ps margin.
+
 Not checked
 -----------
 

@@ -48,7 +48,7 @@ fix-stage-test,run fixed-rebuild base final database (before the repair passes),
 sram-midpoint-test,RTL and flow of commit 6f0b61a with each SRAM clock buffer placed midway between its branch driver and the SRAM pin (flow/clock.tcl not changed in the tree),"make cts in a build folder of its own, then global route and parasitics from it at SS: the latest SRAM clock pin 385.5 -> 416.7 ps and SRAM pin slew 36 -> up to 164 ps; clk_dp skew 96.1 -> 127.4 ps on the same estimate, so the buffers stay at the pins",,,,,,,clock_tree.rst
 fixed-rebuild,fixed RTL at commit 1b11f70 with the flow of commit 23ca762,"make shift_hold NUM_CORES=8 from an empty build on a new machine: synth 323 s, floorplan 139 s, global_place 362 s, place 271 s, cts 1,316 s, route 3,793 s, final 400 s, eco 4,334 s (11 leaves split, 84 cells changed, routed clean), eco_hold 3,911 s (1 cell changed, routed clean), the same repairs as run snapshot-fix; stopped in vt_swap when the clock stage changed",,,,,0,,clock_tree.rst
 sram-driver-test,RTL and clock stage of commit a6d3657 in a build folder of its own from run fixed-rebuild's placed database,"make cts (4 threads), then global route and parasitics from it at SS: master-table SRAM clock pins 368.5-385.5 -> 348.9-353.0 ps, live-table pins 337.0-354.6 -> 307.7-316.8 ps, SRAM pin slew 33 to 35 ps; clk_dp skew 96.1 -> 81.9 ps on the same estimate (latest sink u_basis.u1_i[0] at 371.3 ps); its cts database equals run fixed-rebuild-2's by MD5",,,,,,,clock_tree.rst
-fixed-rebuild-2,fixed RTL at commit 1b11f70 with the flow of commit a6d3657,"make shift_hold NUM_CORES=8 in run fixed-rebuild's build folder: synth to place reused by key, cts 1,188 s (4 SRAM row drivers, database equal to run sram-driver-test's by MD5); global route 0 overflow, 579,688 um, setup met after its repair; clk_dp skew 85.0 ps at SS on a fresh global-route estimate of that database (latest u_basis.u1_i[0] 374.5 ps, SRAM pins 356 ps and earlier); route 3,486 s (0 violations), final 308 s; on the routed base database clk_dp skew 85.4 ps at SS (246.8 ps u_meter_fe.product_ic_low[23] to 332.2 ps u_basis.square_b_q[12], SRAM pins no longer the latest; run fixed-rebuild's: 88.5 ps); in the slow repair pass when recorded",,,,0,,,clock_tree.rst
+fixed-rebuild-2,fixed RTL at commit 1b11f70 with the flow of commit a6d3657 to shift_hold and final_fix of commit bc27d97,"make shift_hold NUM_CORES=8 in run fixed-rebuild's build folder, then make signoff NUM_CORES=8 RUN_NAME=fixed-rebuild-2 from eco: synth to place reused by key, cts 1,188 s (4 SRAM row drivers, database equal to run sram-driver-test's by MD5); global route 0 overflow, 579,688 um; route 3,486 s (0 violations), final 308 s, routed base clk_dp skew 85.4 ps at SS; eco 3,732 s (8 leaves split, 67 cells changed, routed clean); eco_hold 3,523 s (2 cells, routed clean); vt_swap 1,919 s (SLVT 13.38% -> 1.09%, setup -0.66 -> -0.53 ps at SS); shift_hold 3,529 s (5 cells resized and 2 added at SS in func, 7 added at SS and 15 at FF in shift, routed clean); final_fix 550 s (clk_dp skew 82.3 -> 79.5 ps with 12 meter clock buffers slowed, scan_out_buffer_3 to SLVT, setup +9.08 ps, 0 setup swaps); SIGNOFF OPEN pimc: 27 passed; open: goals (cell_power_mw 17.743 against 16.680); every project check passed",9.08,,5.94,0,0,11228,defects.rst
 fix-guard-test,"fixed RTL at commit 1b11f70, final_fix.tcl with the hold guard of the commit that adds this row","flow/final_fix.tcl (4 threads) on run fixed-rebuild-2's routed base database after the four record sessions: 4 clock buffers slowed, clk_dp skew 85.4 -> 76.6 ps and clk_d4 74.4 -> 69.3 ps at SS, setup +12.18 ps unchanged; the four check sessions passed with 0 endpoints worse (hold at FF in func +7.17 ps)",,,,,,,clock_tree.rst
 fix-vtswap-test,"fixed RTL at commit 1b11f70, final_fix.tcl with the setup repair of the commit that adds this row","flow/final_fix.tcl (4 threads, setup target 3 ps) on run fixed-rebuild-2's vt_swap database after the four record sessions: clk_dp skew 83.0 -> 75.9 ps with 2 buffers slowed, place12877 BUFx10 LVT -> SLVT for slew, setup -0.53 -> +7.12 ps at SS, 0 cells swapped for setup; 9 pins on place12877's net stay at 324 to 329 ps",7.12,,,,,,defects.rst
 setup-fix-test,as run fix-vtswap-test,"the same with a setup target of 12 ps: 3 cells RVT -> LVT, setup +7.12 -> +16.75 ps at SS, 1 swap undone for another endpoint's setup; the four check sessions passed with 0 endpoints worse (hold at FF in func +8.06 ps)",16.75,,,,,,defects.rst

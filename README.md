@@ -6,12 +6,13 @@ by branch and envelope bin, and subtracts the estimate from every uplink sample 
 meter and an SPSA engine tune the coefficients in the idle windows of the uplink frame. The block is `pimc`, one
 flat ASAP7 block with 14 SRAM macros, clocked at 1,105.92 MHz (clk_dp) with on-block divide-by-2 and divide-by-4
 clocks and a 100 MHz register ring. Release 1.1, which adds a canceller bypass for each receive branch as an ECO on
-release 1.0's layout, is signed off (commit cd24fde), and so is release 1.0 (see Status).
+release 1.0's layout, is signed off (commit cd24fde), and so is release 1.0. Main carries three RTL fixes and the
+release 1.2 power measures; its layout passes every sign-off check but the cell power goal (see Status).
 
 ![pimc layout: SRAM rows north and south, standard cells coloured by unit, clock trunks drawn over them](doc/images/pimc_layout.png)
 
-The picture is drawn from release 1.1's routed ECO database of run clean-3 by `make picture`
-(`scripts/layout_picture.tcl` and `scripts/layout_picture.py`, with `FINAL_RESULTS` set to the ECO's results).
+The picture is drawn from main's final database of run fixed-rebuild-2 (commit bc27d97) by `make picture`
+(`scripts/layout_picture.tcl` and `scripts/layout_picture.py`).
 Standard cells are coloured by unit, and each cell with a generated name takes the unit of its nearest registers by
 net distance. The 14 SRAMs are outlined in white in the north and south rows, and the routed clock trunks of clk_dp
 (white), clk_d2 (yellow) and clk_d4 (cyan) are drawn over them with their buffers and clock gates.
@@ -28,65 +29,50 @@ reload could sample it while it changed (fixed in commit 1b11f70). Each fix has 
 RTL and passes on main, and a proof shows that no port sequence sets the meter-overrun flag (`make
 check-overrun-proof`). The integration notes give release 1.1's workarounds.
 
-The fixed RTL is not signed off yet. Main also carries the release 1.2 power measures (seven clock gates for
-registers that load on few edges, BUFx8 leaf buffers, scan chains ordered by clock leaf after the tree, a threshold
-swap after routing and a shift-mode stage, `runs/power.rst`), so its layout is a new one from RTL. Routing only what
-a repair pass changed stops on DRT-1231 at u_tap_delay.tap_x[31]/D in every run that tried, for a reason not found,
-so each repair pass and the shift-mode stage route the whole block again (about 70 minutes a pass on 8 threads).
+The fixed RTL is not signed off, because its layout misses the cell power goal. Main also carries the release 1.2
+power measures (seven clock gates for registers that load on few edges, BUFx8 leaf buffers, scan chains ordered by
+clock leaf after the tree, a threshold swap after routing and a shift-mode stage, `runs/power.rst`), so its layout
+is a new one from RTL. The clock stage gives each SRAM row's clock buffers a BUFx16f driver of their own, and the
+last stage, `final_fix` (`flow/final_fix.tcl`), repairs by threshold swap alone on the routed database: drivers of
+pins within 5% of the slew limit take SLVT, the clock buffers above the earliest sinks take a slower threshold
+until each clock is within 76 ps at SS, and the worst setup paths take a faster one until setup is 3 ps at SS, each
+swap under hold and setup guards, with check sessions in both modes at SS and FF (`runs/defects.rst`,
+`runs/clock_tree.rst`). Routing only what a repair pass changed stops on DRT-1231 at u_tap_delay.tap_x[31]/D in
+every run that tried, for a reason not found, so each repair pass and the shift-mode stage route the whole block
+again (about 60 minutes a pass on 8 threads).
 
-Run snapshot-fix-4 (`make signoff NUM_CORES=8` at commit 23ca762, the stages up to vt_swap made from an empty build
-by run snapshot-fix) routed the fixed RTL clean and ended `SIGNOFF FAIL pimc: 25 passed; failed: electrical,
-goals`, with setup +7.66 ps at SS and hold +5.47 ps. The electrical miss was one pin, scan_out_buffer_3/Y at
-320.1 ps against Liberty's 320 ps at SS. The goal `cell_power_mw` read 17.738 mW against at most 16.680 mW (88% of
-release 1.1's 18.955 mW). Every project check passed but `make check-clocks`, which read 87.0 ps of skew in clk_dp
-and 80.8 ps in clk_d4 at SS against 80 ps (`runs/defects.rst`). The stage `final_fix` (`flow/final_fix.tcl`) now
-follows the shift-mode stage. It gives the drivers of pins within 5% of the slew limit their SLVT masters and
-slows the clock buffers above the earliest sinks by threshold until each clock is within 76 ps at SS, keeping every
-wire, and its check sessions compare every endpoint under the setup and hold margins with the start database in
-both modes at SS and FF. On the routed base database of run fixed-rebuild (run fix-stage-test) it took setup at SS
-from -2.85 to +7.90 ps with two SLVT drivers, and the skew from 88.5 to 85.9 ps in clk_dp, with every check session
-passing. It could not reach 80 ps there, because the eight master-table and dither SRAM clock pins arrived at 324
-to 335 ps through buffers hung on the clk_d4 root net up to 125 um from its driver, and the earliest meter
-registers can move only as far as their hold at FF allows. The clock stage now gives the SRAM clock buffers of each
-row a BUFx16f driver of their own (commit a6d3657). On a global-route estimate of the placed database that took
-the latest SRAM clock pin 32 ps earlier and the clk_dp skew from 96.1 to 81.9 ps (run sram-driver-test,
-`runs/clock_tree.rst`), where the routed database without it read 88.5 ps. No routed layout with the drivers has
-been checked yet, so the skew stays open (`clock_skew` in `tb/pending`).
-
-The build folder of run snapshot-fix-4 is not on the present machine, so the layout was made again from an empty
-build (run fixed-rebuild, `make shift_hold NUM_CORES=8` at commit 23ca762). It repeated run snapshot-fix's repairs
-(11 leaves split and 84 cells changed in the slow pass, 1 cell in the fast pass, each routed clean) in 14,849 s up
-to vt_swap, and was stopped there when the clock stage changed. Run fixed-rebuild-2 (`make shift_hold
-NUM_CORES=8` at commit a6d3657 in the same build folder) reuses its stages up to place and lays the block out
-again from CTS. Its cts stage took 1,188 s, and its database equals that of run sram-driver-test by MD5. It routed
-clean in 3,486 s, and on its routed base database the clk_dp skew is 85.4 ps at SS (run fixed-rebuild's: 88.5 ps).
-The latest sinks are now clk_d2 flip-flops of u_basis (332.2 ps), whose branch the SRAM row driver loads, and the
-earliest are still meter registers (246.8 ps), so `final_fix` alone may not reach 80 ps. The run was in the slow
-repair pass when these figures were written. `make signoff NUM_CORES=8` then continues from the last finished stage through the
-shift-mode stage, `final_fix`, the views, sign-off and the project's checks. The whole run from CTS takes about
-7.5 h on 8 threads, and from an empty build folder about 8 h.
+Run fixed-rebuild-2 (`make signoff NUM_CORES=8`; every stage key equals those of commit bc27d97, and `make
+final_fix` there reads each stage as unchanged) laid the fixed RTL out with these stages and ended `SIGNOFF OPEN
+pimc: 27 passed; open: goals`. Setup is +9.08 ps in func at SS, hold +6.76 ps in func at FF and +5.94 ps in shift
+at FF, and no slew miss is left. The one open item is the goal `cell_power_mw`: 17.743 mW against at most 16.680 mW
+(88% of release 1.1's 18.955 mW). Every project check passed on its final database, among them `make check-clocks`
+with 79.5 ps of skew in clk_dp at SS against 80 ps. From cts through the project checks the run's stages took about 5 h 35
+min on 8 threads, and a run from an empty build folder takes about 6 h.
 
 The power goal stays open whatever the layout does. The measures took the clock group from 4.01 to 3.30 mW, and
 what is left is the clk_dp datapath, whose MAC registers the specification keeps ungated. The candidates not built
 (the mixer accumulators, the engine's data and the meter's holds, about 0.4 mW) are RTL changes that would not close
-the 1.058 mW gap (`runs/power.rst`). With that goal open, sign-off can at best end `SIGNOFF OPEN`, and only
-`SIGNOFF PASS` is signed off.
+the 1.063 mW gap (`runs/power.rst`). With that goal open, sign-off ends `SIGNOFF OPEN`, and only `SIGNOFF PASS` is
+signed off.
 
 | check on main | result | commit and run |
 |---|---|---|
-| bench (`signoff run --only lock,design,bench`) | 16 of 16 items, `meter_phases` included | 061c503 (CI) |
-| coverage | 3 of 3 items | 061c503 (CI) |
-| mutants | 30 of 30 and 20 of 20 control mutants caught | 061c503 (CI) |
-| reset sweep | 1,279 of 1,279 (seed 20261225), no snapshot change under a take | RTL of 1b11f70 with the bench of c6d47fd |
-| four-state reset | 4 of 4 | 061c503 (CI) |
+| sign-off (`make signoff`) | `SIGNOFF OPEN pimc: 27 passed; open: goals` (`cell_power_mw` 17.743 mW against 16.680 mW) | run fixed-rebuild-2, keys of bc27d97 |
+| bench, coverage, mutants | 16 of 16 and 3 of 3 items; 30 of 30 mutants and 20 of 20 control mutants caught | run fixed-rebuild-2; 275e56d (CI) |
+| setup and hold | setup +9.08 ps (func, SS); hold +6.76 ps (func, FF), +5.94 ps (shift, FF, ring input margin 5 ps) | run fixed-rebuild-2 |
+| reset sweep | 1,279 of 1,279 (seed 20261225), no snapshot change under a take | run fixed-rebuild-2 |
+| four-state reset | 4 of 4 | run fixed-rebuild-2; 275e56d (CI) |
+| clock trees and crossings (`make check-clocks`) | clk_dp 247.5 to 327.0 ps at SS, skew 79.5 ps (limit 80 ps); crossing skew 70.3 ps over 1,589 endpoints, no miss | run fixed-rebuild-2 |
+| SLVT share, floorplan, scan flush, latencies, views | 1.08%; all passed (starting utilization 52.93%); 8 chains, 6,197 flops; 6 and 20 cycles; pass | run fixed-rebuild-2 |
 | meter-overrun proof | PASS in 1,186 s on one thread | 24d4ab4; the proof reads none of the RTL changed since |
-| CI (`.ci/run`, empty build and HOME) | 5 passed, 0 failed, 25.2 and 19.1 min (beside runs fixed-rebuild and fixed-rebuild-2) | 6f0b61a, 061c503 |
+| CI (`.ci/run`, empty build and HOME) | 5 passed, 0 failed, 21.3 min (beside run fixed-rebuild-2) | 275e56d |
 
 Run baseline, the first full build of release 1.1's function from RTL with the flow unchanged (`make signoff` from
 an empty build at commit a001aa5), ended `SIGNOFF PASS pimc: 27 passed` with 18.863 mW of standard-cell power,
 setup +8.7 ps and hold +5.6 ps. Its project checks passed but one: `make check-clocks` read 105.7 ps of skew in
 clk_dp and clk_d4 at SS against 80 ps, from one flip-flop on a leaf that the slow repair pass split for slew. The
-figures in the table below are those of releases 1.1 and 1.0, from the runs named there.
+figures in the table below are main's, from run fixed-rebuild-2, and those of releases 1.1 and 1.0, from the runs
+named there.
 
 Releases 1.0 and 1.1 rebuild from their own commits, each in a clean checkout with `build/` linked to an empty
 folder:
@@ -120,11 +106,11 @@ Release 1.0 is commit 1eb08fd, signed off by run clean-2 (`make signoff` from an
 27 passed`) and run release-1.0b (`--release`, `SIGNOFF PASS pimc: 28 passed`).
 
 Open (`tb/pending`, the one list of open items): the sign-off of the fixed RTL's layout (`fixed_rtl_signoff`),
-the cell power goal (`pimc:goals:cell_power_mw`, 17.738 mW against 16.680 mW in run snapshot-fix-4), and
+the cell power goal (`pimc:goals:cell_power_mw`, 17.743 mW against 16.680 mW in run fixed-rebuild-2), and
 `master_table_power`, a limit of the sign-off command: `power.macro_mw` is keyed by macro master, and the live and
 master tables share fakeram7_256x32, so all twelve are analysed at the live table's 3 mW instead of 1 mW for each
 of the six master tables. Sign-off reads 75.65 mW for release 1.0, 75.68 mW for release 1.1 and 74.46 mW for the
-fixed RTL (run snapshot-fix-4). At the specified figures the power is 12 mW lower, derived by taking 2 mW off each
+fixed RTL (run fixed-rebuild-2). At the specified figures the power is 12 mW lower, derived by taking 2 mW off each
 master table, not analysed. Static IR drop rises with every sink's current, so the pass at 3 mW per master table
 bounds the drop at the specified 1 mW. The known gaps below stay open too.
 
@@ -143,44 +129,46 @@ the set sent again after rst_dp_n, ignored register bits, table-access and statu
 
 ## Targets and results
 
-Release 1.0 figures come from run clean-1 (commit 781aea6), which runs clean-2 and clean-3 rebuilt byte for byte,
+Main's figures come from run fixed-rebuild-2 (stage keys of commit bc27d97): its sign-off and the project checks on
+its final database. Release 1.0 figures come from run clean-1 (commit 781aea6), which runs clean-2 and clean-3 rebuilt byte for byte,
 unless the row names another run. Release 1.1 figures come from run clean-3 (commit cd24fde): its sign-off of
 `signoff/pimc-eco.toml` and the project checks on the ECO's database.
 
-| target | limit | release 1.1 (ECO) | release 1.0 | from |
-|---|---|---|---|---|
-| sustained throughput | 491.52 MS/s | 491.63 MS/s | 491.63 MS/s | bench `workload` |
-| RX in to RX out | 6 clk_dp cycles | 6 | 6 | bench `latency`, `make check-latency` |
-| TX reference to corrected output | 32 clk_dp cycles | 20 | 20 | bench `latency`, `make check-latency` |
-| bench runs | 12 of 12 pass | 16 of 16 items | 16 of 16 items | sign-off `bench` |
-| coverage | 90% lines and branches | pass | pass | sign-off `coverage` |
-| mutants | 26 of 30, 14 of 20 | pass, 2 survivors | pass, 2 survivors | sign-off `mutants` |
-| equivalence with synthesis | every register | pass | pass | sign-off `equiv` |
-| setup, every mode and corner | 0 ps | +4.7 ps (func at SS) | +13.9 ps (func at SS) | sign-off `slack` |
-| hold, every mode and corner | 0 ps | +4.9 ps (func and shift at FF) | +1.5 ps (shift at SS) | sign-off `slack` |
-| shift-mode ring input hold margin | 5 ps (`runs/correlation.rst`) | +5.5 ps at FF, +12.6 ps at SS | +3.1 ps at FF, +1.5 ps at SS | sign-off `slack` |
-| slew at SS | Liberty and SDC limits | pass | pass | sign-off `electrical` |
-| clock-pin slew at TT | 60 ps | pass | pass | sign-off `clocks` |
-| registers on port paths | 5% of the period or 30 ps of the mean | pass | pass | sign-off `clocks` |
-| insertion delay and skew | 350 and 420 ps, 80 ps | 311.6 ps at SS, skew 69.8 ps (clk_dp) | 309.4 ps at SS, skew 67.7 ps | `make check-clocks` |
-| skew at crossings | 80 ps | 64.0 ps over 1,589 endpoints | 62.0 ps over 1,581 endpoints | `make check-clocks`, crossing report |
-| SLVT share | 28% | 15.29% | 15.31% | `make check-slvt` |
-| starting utilization | 54% | 53.73% (release 1.0's floorplan) | 53.73% | `make check-floorplan` |
-| outline | 2.2:1, die at most 33,001 um2 | unchanged | core 262.548 x 119.340 um, die 266.868 x 123.660 um | sign-off `goals`, `frozen` |
-| frozen layout | ports, pins, pin order, outline, placement, clock tree | pass: 260 added, 143 removed, 0 resized, 0 moved, 3,035 nets rerouted | - | sign-off `frozen` |
-| ECO cells added | at most 270 (249 from the patch's synthesis) | 260 | - | sign-off `goals` |
-| scan chains | 8, each within one tree | 8 chains, 6,161 flops, flush passes | 8 chains, 6,137 flops | `make check-scan` |
-| four-state reset | no unknown control output | 4 of 4 pass | 4 of 4 pass | `make check-reset` |
-| reset sweep | every case passes | 703 of 703 (seed 20261225) | 703 of 703 | `make check-reset-sweep` |
-| hand-off views | every view loads, ports agree | pass | pass, 194 ports | `make check-views` |
-| static IR drop | 2% | pass, 1.12% | pass, 1.12% | sign-off `ir` |
-| power (func, workload) | - | 75.68 mW analysed | 75.65 mW analysed, 63.65 mW derived | sign-off `power` |
-| DRC, LVS, routing | clean | pass | pass | sign-off `drc`, `lvs`, `routing` |
-| cell count | about 50,000 planned | 87,745 in the patch's synthesis, 88,657 placed | 88,300 after synthesis | sign-off `size` |
-| standard-cell area | - | 11,178 um2 | 11,161 um2 | sign-off figures |
-| CI (`make ci`) | all steps pass | 5 passed, 0 failed, 21.2 min (commit cd24fde, beside run clean-3); 5 passed, 20.3 min (commit 8fe431d) | 4 of 4 at 7a4eac0 | `.ci/run` in a clone with an empty build and HOME |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 passed (run clean-3) | SIGNOFF PASS, 27 passed (runs clean-2 and clean-3) | `make -j2 signoff` |
-| release | SIGNOFF PASS with `--release` | SIGNOFF PASS, 29 passed (run release-1.1b) | SIGNOFF PASS, 28 passed (run release-1.0b) | `signoff run --release` |
+| target | limit | main (run fixed-rebuild-2) | release 1.1 (ECO) | release 1.0 | from |
+|---|---|---|---|---|---|
+| sustained throughput | 491.52 MS/s | 491.63 MS/s | 491.63 MS/s | 491.63 MS/s | bench `workload` |
+| RX in to RX out | 6 clk_dp cycles | 6 | 6 | 6 | bench `latency`, `make check-latency` |
+| TX reference to corrected output | 32 clk_dp cycles | 20 | 20 | 20 | bench `latency`, `make check-latency` |
+| bench runs | 12 of 12 pass | 16 of 16 items | 16 of 16 items | 16 of 16 items | sign-off `bench` |
+| coverage | 90% lines and branches | pass | pass | pass | sign-off `coverage` |
+| mutants | 26 of 30, 14 of 20 | pass, 30 of 30 and 20 of 20 caught | pass, 2 survivors | pass, 2 survivors | sign-off `mutants` |
+| equivalence with synthesis | every register | pass | pass | pass | sign-off `equiv` |
+| setup, every mode and corner | 0 ps | +9.08 ps (func at SS) | +4.7 ps (func at SS) | +13.9 ps (func at SS) | sign-off `slack` |
+| hold, every mode and corner | 0 ps | +5.94 ps (shift at FF) | +4.9 ps (func and shift at FF) | +1.5 ps (shift at SS) | sign-off `slack` |
+| shift-mode ring input hold margin | 5 ps (`runs/correlation.rst`) | +5.94 ps at FF, +22.7 ps at SS | +5.5 ps at FF, +12.6 ps at SS | +3.1 ps at FF, +1.5 ps at SS | sign-off `slack` |
+| slew at SS | Liberty and SDC limits | pass | pass | pass | sign-off `electrical` |
+| clock-pin slew at TT | 60 ps | pass | pass | pass | sign-off `clocks` |
+| registers on port paths | 5% of the period or 30 ps of the mean | pass | pass | pass | sign-off `clocks` |
+| insertion delay and skew | 350 and 420 ps, 80 ps | 327.0 ps at SS, skew 79.5 ps (clk_dp) | 311.6 ps at SS, skew 69.8 ps (clk_dp) | 309.4 ps at SS, skew 67.7 ps | `make check-clocks` |
+| skew at crossings | 80 ps | 70.3 ps over 1,589 endpoints | 64.0 ps over 1,589 endpoints | 62.0 ps over 1,581 endpoints | `make check-clocks`, crossing report |
+| SLVT share | 28% | 1.08% | 15.29% | 15.31% | `make check-slvt` |
+| starting utilization | 54% | 52.93% | 53.73% (release 1.0's floorplan) | 53.73% | `make check-floorplan` |
+| outline | 2.2:1, die at most 33,001 um2 | die 33,001 um2, as release 1.0 | unchanged | core 262.548 x 119.340 um, die 266.868 x 123.660 um | sign-off `goals`, `frozen` |
+| frozen layout | ports, pins, pin order, outline, placement, clock tree | - | pass: 260 added, 143 removed, 0 resized, 0 moved, 3,035 nets rerouted | - | sign-off `frozen` |
+| ECO cells added | at most 270 (249 from the patch's synthesis) | - | 260 | - | sign-off `goals` |
+| scan chains | 8, each within one tree | 8 chains, 6,197 flops, flush passes | 8 chains, 6,161 flops, flush passes | 8 chains, 6,137 flops | `make check-scan` |
+| four-state reset | no unknown control output | 4 of 4 pass | 4 of 4 pass | 4 of 4 pass | `make check-reset` |
+| reset sweep | every case passes | 1,279 of 1,279 (seed 20261225) | 703 of 703 (seed 20261225) | 703 of 703 | `make check-reset-sweep` |
+| hand-off views | every view loads, ports agree | pass | pass | pass, 194 ports | `make check-views` |
+| static IR drop | 2% | pass, 1.12% | pass, 1.12% | pass, 1.12% | sign-off `ir` |
+| power (func, workload) | - | 74.46 mW analysed | 75.68 mW analysed | 75.65 mW analysed, 63.65 mW derived | sign-off `power` |
+| standard-cell power (func, workload, TT) | at most 16.680 mW (88% of release 1.1) | 17.743 mW, open | 18.955 mW | - | sign-off `goals` |
+| DRC, LVS, routing | clean | pass | pass | pass | sign-off `drc`, `lvs`, `routing` |
+| cell count | about 50,000 planned | 85,448 after synthesis | 87,745 in the patch's synthesis, 88,657 placed | 88,300 after synthesis | sign-off `size` |
+| standard-cell area | - | 11,228 um2 | 11,178 um2 | 11,161 um2 | sign-off figures |
+| CI (`make ci`) | all steps pass | 5 passed, 0 failed, 21.3 min (commit 275e56d, beside run fixed-rebuild-2) | 5 passed, 0 failed, 21.2 min (commit cd24fde, beside run clean-3); 5 passed, 20.3 min (commit 8fe431d) | 4 of 4 at 7a4eac0 | `.ci/run` in a clone with an empty build and HOME |
+| sign-off | SIGNOFF PASS | SIGNOFF OPEN, 27 passed; open: goals (run fixed-rebuild-2) | SIGNOFF PASS, 28 passed (run clean-3) | SIGNOFF PASS, 27 passed (runs clean-2 and clean-3) | `make -j2 signoff` |
+| release | SIGNOFF PASS with `--release` | - | SIGNOFF PASS, 29 passed (run release-1.1b) | SIGNOFF PASS, 28 passed (run release-1.0b) | `signoff run --release` |
 
 ## Known gaps
 
@@ -191,6 +179,14 @@ unless the row names another run. Release 1.1 figures come from run clean-3 (com
   hold buffers there.
 - The slow repair pass splits clock leaves for slew and can leave one flip-flop well ahead of its tree: run
   baseline's u_engine.wr_data[32] arrived 27 ps before any other sink and set 105.7 ps of skew in clk_dp and clk_d4.
+- Main's clk_dp skew passes with 0.5 ps to spare (79.5 ps at SS, run fixed-rebuild-2). The latest sinks are clk_d4
+  flip-flops of the snapshot handshake and the reset state (u_ring.u_sync_snap_req, u_ring.snap_ack,
+  u_clock_gen.dp_in_reset) at 327.0 ps, and the earliest are meter registers at 247.5 ps, which `final_fix` can
+  slow only as far as their setup and hold allow. A layout whose repair passes land differently can miss 80 ps,
+  and an earlier tree for those late flip-flops needs a new layout from cts.
+- `final_fix`'s hold guard takes a swap's hold loss at SS for the loss at FF, where cells are faster; the stage's
+  check sessions at FF then compare every endpoint under 5 ps with the start database, so a larger loss at FF
+  fails the stage rather than passing unseen.
 - Run clean-3 rebuilt every release 1.0 stage database byte for byte (MD5 equal to clean-2's), except the global
   route's intermediate `5_1_grt.odb`; the detailed route made from it is byte-identical. The cause of that
   difference was not traced.
