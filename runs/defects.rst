@@ -392,6 +392,16 @@ clk_d4 74.1 ps; worst crossing skew 70.3 ps over 1,589 endpoints, no miss), the 
 final_fix stopped at 79.5 ps because the setup guard refused the meter's clock root, whose paths the shift-mode
 stage's setup repair had brought within the 20 ps margin.
 
+``make stage-record`` wrote these keys, and the MD5 of the final database, for a later run to compare with:
+
+.. code-block:: text
+
+   key synth 62d1698ca678dd1f        key cts 3bd9a6b409523aed     key eco_hold bae84c77c9f4ac2b
+   key floorplan 6a65218e58eb6f28    key route 8725d30ed577d7d3   key vt_swap a46d8c13a9623cd4
+   key global_place 15046db363e451eb key final 1f5b739414b79559   key shift_hold 3266de23134df0d8
+   key place 3fd0a1e2669a9d54        key eco a4c7916d736cbc22     key final_fix 731d7b5fa5222c50
+   md5 e71a97a45f27ca5675376093f9e57dda  final_fix/6_final.odb
+
 Not checked
 -----------
 
