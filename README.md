@@ -58,14 +58,14 @@ signed off.
 | check on main | result | commit and run |
 |---|---|---|
 | sign-off (`make signoff`) | `SIGNOFF OPEN pimc: 27 passed; open: goals` (`cell_power_mw` 17.743 mW against 16.680 mW) | run fixed-rebuild-2, keys of bc27d97 |
-| bench, coverage, mutants | 16 of 16 and 3 of 3 items; 30 of 30 mutants and 20 of 20 control mutants caught | run fixed-rebuild-2; 275e56d (CI) |
+| bench, coverage, mutants | 16 of 16 and 3 of 3 items; 30 of 30 mutants and 20 of 20 control mutants caught | run fixed-rebuild-2; 8ef7c9f (CI) |
 | setup and hold | setup +9.08 ps (func, SS); hold +6.76 ps (func, FF), +5.94 ps (shift, FF, ring input margin 5 ps) | run fixed-rebuild-2 |
 | reset sweep | 1,279 of 1,279 (seed 20261225), no snapshot change under a take | run fixed-rebuild-2 |
-| four-state reset | 4 of 4 | run fixed-rebuild-2; 275e56d (CI) |
+| four-state reset | 4 of 4 | run fixed-rebuild-2; 8ef7c9f (CI) |
 | clock trees and crossings (`make check-clocks`) | clk_dp 247.5 to 327.0 ps at SS, skew 79.5 ps (limit 80 ps); crossing skew 70.3 ps over 1,589 endpoints, no miss | run fixed-rebuild-2 |
 | SLVT share, floorplan, scan flush, latencies, views | 1.08%; all passed (starting utilization 52.93%); 8 chains, 6,197 flops; 6 and 20 cycles; pass | run fixed-rebuild-2 |
 | meter-overrun proof | PASS in 1,186 s on one thread | 24d4ab4; the proof reads none of the RTL changed since |
-| CI (`.ci/run`, empty build and HOME) | 5 passed, 0 failed, 21.3 min (beside run fixed-rebuild-2) | 275e56d |
+| CI (`.ci/run`, empty build and HOME) | 5 passed, 0 failed, 21.3 min (beside run fixed-rebuild-2) and 16.3 min | 275e56d, 8ef7c9f |
 
 Run baseline, the first full build of release 1.1's function from RTL with the flow unchanged (`make signoff` from
 an empty build at commit a001aa5), ended `SIGNOFF PASS pimc: 27 passed` with 18.863 mW of standard-cell power,
@@ -166,7 +166,7 @@ unless the row names another run. Release 1.1 figures come from run clean-3 (com
 | DRC, LVS, routing | clean | pass | pass | pass | sign-off `drc`, `lvs`, `routing` |
 | cell count | about 50,000 planned | 85,448 after synthesis | 87,745 in the patch's synthesis, 88,657 placed | 88,300 after synthesis | sign-off `size` |
 | standard-cell area | - | 11,228 um2 | 11,178 um2 | 11,161 um2 | sign-off figures |
-| CI (`make ci`) | all steps pass | 5 passed, 0 failed, 21.3 min (commit 275e56d, beside run fixed-rebuild-2) | 5 passed, 0 failed, 21.2 min (commit cd24fde, beside run clean-3); 5 passed, 20.3 min (commit 8fe431d) | 4 of 4 at 7a4eac0 | `.ci/run` in a clone with an empty build and HOME |
+| CI (`make ci`) | all steps pass | 5 passed, 0 failed, 16.3 min (commit 8ef7c9f) | 5 passed, 0 failed, 21.2 min (commit cd24fde, beside run clean-3); 5 passed, 20.3 min (commit 8fe431d) | 4 of 4 at 7a4eac0 | `.ci/run` in a clone with an empty build and HOME |
 | sign-off | SIGNOFF PASS | SIGNOFF OPEN, 27 passed; open: goals (run fixed-rebuild-2) | SIGNOFF PASS, 28 passed (run clean-3) | SIGNOFF PASS, 27 passed (runs clean-2 and clean-3) | `make -j2 signoff` |
 | release | SIGNOFF PASS with `--release` | - | SIGNOFF PASS, 29 passed (run release-1.1b) | SIGNOFF PASS, 28 passed (run release-1.0b) | `signoff run --release` |
 
